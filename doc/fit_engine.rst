@@ -54,6 +54,9 @@ Each iteration starts from residuals ``r[0..7]``. For the first iteration
 2. Test. If ``p < FIT_MIN`` (a register, 18-bit signed), the iteration finds
    no ion and the residuals stay as they are. Because the residuals do not
    change, the later iterations of the window then find no ion either.
+   ``FIT_MIN`` must be at least 1. With a smaller value, an iteration whose
+   peak is 0 or negative takes ``pu`` as 0, so it gives an ion of count 0
+   at phase 32 and leaves the residuals unchanged.
 3. Neighbours. ``a = r[k-1]`` for ``k > 0``, else 0, and ``b = r[k+1]`` for
    ``k < 7``, else 0. Each is then clamped to at least 0.
 4. Phase. ``n = b - a`` and ``d = 2*p - a - b``. Note that ``0 <= |n| <= d``
@@ -91,11 +94,16 @@ E3      ``tpl_read`` high, ``tpl_phase`` valid at
 E4      macro access, row captured in the
         engine's template input register
 E5      ``pu * T[j]``, first half of each lane     ``pu * R``, first stage
-E6      lanes completed and rounded                ``pu * R``, second stage;
-                                                   ion registered at the
+E6      lanes completed, rounded, subtracted and   ``pu * R``, second stage;
+        saturated, new residuals registered        ion registered at the
                                                    ``ion_*`` outputs
-E7      ``r[i] - prod``, new residuals registered
+E7      no loop work
 ======= ========================================== ==========================
+
+The subtraction shares E6 with the last adder of each lane, so that the
+fourth iteration's saturation flag is known when the record is registered.
+E7 is kept so that an iteration stays eight cycles, which keeps every
+engine on its template slot.
 
 An iteration that finds no ion keeps the same cycles. It does not raise
 ``tpl_read`` and does not change the residuals. ``iteration_cycles`` is the

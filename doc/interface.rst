@@ -167,7 +167,7 @@ word  content
 ===== ==============================================================
 0     bit 15: first packet of the frame; bit 14: copy (0 = A); bit
       13: last packet of the frame; bits 7:0: first bin / 8
-1     frame number, the low 16 bits of ``FRAME_COUNT`` at the swap
+1     frame number: frames swapped since reset, low 16 bits (the first is 1)
 2-17  eight bins, each as two words, bits 31:16 first
 ===== ==============================================================
 
@@ -236,7 +236,7 @@ addr   name          type  reset      fields
 0x13   REC_DROP      CNT   0          records dropped at the record FIFO
 0x14   HIST_DROP     CNT   0          nonzero shares above bin 2047
 0x15   FRAME_OVR     CNT   0          markers that found the read-out busy
-0x16   FRAME_COUNT   CNT   0          frames swapped
+0x16   FRAME_COUNT   CNT   0          frames swapped (clearing it leaves the packets' frame number alone)
 0x17   ION_COUNT     CNT   0          ions found
 0x18   LAT_MAX       CNT   0          worst record latency in core cycles
 0x1C   BIST_CTRL     WO    \-         0 START
@@ -276,8 +276,9 @@ host loads all 64 rows before it enables acquisition.
 Memory BIST
 -----------
 
-Writing ``BIST_CTRL.START`` with acquisition disabled, ``CLEAR_DONE`` high
-and no BIST running starts the memory BIST; otherwise the write is ignored.
+Writing ``BIST_CTRL.START`` with acquisition disabled, ``CLEAR_DONE`` high,
+no read-out in progress (``READOUT_BUSY`` low) and no BIST running starts the
+memory BIST; otherwise the write is ignored.
 All ten macros run March C- in parallel, through port A and then port B of
 each two-port macro and through the single port of each template macro.
 ``BIST_BUSY`` is high while it runs. ``BIST_DONE`` and ``IRQ_STATUS.BIST_DONE``

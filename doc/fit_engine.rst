@@ -110,9 +110,9 @@ An iteration that finds no ion keeps the same cycles. It does not raise
 distance in cycles between two successive ``ion_valid`` pulses of one
 window, which must be exactly 8.
 
-The record is registered at the ``rec_*`` outputs at E6 of the fourth
-iteration, so ``rec_valid`` is high exactly once per window, 30 cycles after
-the window's E0.
+The record is registered at the ``rec_*`` outputs at the end of E6 of the
+fourth iteration, so ``rec_valid`` is high exactly once per window, in the
+31st cycle after the window's E0 (E0 being cycle 0).
 
 Window start and template slots
 -------------------------------

@@ -1,0 +1,370 @@
+Chinook-ACQ specification
+=========================
+
+Chinook-ACQ is the acquisition chip of a time-of-flight mass spectrometer, built in IHP
+SG13G2. The ADC delivers two 10-bit samples per word at 200 MS/s. The chip restores the
+baseline, opens an 8-sample window on each pulse and fits up to four ions per window against a
+stored single-ion template, so that ions that pile up in one pulse are counted one by one.
+Each ion is split between the two histogram bins around its centroid and added to the active
+one of two 2,048-bin copies. The host gets a 64-bit record for every window and a histogram
+frame at the end of every accumulation frame over a 16-bit DDR link, and reaches registers,
+templates and BIST results over SPI. The core runs at 117.5 MHz (8.5106 ns) and holds about
+31,000 cells and ten SRAM macros.
+
+Behaviour at the pins and registers is defined in the interface specification and the fit
+arithmetic in the Fit engine section. Cell counts, areas and wire delays on this page are
+estimates that the first synthesis and placement will correct. Macro sizes, pad sizes and
+Liberty delays are the kit's.
+
+Levels
+------
+
+The design has two levels. ``chinook_acq`` is the chip with its pad ring, seal ring and fill,
+timed in ``func``, ``shift`` and ``bist``. ``fit_engine`` is a hardened partition, placed
+twice with engine 1 mirrored (MY), and timed in ``func`` and ``shift``.
+
+``NUM_ENGINES`` lives in ``chinook_pkg`` and is 2, of the 1 to 3 that the requirements allow.
+One engine takes a window only every 32 cycles, so it misses the window interval. Three
+engines need a template slot period of 4 and a third place beside the template stack, which
+has two faces, while two engines already meet every target. The RTL keeps the parameter, and
+the first synthesis corrects the cell estimates instead of moving it. The engine takes no
+parameter, so it learns its template slot from its ``tpl_slot`` input.
+
+Units and data flow
+-------------------
+
+Data moves west to east. ADC words enter on the west pads, windows go to the engines in the
+middle band, ions go to the histogram copies in the north and south bands, and records and
+frames leave on the east pads. The signals between units are listed in Units and their
+connections.
+
+========================================= ================== ====================================================== ================
+unit                                      clock              function                                               cells (estimate)
+========================================= ================== ====================================================== ================
+``adc_capture``                           adc_clk            20 data bits and the marker on both edges              300
+``adc_fifo``                              adc_clk, core_clk  8 words, Gray pointers, overflow counted               500
+``baseline_restorer``                     core_clk           two samples per cycle, baseline tracked and subtracted 700
+``pulse_detector``                        core_clk           8-sample windows, 24-bit timestamp from the marker     600
+``window_dispatch``                       core_clk           window and copy bit into a free engine, else dropped   500
+``fit_engine`` (2)                        core_clk           four 8-cycle iterations, up to four ions, one record   9,500 each
+``template_store``                        core_clk           two 64x64 macros as one 128-bit row, fixed read slots  600
+``hist_update``                           core_clk           merges ions, bin and split, even and odd updates       1,200
+``hist_copy`` (2)                         core_clk           four 512x32 macros, read-modify-write, read-out, clear 2,000 each
+``frame_control``                         core_clk           extraction count, copy swap, read-out start            300
+``rec_fifo``, ``frame_fifo``, ``out_ddr`` core_clk, host_clk records, histogram packets, arbiter, DDR launch        2,600
+``spi_slave``, ``reg_file``               spi_sclk, core_clk mode 0 shift logic, registers and counters             2,000
+``mbist``                                 core_clk           March C- sequencer, collars in the macro wrappers      1,000
+``clock_reset``                           all                test clock muxes, reset synchronisers                  100
+========================================= ================== ====================================================== ================
+
+The estimates add up to 33,400 cells, 14,400 of them at the chip level.
+
+Fit iteration
+-------------
+
+An engine holds a window for 32 cycles, four iterations of exactly 8 cycles (E0 to E7). E0
+finds the peak residual, E1 and E2 work out its sub-sample phase, E3 sends the template
+address in the engine's read slot, E4 is the macro access, E5 and E6 form the scaled row and
+E7 subtracts it. Each template phase holds eight taps normalised to their own peak and the
+reciprocal of the single-ion peak height. The subtraction scale is then the residual peak
+itself, and the 16x16 multiply by the reciprocal, which alone takes 6.8 ns at the slow corner,
+only produces the ion count beside the loop. Formats, the phase rule and the schedule are
+given in the Fit engine section, and the engine bench reports ``iteration_cycles``.
+
+Template reads happen in fixed slots with a period of 2, and engine e owns slot e. An engine
+starts E0 only where its E3 lands in its own slot. Because 8 is a multiple of 2, it stays
+aligned for all four iterations and for a window that follows at once.
+
+Window interval
+---------------
+
+Two engines of 32 cycles each take one window every 16 cycles. The rated workload is a pulse
+train at 136.2 ns (16.004 core cycles), from which no window may drop. ADC words reach the
+core on 85% of core cycles, one per 1.175 cycles, so the cycle in which a window is complete
+wanders by up to 2 cycles around an even 16-cycle pitch.
+
+The window input register is separate from the residuals. A window presented in cycle c is
+stored at the end of c and starts E0 in cycle S, the first cycle after c that the slot allows
+and that follows the previous window. When an engine runs back to back, E0 keeps the 32-cycle
+pitch set by an earlier window. The worst case is an earlier window that came 2 cycles late
+and lost a cycle to the slot, followed by one that comes early. That gives S = c + 4 (one
+cycle to store, two of jitter, one of slot), so the engine accepts a window up to three cycles
+before its E0 and ``busy`` falls 28 cycles after the running window's E0.
+
+In this example engine 0 starts E0 in odd cycles and engine 1 takes the windows in between:
+
+====== ============= ================= ====== ========================
+window presented (c) ``busy`` low from E0 (S) cycles in input register
+====== ============= ================= ====== ========================
+1      675           idle              677    1
+2      706           705               709    2
+3      738           737               741    2
+4      770           769               773    2
+5      801           801               805    3
+====== ============= ================= ====== ========================
+
+Relative to a 32-cycle grid, window 1 came 2 cycles late and window 5 on time. With a 2-cycle
+acceptance ``busy`` would still be high at 801, engine 1 would be busy with the window that
+came near 786, and window 5 would be dropped. Windows closer than the rated pitch are dropped
+and counted in ``WIN_DROP``. The bench reports the mean interval between accepted windows as
+``window_interval_cycles``.
+
+Record latency
+--------------
+
+The host's beam attenuation loop runs on the records, so a record must reach ``rec_fifo`` at
+most 43 core cycles after the ADC word holding the window's first sample is loaded into the
+ADC FIFO read register. We count edges from the one that loads that word (edge 0).
+
+================================================================== ====== ====
+step                                                               cycles edge
+================================================================== ====== ====
+the last of up to five words reaches the read register             5      5
+baseline subtraction and threshold, registered                     1      6
+dispatch presents the window, engine input register loads          1      7
+wait for the slot or the previous window, E0 starts                3      10
+E0 of the first iteration to E6 of the fourth, record at ``rec_*`` 31     41
+transport register past the macros                                 1      42
+``rec_fifo`` write                                                 1      43
+================================================================== ====== ====
+
+Eight samples span five words when the first sample is the later one of its word. Four word
+intervals are 40 ns (4.70 core cycles), and the FIFO synchroniser adds less than one cycle of
+spread, so the last word is read by edge 5. The record register loads on the edge that ends E6
+of the fourth iteration, 24 + 7 cycles after E0 starts. The budget equals the limit, since the
+third cycle of waiting took the spare cycle of the earlier 42-cycle plan, and no stage can be
+added on this path. ``rec_fifo`` takes a whole record in one write, so histogram frames never
+delay it. When ``host_ready`` holds it full, new records are dropped and counted, and the
+engines never stall. The bench measures ``record_latency_cycles`` from ``LAT_MAX``.
+
+Histogram
+---------
+
+``hist_update`` turns each ion into a bin ``b`` and two shares, as the interface specification
+defines. Bins ``b`` and ``b + 1`` are one even and one odd bin, so each ion makes one even and
+one odd update with a 10-bit address (bin / 2), whose top bit selects the low or high macro of
+the bank. The two engines start E0 on opposite cycle parities, so their ions never arrive in
+the same cycle. A nonzero share above bin 2047 is dropped and counted. Each bank of a copy
+takes one update per cycle through four stages:
+
+===== ====================================================================
+stage work
+===== ====================================================================
+U0    read address to port A of the low or high macro
+U1    read data (6.6 ns access) captured in the register at the macro pins
+U2    add the share with forwarding, saturating at 2^32 - 1
+U3    write on port B
+===== ====================================================================
+
+The macros have no collision handling. U2 therefore forwards from the write in U3 and from the
+two writes before it, because the oldest of these lands on the same edge as the new update's
+read. For example, two ions on bin 100 in successive cycles both count, as the second adds to
+the first one's U3 value instead of the stale read.
+
+Every window carries the copy bit that was active at dispatch, and its ions go to that copy
+even after a swap. The copies swap at the marker that would start extraction ``FRAME_LEN`` +
+1, and read-out of the new idle copy starts once nothing tagged with it is in flight. The idle
+copy is read on port A and cleared on port B behind the read, and leaves as 256 packets of 18
+words through ``frame_fifo``. A frame is 4,608 words, 46 us of link time, or about 65 us
+beside records at the full rate (4 words every 136 ns). After reset both copies are cleared in
+parallel in 512 cycles.
+
+Memories
+--------
+
+======================== ============================== ======== =========================== ===========
+instance                 contents                       FAIL bit place                       orientation
+======================== ============================== ======== =========================== ===========
+``u_hist_a_0``           copy A, even bins 0 to 1022    0        north band, upper row, west R0
+``u_hist_a_1``           copy A, even bins 1024 to 2046 1        north band, upper row, east R0
+``u_hist_a_2``           copy A, odd bins 1 to 1023     2        north band, lower row, west MX
+``u_hist_a_3``           copy A, odd bins 1025 to 2047  3        north band, lower row, east MX
+``u_hist_b_0`` to ``_3`` copy B, in the same order      4 to 7   south band, as copy A       as copy A
+``u_tpl_0``              template row bits 63:0         8        stack, above its channel    R0
+``u_tpl_1``              template row bits 127:64       9        stack, below its channel    MX
+======================== ============================== ======== =========================== ===========
+
+The histogram macros are RM_IHPSG13_2P_512x32_c2_bm_bist and the template macros
+RM_IHPSG13_1P_64x64_c2_bm_bist. Every signal pin of both lies on the south edge in R0, so a
+macro above a channel is R0 and one below it is MX, and all pins face their channel. No macro
+is rotated, so the Metal2 pins stay on their track grid and the Metal4 supply pins stay
+vertical. Each macro sits in a wrapper (``sram_2p_512x32``, ``sram_1p_64x64``) with its clock
+gate and BIST collar, and DLY is tied to 1. Each port's CLK and BIST_CLK come from one gated
+clock, because the Liberty model times DOUT only from CLK, so BIST_EN is the only selector and
+the BIST read is timed in ``bist``. Macro input hold at the fast corner (0.34 to 0.64 ns)
+needs about one delay cell per input, placed in the channels.
+
+Memory BIST
+-----------
+
+BIST uses the macros' own BIST ports. ``mbist`` runs March C- on all ten macros at once, first
+through port A of every macro and then through port B of the eight two-port macros, one
+operation per cycle. March C- costs 10 operations per word (w0, r0 w1, r1 w0, r0 w1, r1 w0,
+r0), so the two passes take 2 x 10 x 512 = 10,240 cycles. The template macros have 64 words
+and finish within the port A pass. BIST_EN rises one cycle before the first operation and
+falls one after the last, and the collars compare two cycles after the last read, which adds
+about five cycles. ``BIST_CYCLES`` should read about 10,245 (87 us), 1,755 cycles under the
+limit of 12,000. BIST runs only with acquisition disabled, so no read-out can stretch it. The
+bench measures ``bist_cycles``.
+
+Clocks, resets and modes
+------------------------
+
+======== ===== ========================= ======================== ===========================================
+clock    pad   period                    setup / hold uncertainty notes
+======== ===== ========================= ======================== ===========================================
+core_clk north 8.5106 ns, 40 ns in shift 0.25 / 0.05 ns           the only clock in ``shift``
+adc_clk  west  20 ns, both edges         0.6 / 0.05 ns            capture flops clustered at its pad
+host_clk east  20 ns                     0.6 / 0.05 ns            launches the east outputs on both edges
+out_clk  east  20 ns, generated          0.05 / 0.05 ns           leaves with its data from one host_clk edge
+spi_sclk south 100 ns                    3.0 / 0.05 ns            MOSI sampled on rise, MISO launched on fall
+======== ===== ========================= ======================== ===========================================
+
+The input clocks are asynchronous to each other. Crossings use the two FIFOs, two-flop
+synchronisers (``sync_2ff``) and toggle handshakes for SPI commands. In test mode a
+``clock_mux`` in front of each of the adc_clk, host_clk and spi_sclk domains selects core_clk,
+so every flop is on a chain. Clock gates with a test enable (``clock_gate``, sg13g2_slgcp_1)
+sit on each engine's datapath, each macro wrapper and the BIST collars, and are open in test
+mode.
+
+===== ========= ======= ======= =====================================================
+mode  test_mode scan_en BIST_EN timed
+===== ========= ======= ======= =====================================================
+func  0         0       0       every clock at its rated period
+shift 1         free    0       core_clk at 25 MHz on every domain, shift and capture
+bist  0         0       1       as ``func``, with the macros' BIST ports selected
+===== ========= ======= ======= =====================================================
+
+``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in the core, ADC
+and host domains. In test mode ``reset_sync`` passes ``rst_n`` straight through, so the tester
+controls every reset. SCLK runs only while CS_N is low, so the SPI shift logic is cleared
+asynchronously while CS_N is high or ``rst_n`` is low and released by the CS_N fall. The SPI
+command handshake is cleared by ``rst_n`` alone. ``CTRL.FE_RST`` holds the ADC front end in
+reset and ``CTRL.OUT_RST`` the output path, where the reset acts synchronously in the host_clk
+domain with ``out_valid`` low. The two flops that forward out_clk have constant inputs and no
+reset, so out_clk runs whenever host_clk runs. The minimum lengths are given in the interface
+specification, section Resets, and each covers at least four cycles of the slowest clock that
+the reset must clear.
+
+Floorplan
+---------
+
+The die is portrait. Its height comes from the west pad row, the longer of the two rows that
+face the ADC and the host, and the core width from 52% utilisation of cells plus macros.
+
+====================== ============================================================== ============
+quantity               derivation                                                     value
+====================== ============================================================== ============
+west pad row           26 pads x 80 um, a 10 um filler each side of the 4 supply pads 2,160 um
+die height             row, two 180 um corners, 2 x 120 um to the die edge            2,760 um
+core height            die less 2 x (120 + 180) um, less 2 x 55 um for the core ring  2,050 um
+macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
+cell area (estimate)   33,400 cells x 20 um2                                          0.668 mm2
+core area              (1.306 + 0.668) mm2 / 0.52                                     3.796 mm2
+core width             core area / core height                                        1,852 um
+die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,562 um
+engine slot (estimate) 9,500 cells x 20 um2 / 0.65 = 0.29 mm2                         370 x 810 um
+====================== ============================================================== ============
+
+The 120 um between a pad row and the die edge holds the 70 um bond pad outside each pad cell
+and about 50 um for the seal ring with its 25 um edge box. The east row has one pad fewer and
+takes 80 um more filler at its ends. The kit has no full-adder cell, so the engines'
+multipliers cost more area than the cell count suggests, and each engine is sized from its
+area at about 65% density. The regions below are in core coordinates (um).
+
+=============== ======================================= ==================================================================
+region          place                                   contents
+=============== ======================================= ==================================================================
+south band pair y 0 to 580, x 120 to 1531               copy B, MX row at y 0 to 220, 120 um channel, R0 row at 340 to 560
+middle band     y 580 to 1470                           40 um corridors at 580 to 620 and 1430 to 1470, engines between
+north band pair y 1470 to 2050                          copy A, MX row at 1490 to 1710, channel, R0 row at 1830 to 2050
+west end        x 0 to 120, x 0 to 100 in the middle    ADC routing, capture cluster at core y 1065, FIFO to dispatch
+engine 0        x 100 to 470, y 620 to 1430             R0, template pins east, other pins north
+template stack  x 510 to 1295, y 931 to 1119            T1 (MX), 60 um channel at y 995 to 1055, T0 (R0)
+engine 1        x 1335 to 1705, y 620 to 1430           MY, template pins west, other pins north
+above the stack x 510 to 1295, y 1119 to 1430           template logic, transport register of engine 0
+south centre    x 510 to 1295, y 620 to 931             SPI, register file, BIST sequencer
+east end        x 1531 to 1852, x 1705 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
+=============== ======================================= ==================================================================
+
+The middle band row needs 100 + 370 + 40 + 784.5 + 40 + 370 = 1,704.5 um, which leaves 147 um
+for east logic. Note that the row also sets a floor on the core width. Below about 0.62 mm2 of
+cells the core can't shrink enough to reach 52%, and the bands would have to be rearranged.
+
+A 40 um gap (x 805 to 845) separates the two macros of each band row. A macro channel opens
+only at its two ends, since signals can't cross a macro north to south. The 40 um gaps beside
+the template stack keep its channel open for its clocks, SPI writes and BIST, which the
+engines' full metal stack would otherwise seal. Windows, ions and records run east-west in the
+corridors and over the band macros on Metal5. core_clk enters at the north pad above the band
+gap, comes down through the gaps of both bands and passes the template stack through the gaps
+at its sides.
+
+Power grid and IR drop
+----------------------
+
+A core ring on TopMetal1 and TopMetal2 sits in the 55 um between the core and the pad rows,
+fed by the three VDD/VSS pairs on each of the north and south sides. TopMetal1 carries
+vertical straps and TopMetal2 horizontal straps over the core, joined to the Metal1 cell rails
+by via stacks. Over each SRAM a grid on Metal5 and TopMetal1 meets the macro's Metal4 supply
+pins, with VDDARRAY! on VDD. ``fit_engine`` has its own grid with supply pins on TopMetal1,
+which the chip's TopMetal2 straps join. The static drop limit of 3% per rail is divided
+between the levels because their drops add. The chip grid gets 2.0% (24 mV at 1.2 V) and the
+engine 1.0% (12 mV). Strap widths and pitches are sized by the IR check on the sustained
+workload.
+
+Signal routing
+--------------
+
+Signals route on Metal1 to Metal5, with Metal1, Metal3 and Metal5 horizontal at a 0.42 um
+pitch and Metal2 and Metal4 vertical at 0.48 um. The macros block Metal1 to Metal4, so only
+Metal5 crosses them, without buffers. A 40 um corridor holds about 190 horizontal tracks on
+Metal3 and Metal5, while about 230 nets run east-west above engine 0 (windows for engine 1,
+engine 0's ions and records), so part of them take Metal5 over copy A.
+
+Engine port budgets
+-------------------
+
+Every engine port is registered inside the engine, and its other end is a register of the
+chip, so a crossing gets a whole cycle less the wire. We split the cycle at the engine
+boundary with a fixed external delay. The chip side below is the register's clock-to-output or
+setup time plus the wire, or for the template row the macro access plus the wire. Buffered
+wire costs about 0.6 ns per mm at the slow corner, with a buffer every 300 um.
+
+=========================== ========= ============================================= ============= ======
+ports                       direction longest chip-side path (estimate)             chip side     budget
+=========================== ========= ============================================= ============= ======
+``win_*``                   in        dispatch register to engine 1, 1.8 mm         0.45 + 1.1 ns 3.5 ns
+``busy``                    out       engine 1 to dispatch, 1.8 mm                  1.1 + 0.15 ns 3.5 ns
+``ion_*``                   out       engine 0 to ``hist_update``, 1.6 mm           1.0 + 0.15 ns 3.5 ns
+``rec_*``                   out       engine 0 to its transport register, 0.6 mm    0.4 + 0.15 ns 3.5 ns
+``tpl_slot``                in        template store to the facing edge, 0.2 mm     0.45 + 0.1 ns 3.5 ns
+``tpl_read``, ``tpl_phase`` out       facing edge to the macro address pins, 0.5 mm 0.3 + 0.3 ns  3.5 ns
+``tpl_row``                 in        macro access, then 0.85 mm to the far engine  5.2 + 0.8 ns  6.0 ns
+=========================== ========= ============================================= ============= ======
+
+The longest regular crossing needs about 1.9 ns with 5% OCV and 0.3 ns of skew at the port
+registers, so 3.5 ns leaves 1.6 ns for detours, and the engine keeps 4.76 ns for one buffer
+and a register. The template row gets 5.2 ns of macro access plus 0.8 ns of wire, which covers
+a buffer at each macro pin and 0.85 mm from the far end of the stack, and the engine keeps
+2.26 ns to its capture register. The minimum external delay is 0.3 ns on every port, a
+register's clock-to-output and one buffer at the fast corner. In ``shift`` the budget is 10 ns
+of the 40 ns cycle. Inputs are driven by sg13g2_buf_4, and each output is loaded with 20 fF,
+about 100 um of wire and one register input.
+
+Sizes at first synthesis
+------------------------
+
+The measured figures come from the synthesis and placement runs recorded in ``runs/``.
+
+====================================== ================== ==============
+figure                                 planned (estimate) measured
+====================================== ================== ==============
+``fit_engine`` cells                   9,500              to be measured
+``fit_engine`` cell area               0.19 mm2           to be measured
+``fit_engine`` density in 370 x 810 um 65%                to be measured
+chip-level cells, engines excluded     14,400             to be measured
+total cells                            33,400             to be measured
+total cell area                        0.668 mm2          to be measured
+core width at 52% utilisation          1,852 um           to be measured
+die                                    2,562 x 2,760 um   to be measured
+====================================== ================== ==============

@@ -1,0 +1,48 @@
+# Fit engine partition: implementation settings
+include = "signoff/fit_engine.limits.toml"
+design = "designs/fit_engine.json"
+
+[files]
+synth = "build/fit_engine/1_synth.v"
+odb = "build/fit_engine/6_final.odb"
+gds = "build/fit_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fit_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fit_engine.shift.sdc"]
+
+# Port budgets from the chip floorplan: every engine port is registered on
+# both sides, so each crossing gets a cycle less the chip-side clock-to-output
+# and the wire (the specification, section Engine port budgets).
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.3, 3.5]
+output_ns = [0.3, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.3, 10.0]
+output_ns = [0.3, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Template row straight from the macros: access plus wire
+[[timing.port]]
+name = ["tpl_row*"]
+modes = ["func"]
+input_ns = [0.3, 6.0]
+optional = false
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

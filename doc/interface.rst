@@ -138,12 +138,12 @@ bits        field meaning
 10          eng   engine that fitted the window
 9           edge  the first ion peaked on sample 0 or 7 of the window
 8           sat   a residual saturated during the fit
-7:0         seq   record sequence number, counting records written
+7:0         seq   record sequence number, counting records produced
 =========== ===== =====================================================
 
-The sequence number counts records that entered the record FIFO, so a
-record dropped there shows as a gap. Its first value after reset, or after
-the output path's reset, is 0.
+The sequence number counts every record that the engines produce, whether
+it enters the record FIFO or is dropped there, so a dropped record shows as a
+gap. Its first value after reset, or after the output path's reset, is 0.
 
 Host link
 ---------

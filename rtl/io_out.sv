@@ -1,0 +1,21 @@
+// Output pad, 30 mA for the host link and 4 mA for the slow outputs
+module io_out #(
+  parameter bit STRONG = 1'b1
+) (
+  input  logic core,
+  output wire  pad
+);
+
+  if (STRONG) begin : g_30ma
+    sg13g2_IOPadOut30mA u_cell (
+      .pad(pad),
+      .c2p(core)
+    );
+  end else begin : g_4ma
+    sg13g2_IOPadOut4mA u_cell (
+      .pad(pad),
+      .c2p(core)
+    );
+  end
+
+endmodule

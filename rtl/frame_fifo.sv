@@ -1,8 +1,8 @@
 // Histogram packets from the read-out stream, crossed to host_clk.
 // Each packet is nine 32-bit entries, a header (first, copy and last flags, first bin / 8, frame
-// number) and then eight bins, so every entry is two link words. The header is written in the cycle
-// before the packet's first bin is taken. After an output-path reset the stream is skipped up to the
-// next packet boundary, and the host side flushes the FIFO while it is reset.
+// number) and then eight bins, so every entry is two link words. The header is written in the
+// cycle before the packet's first bin is taken. After an output-path reset the stream is skipped
+// up to the next packet boundary, and the host side flushes the FIFO while it is reset.
 module frame_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,7 +51,8 @@ module frame_fifo (
   assign write = header_write | bin_write;
   assign ro_ready = ~clear & (header_done ? ~full : ~packet_start);
 
-  assign header = {(ro_bin[10:3] == 8'd0), ro_copy, (ro_bin[10:3] == 8'd255), 5'd0, ro_bin[10:3], ro_frame};
+  assign header = {(ro_bin[10:3] == 8'd0), ro_copy, (ro_bin[10:3] == 8'd255), 5'd0,
+                   ro_bin[10:3], ro_frame};
   assign write_entry = header_done ? ro_value : header;
 
   always_ff @(posedge clk or negedge rst_n) begin

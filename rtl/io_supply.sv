@@ -1,4 +1,4 @@
-// Supply pad of one of the four kinds; the pad ring joins its rails.
+// Supply pad of one of the four kinds, whose rails the pad ring joins
 module io_supply #(
   parameter string KIND = "vdd"
 ) ();

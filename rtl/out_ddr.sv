@@ -129,22 +129,32 @@ module out_ddr (
   end
 
   // Forwarded clock flops
-  // Constant inputs and no reset, so the clock keeps running through every reset.
-  (* keep *) logic clock_rise_q;
-  (* keep *) logic clock_fall_q;
+  // Constant inputs and no reset, so the clock keeps running through every reset. They are kit
+  // cells because synthesis would otherwise fold a flop with a constant input into a tie cell.
+  logic host_clk_n;
+  logic clock_rise_q;
+  logic clock_fall_q;
 
-  always_ff @(posedge host_clk) begin
-    clock_rise_q <= 1'b0;
-  end
+  assign host_clk_n = ~host_clk;
 
-  always_ff @(negedge host_clk) begin
-    clock_fall_q <= 1'b1;
-  end
+  sg13g2_dfrbpq_1 u_clock_rise (
+    .CLK    (host_clk),
+    .D      (1'b0),
+    .RESET_B(1'b1),
+    .Q      (clock_rise_q)
+  );
+
+  sg13g2_dfrbpq_1 u_clock_fall (
+    .CLK    (host_clk_n),
+    .D      (1'b1),
+    .RESET_B(1'b1),
+    .Q      (clock_fall_q)
+  );
 
   // Pad muxes
   // Every east output passes the same two kit muxes, the edge select and the test select, so
-  // the data and the forwarded clock see the same cells. Only out_data[7:0] has a test input,
-  // the scan outputs; the others are held low in test mode.
+  // the data and the forwarded clock see the same cells. In test mode out_data[7:0] carry the
+  // scan outputs and the other outputs are held low.
   logic [18:0] rise_bits;
   logic [18:0] fall_bits;
   logic [18:0] test_bits;

@@ -57,7 +57,7 @@ module pulse_detector (
   end
 
   // Sample history
-  // Entry 0 is the later sample of the previous word; it is also y[m-1] for the earlier sample.
+  // Entry 0 is the later sample of the previous word, which is also y[m-1] for the earlier sample.
   logic [6:0][11:0] history;
   logic [23:0]      previous_time_early;
   logic [23:0]      previous_time_late;
@@ -195,9 +195,11 @@ module pulse_detector (
 
   always_comb begin
     if (ends_early) begin
-      win_sample = {early, history[0], history[1], history[2], history[3], history[4], history[5], history[6]};
+      win_sample = {early, history[0], history[1], history[2],
+                    history[3], history[4], history[5], history[6]};
     end else begin
-      win_sample = {late, early, history[0], history[1], history[2], history[3], history[4], history[5]};
+      win_sample = {late, early, history[0], history[1],
+                    history[2], history[3], history[4], history[5]};
     end
   end
 

@@ -1,8 +1,9 @@
 // Register file and event counters behind the SPI port.
-// A command from spi_slave is taken when its toggle, passed through a synchroniser, changes. Every
-// command is answered by the acknowledge toggle, and a read first loads the addressed register into
-// the read data register. After reset, writes are accepted only once CS_N has been seen high, so the
-// rest of a frame that the reset cut short is ignored. Counters saturate and clear on any write.
+// A command from spi_slave is taken when its toggle, passed through a synchroniser, changes.
+// Every command is answered by the acknowledge toggle, and a read first loads the addressed
+// register into the read data register. After reset, writes are accepted only once CS_N has been
+// seen high, so the rest of a frame that the reset cut short is ignored. Counters saturate and
+// clear on any write.
 module reg_file
   import chinook_pkg::*;
 (
@@ -280,7 +281,8 @@ module reg_file
   logic       bist_done_seen;
   logic       dropped;
 
-  assign dropped = win_drop_pulse | fifo_ovf_pulse | rec_drop_pulse | hist_drop_pulse | frame_ovr_pulse;
+  assign dropped = win_drop_pulse | fifo_ovf_pulse | rec_drop_pulse | hist_drop_pulse
+                   | frame_ovr_pulse;
   assign irq_set = {dropped, bist_done & ~bist_done_seen, frame_ready_pulse};
 
   always_ff @(posedge clk or negedge rst_n) begin

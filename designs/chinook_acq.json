@@ -86,7 +86,8 @@
       "+test=domains",
       "+test=spi",
       "+test=bist",
-      "+test=bist +seed=2 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=bist +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=counts"
     ]
   },
   "spec": "doc/interface.rst",

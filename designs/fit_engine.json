@@ -41,7 +41,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=all +cases=tests/cases/engine/stress",
-      "+test=reset +cases=tests/cases/engine/stress"
+      "+test=reset +cases=tests/cases/engine/stress",
+      "+test=extreme"
     ]
   },
   "spec": "doc/fit_engine.rst",

@@ -483,7 +483,8 @@ module chinook_acq_tb;
 
   // Predictor for the bench's own stimulus
   // The bench's pulses give one ion each, fitted with template rows that hold only the centre
-  // tap (4096) and a reciprocal of 16384, so an ion's count equals its peak residual.
+  // tap (4096) and a reciprocal of 16384, so an ion's count equals its peak residual. The counts
+  // run loads another reciprocal, and the count is then (peak * reciprocal) >> 14.
   localparam int SIMPLE_RECIPROCAL = 16384;
   localparam int SIMPLE_FIT_MIN = 150;
   localparam int NEIGHBOUR = 40;
@@ -492,6 +493,7 @@ module chinook_acq_tb;
 
   bit          rows_loaded [64];
   int          trigger_threshold = 64;
+  int          reciprocal = SIMPLE_RECIPROCAL;
   bit          zero_templates = 1'b0;
   bit          predict_acq = 1'b0;
   longint      predict_marker_sample = -1;
@@ -520,6 +522,7 @@ module chinook_acq_tb;
     predict_hist_drop = 0;
     predict_frame_ovr = 0;
     trigger_threshold = 64;
+    reciprocal = SIMPLE_RECIPROCAL;
     zero_templates = 1'b0;
     foreach (rows_loaded[i]) rows_loaded[i] = 1'b0;
     for (int c = 0; c < 2; c++)
@@ -680,7 +683,7 @@ module chinook_acq_tb;
     for (int i = 0; i < 8; i++) if (i != k && window[i] > second) second = window[i];
     if (second >= SIMPLE_FIT_MIN) fail("bench: pulse would give a second ion");
 
-    count = (p * SIMPLE_RECIPROCAL) >>> 14;
+    count = int'((longint'(p) * reciprocal) >>> 14);
     if (count > 65535) count = 65535;
     predict_ions++;
 
@@ -694,7 +697,7 @@ module chinook_acq_tb;
 
   // Chip control
   task automatic load_simple_row(int phase);
-    logic [127:0] row = {16'(SIMPLE_RECIPROCAL), 112'h0};
+    logic [127:0] row = {16'(reciprocal), 112'h0};
     row[3 * 14 +: 14] = 14'd4096;
     for (int i = 0; i < 4; i++) spi_write(ADDR_TPL_ROW0 + 7'(i), row[32 * i +: 32]);
     spi_write(ADDR_TPL_WRITE, 32'(phase));
@@ -1446,6 +1449,62 @@ module chinook_acq_tb;
     report_latency();
   endtask
 
+  // Count rounding, LAT_MAX of single windows and HIST_DROP past 2**14
+  // Peaks of 391 and 782 with a reciprocal of 19401 put 16382 or 16383 in the low 14 bits of
+  // pu * R, so a carry lost or added below bit 14 changes the count.
+  localparam int ROUNDING_RECIPROCAL = 19401;
+  localparam int ROUNDING_AFTER = 120;
+  localparam int DROP_PULSES = 8256;
+
+  task automatic run_counts();
+    int heights [2] = '{391, 782};
+    logic [31:0] latency;
+    string single_latencies = "";
+
+    wait_clear_done();
+    reciprocal = ROUNDING_RECIPROCAL;
+    setup_simple(16, 0);
+    foreach (heights[i]) load_simple_row(phase_of(heights[i], NEIGHBOUR, ROUNDING_AFTER));
+    enable_acquisition();
+
+    // A window on an idle engine, starting on the later sample of its word (five words) or on
+    // the earlier one (four words). From the last word's load, the record needs one cycle of
+    // baseline and trigger, one of dispatch, 31 from E0 to rec_*, one of transport and the FIFO
+    // write, so the latency is at least 39 or 38 cycles.
+    for (int i = 0; i < 6; i++) begin
+      bit odd = 1'(i % 2);
+      spi_write(ADDR_LAT_MAX, 32'h0);
+      queue_idle(10);
+      queue_pulse(random_range(SIMPLE_FIT_MIN + 10, 1000), NEIGHBOUR, odd, 0);
+      queue_idle(30);
+      wait_adc_drained();
+      wait_records(10);
+      spi_read(ADDR_LAT_MAX, latency);
+      single_latencies = $sformatf("%s %0d", single_latencies, latency);
+      if (latency < (odd ? 38 : 39) || latency > RECORD_LATENCY_LIMIT)
+        fail($sformatf("LAT_MAX %0d after one %s-word window", latency, odd ? "four" : "five"));
+    end
+    check_records_complete();
+
+    // Before the first marker every share lands above bin 2047, so each ion drops two shares.
+    // Pulses go in pairs of one height, so that both engines fit both heights.
+    for (int i = 0; i < DROP_PULSES; i++) begin
+      queue_pulse(heights[(i / 2) % 2], ROUNDING_AFTER, 1'b0, 0);
+      queue_idle(7);
+      while (adc_queue.size() > 2000) #2000;
+    end
+    wait_adc_drained();
+    wait_records(20);
+    check_records_complete();
+    if (predict_hist_drop <= 16384) fail("bench: HIST_DROP does not pass 16384");
+    if (records_by_engine[0] == 0 || records_by_engine[1] == 0)
+      fail($sformatf("records by engine %0d and %0d, both engines must fit", records_by_engine[0], records_by_engine[1]));
+    check_predicted_counters(0);
+    $display("counts: LAT_MAX of single windows%s, %0d records, HIST_DROP %0d", single_latencies,
+             records_received, predict_hist_drop);
+    report_latency();
+  endtask
+
   // Every register at its reset value
   task automatic check_reset_values();
     logic [6:0] unlisted [7] = '{7'h09, 7'h0F, 7'h19, 7'h1B, 7'h20, 7'h40, 7'h7F};
@@ -1707,6 +1766,7 @@ module chinook_acq_tb;
       "domains":  run_domains();
       "spi":      run_spi();
       "bist":     run_bist();
+      "counts":   run_counts();
       default:    fail({"unknown test ", test_name});
     endcase
 

@@ -180,6 +180,31 @@ module fit_engine_tb;
     if (missing != "") fail({"cannot read from ", case_dir, ":", missing});
   endtask
 
+  // Fourth-iteration case typed in from the Fit engine rules
+  // One row for every phase, with taps of up to -2 that triple the peak from one iteration to the
+  // next, takes the fourth peak to 42048 at k = 4. Residual 3 then ends at 115379, less than 16384
+  // below saturation, so losing bit 15 of pu or bit 10 of T[2] in that lane sets rec_sat.
+  localparam logic [127:0] EXTREME_ROW = 128'h4000_8002_8008_3020_0040_0240_07ff_ec00;
+  localparam logic [95:0]  EXTREME_SAMPLES = 96'h2dd_9e7_cfd_c6a_fcf_072_7e7_78a;
+  localparam int EXTREME_COUNTS [4] = '{2023, 5470, 14844, 42048};
+  localparam int EXTREME_CENTROIDS [4] = '{35, 0, 133, 225};
+
+  task automatic load_extreme();
+    foreach (windows[i]) windows[i] = '1;
+    foreach (ion_file[i]) ion_file[i] = '1;
+    foreach (record_file[i]) record_file[i] = '1;
+    foreach (templates[i]) templates[i] = EXTREME_ROW;
+    fit_min_file[0] = 32'd1;
+    for (int w = 0; w < 6; w++) begin
+      logic [23:0] timestamp = 24'h12_3450 + 24'(w);
+      logic        copy = 1'(w);
+      windows[w] = {7'd0, copy, timestamp, EXTREME_SAMPLES};
+      for (int i = 0; i < 4; i++)
+        ion_file[4 * w + i] = {16'(w), 7'd0, 9'(EXTREME_CENTROIDS[i]), 16'(EXTREME_COUNTS[i]), 16'd0};
+      record_file[w] = {timestamp, 3'd4, 9'(EXTREME_CENTROIDS[0]), 16'(EXTREME_COUNTS[0]), copy, 11'd0};
+    end
+  endtask
+
   // Cross-check the files and index the ions by window
   task automatic index_cases();
     foreach (templates[i])
@@ -485,7 +510,8 @@ module fit_engine_tb;
     if (random_state == 0) random_state = 1;
     slot_phase = seed % 2;
 
-    load_cases();
+    if (test_name == "extreme") load_extreme();
+    else load_cases();
     if (errors == 0) index_cases();
 
     if (errors == 0) begin
@@ -495,6 +521,7 @@ module fit_engine_tb;
 
       case (test_name)
         "all":        run_all();
+        "extreme":    run_backtoback();
         "backtoback": run_backtoback();
         "ignored":    run_ignored();
         "reset":      run_reset();

@@ -3,7 +3,8 @@ module mbist_collar #(
   parameter int ADDR_BITS     = 9,
   parameter int DATA_BITS     = 32,
   parameter bit TWO_PORT      = 1'b1,
-  parameter int COMPARE_DELAY = 2
+  parameter int COMPARE_DELAY = 2,
+  parameter bit SPLIT_COMPARE = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -95,10 +96,39 @@ module mbist_collar #(
   end
 
   logic [DATA_BITS-1:0] expected_word;
+  logic [DATA_BITS-1:0] difference;
   logic                 mismatch;
+  logic                 compare;
 
   assign expected_word = {{(DATA_BITS-1){expected[COMPARE_DELAY-1]}}, expected_bit0[COMPARE_DELAY-1]};
-  assign mismatch      = |(read_data ^ expected_word);
+  assign difference    = read_data ^ expected_word;
+
+  if (SPLIT_COMPARE) begin : g_split
+    // Read data that comes straight from the macro leaves too little of the cycle for the whole
+    // reduction, so bytes are compared in the first cycle and combined in the next.
+    localparam int GROUPS = DATA_BITS / 8;
+
+    logic [GROUPS-1:0] group_mismatch;
+    logic              check_late;
+
+    always_ff @(posedge collar_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_mismatch <= '0;
+        check_late     <= 1'b0;
+      end else begin
+        for (int group = 0; group < GROUPS; group++) begin
+          group_mismatch[group] <= |difference[group*8 +: 8];
+        end
+        check_late <= check[COMPARE_DELAY-1];
+      end
+    end
+
+    assign mismatch = |group_mismatch;
+    assign compare  = check_late;
+  end else begin : g_direct
+    assign mismatch = |difference;
+    assign compare  = check[COMPARE_DELAY-1];
+  end
 
   // Sticky fail
   always_ff @(posedge collar_clk or negedge rst_n) begin
@@ -106,7 +136,7 @@ module mbist_collar #(
       fail <= 1'b0;
     end else if (cmd_clear) begin
       fail <= 1'b0;
-    end else if (check[COMPARE_DELAY-1] & mismatch) begin
+    end else if (compare & mismatch) begin
       fail <= 1'b1;
     end
   end

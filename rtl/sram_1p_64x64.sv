@@ -37,14 +37,16 @@ module sram_1p_64x64 (
   logic [5:0]  collar_addr;
   logic        collar_data;
 
-  // The collar compares the macro output directly, since the 5.2 ns access leaves room for it.
+  // The collar compares the macro output directly, over two cycles, since the 5.5 ns access
+  // leaves too little for the whole 64-bit reduction.
   // The two port B outputs of the collar stay open on a single-port macro.
   /* verilator lint_off PINCONNECTEMPTY */
   mbist_collar #(
     .ADDR_BITS    (6),
     .DATA_BITS    (64),
     .TWO_PORT     (1'b0),
-    .COMPARE_DELAY(1)
+    .COMPARE_DELAY(1),
+    .SPLIT_COMPARE(1'b1)
   ) u_collar (
     .clk           (clk),
     .rst_n         (rst_n),

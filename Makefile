@@ -1,0 +1,128 @@
+# Chinook-ACQ physical flow, by level (LEVEL=fit_engine or chinook_acq)
+
+LEVEL ?= fit_engine
+THREADS ?= 4
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
+FLOW := flow
+ENGINE_VIEWS := $(BUILD_ROOT)/fit_engine/views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# build/ may be a link into the cache whose target does not exist yet.
+ifneq ($(shell test -L $(BUILD_ROOT) && echo link),)
+  $(shell mkdir -p "$$(readlink -m $(BUILD_ROOT))")
+endif
+
+# Sources
+# The RTL list is the level's design description where it exists.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+  RTL_FILES := $(wildcard rtl/*.sv)
+endif
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_MODES := $(wildcard constraints/$(LEVEL).*.sdc)
+SETTINGS := $(FLOW)/$(LEVEL)/settings.tcl
+COMMON := $(FLOW)/common.tcl $(FLOW)/tracks.tcl $(SETTINGS)
+
+ifeq ($(LEVEL),chinook_acq)
+  LEVEL_VIEWS := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib \
+    $(ENGINE_VIEWS)/fit_engine_cell_area.txt $(ENGINE_VIEWS)/fit_engine_scan.txt
+  FLOORPLAN_SCRIPTS := $(FLOW)/chinook_acq/floorplan.tcl $(FLOW)/chinook_acq/pad_ring.tcl
+else
+  LEVEL_VIEWS :=
+  FLOORPLAN_SCRIPTS := $(FLOW)/fit_engine/floorplan.tcl
+endif
+
+export LEVEL BUILD THREADS RTL_FILES ENGINE_VIEWS
+export FLOW_DIR := $(FLOW)
+export SDC := $(SDC_FUNC)
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+
+# Tools write a log beside each checkpoint; a failed stage leaves no checkpoint.
+run = mkdir -p $(BUILD)/logs && $(1) 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+
+.PHONY: synth floorplan scan pdn global_place place views place-all clean FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+global_place: $(BUILD)/5_global_place.odb
+place: $(BUILD)/6_place.odb
+
+place-all:
+	$(MAKE) LEVEL=fit_engine place views
+	$(MAKE) LEVEL=chinook_acq place
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds
+# a hash of the inputs and is rewritten only when that hash changes.
+define stamp
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/abc.script $(SETTINGS),$(RTL_FILES)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOORPLAN_SCRIPTS) $(SDC_FUNC) $(LEVEL_VIEWS),$(THREADS)))
+$(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/scan.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC) $(LEVEL_VIEWS),$(THREADS)))
+$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb $(COMMON) $(FLOW)/$(LEVEL)/pdn.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
+
+# Stages
+$(BUILD)/1_synth.v: $(BUILD)/synth.hash
+	$(call run,$(YOSYS) -c $(FLOW)/synth.tcl,1_synth)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run,$(OPENROAD) $(FLOW)/$(LEVEL)/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.hash
+	$(call run,$(OPENROAD) $(FLOW)/scan.tcl,3_scan)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.hash
+	$(call run,$(OPENROAD) $(FLOW)/$(LEVEL)/pdn.tcl,4_pdn)
+
+$(BUILD)/5_global_place.odb: $(BUILD)/global_place.hash
+	$(call run,$(OPENROAD) $(FLOW)/global_place.tcl,5_global_place)
+
+# Detailed placement and its picture, then every mode's constraints on the placed design,
+# setup at the slow corner and hold at the fast one, each in a session of its own
+$(BUILD)/6_place.odb: $(BUILD)/place.hash
+	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,6_place)
+	@rm -f $(BUILD)/reports/place_modes.rpt
+	@for sdc in $(SDC_MODES); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode#$(LEVEL).}; \
+	    for corner in slow fast; do \
+	        $(call run,SDC=$$sdc MODE=$$mode CORNER=$$corner $(OPENROAD) $(FLOW)/check_mode.tcl,check_$${mode}_$$corner); \
+	    done; \
+	done
+	@cat $(BUILD)/reports/place.rpt $(BUILD)/reports/place_modes.rpt
+
+# Engine views for the chip
+# Each corner is written in a session of its own, since a session with several corners gives
+# every view the slow corner's clock-to-output.
+ifeq ($(LEVEL),fit_engine)
+LEVEL_VIEWS_SELF := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib
+$(eval $(call stamp,views,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/fit_engine/views.tcl $(SDC_FUNC),$(THREADS)))
+$(ENGINE_VIEWS)/fit_engine.lef: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	$(call run,VIEW=lef $(OPENROAD) $(FLOW)/fit_engine/views.tcl,views_lef)
+$(ENGINE_VIEWS)/fit_engine_%.lib: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	$(call run,VIEW=$* CORNER=$* $(OPENROAD) $(FLOW)/fit_engine/views.tcl,views_$*)
+views: $(LEVEL_VIEWS_SELF)
+else
+$(ENGINE_VIEWS)/%: FORCE
+	$(MAKE) LEVEL=fit_engine views
+endif
+
+clean:
+	rm -rf $(BUILD)

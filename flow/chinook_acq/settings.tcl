@@ -1,0 +1,68 @@
+# chinook_acq settings by stage
+
+# synthesis
+set clock_period_ns 8.5106
+set keep_modules {}
+
+# floorplan
+# Distances in um. The pad row sits io_offset from the die edge, leaving room for the bond
+# pads and the seal ring, and the core ring fills ring_space between the pads and the core.
+set io_offset 120
+set pad_depth 180
+set pad_pitch 80
+set supply_filler 10
+set ring_space 55
+set utilisation 0.52
+set macro_halo 20
+set band_channel 120
+set band_gap 40
+set band_west 120
+set corridor 40
+set engine_west 100
+set stack_gap 40
+set stack_channel 60
+set east_end_min 150
+
+# pad ring
+# West and east rows are listed from south to north, north and south rows from west to east.
+# Supply pads are named by kind, and a bar marks where a row's spare length goes.
+set pad_rows(west) {
+    adc_marker adc_data[0] adc_data[1] adc_data[2] adc_data[3] IOVDD IOVSS
+    adc_data[4] adc_data[5] adc_data[6] adc_data[7] adc_data[8] adc_data[9] adc_clk
+    adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15] IOVSS IOVDD
+    adc_data[16] adc_data[17] adc_data[18] adc_data[19]
+}
+set pad_rows(east) {
+    | host_ready out_data[0] out_data[1] out_data[2] IOVDD IOVSS
+    out_data[3] out_data[4] out_data[5] out_data[6] out_data[7] host_clk out_clk out_valid
+    out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] IOVSS IOVDD
+    out_data[13] out_data[14] out_data[15] out_frame |
+}
+set pad_rows(north) {VDD VSS | rst_n test_mode core_clk VDD VSS scan_en irq | VDD VSS}
+set pad_rows(south) {VDD VSS | spi_cs_n spi_sclk VDD VSS spi_mosi spi_miso | VDD VSS}
+
+# power grid
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_offset 5.0
+set strap_width 2.2
+set strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+set template_strap_pitch 10.0
+
+# scan
+# Chains enter on adc_data[7:0] and leave on out_data[7:0]. A chain whose input pad feeds an
+# engine's scan input in the RTL runs through that engine.
+set scan_enable {pad scan_en}
+set scan_inputs {}
+set scan_outputs {}
+for {set index 0} {$index < 8} {incr index} {
+    lappend scan_inputs [list pad adc_data\[$index\]]
+    lappend scan_outputs [list pad out_data\[$index\]]
+}
+set scan_row_height 37.8
+
+# placement
+set place_density 0.60
+set propagated_clocks {adc_clk host_clk out_clk}

@@ -1,0 +1,247 @@
+# Kit views, corners and parasitic estimates read by every OpenROAD stage
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# Physical views
+set lef_files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+if {$level eq "chinook_acq"} {
+    lappend lef_files $kit/sg13g2_io/lef/sg13g2_io.lef
+    # The kit ships no bond pad view, so we read the one that its OpenROAD platform carries.
+    lappend lef_files $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+    foreach master $sram_masters {
+        lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+    }
+    lappend lef_files $::env(ENGINE_VIEWS)/fit_engine.lef
+}
+foreach lef $lef_files {
+    read_lef $lef
+}
+
+# Timing corners
+set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+if {$level eq "chinook_acq"} {
+    lappend corner_libs(slow) $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    lappend corner_libs(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+    foreach master $sram_masters {
+        lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    }
+    lappend corner_libs(slow) $::env(ENGINE_VIEWS)/fit_engine_slow.lib
+    lappend corner_libs(fast) $::env(ENGINE_VIEWS)/fit_engine_fast.lib
+}
+# A session that writes one corner's view, or judges the host link's forwarded clock, loads
+# only that corner. With both loaded, a generated clock's latency mixes the corners.
+set corners {slow fast}
+if {[info exists ::env(CORNER)]} {
+    set corners $::env(CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Cells the tools must not pick
+# Pads would otherwise serve the resizer as buffers, and the clock gates are placed only
+# where the RTL puts them.
+set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+proc apply_dont_use {} {
+    foreach pattern $::dont_use_cells {
+        set cells [get_lib_cells -quiet */$pattern]
+        if {[llength $cells] > 0} {
+            set_dont_use $cells
+        }
+    }
+}
+
+set signal_layers Metal2-Metal5
+
+# Layer RC
+# These are the kit platform's correlated values. Sign-off extracts the slow corner with
+# maximum and the fast corner with minimum RC, about 11% either side, so we scale them alike.
+proc set_parasitic_rc {} {
+    set layer_rc {
+        Metal1 8.54576e-03 1.0e-10
+        Metal2 2.53519e-03 1.69121e-04
+        Metal3 1.54329e-03 1.82832e-04
+        Metal4 6.31424e-04 1.66454e-04
+        Metal5 6.84051e-04 8.57431e-05
+    }
+    set via_resistance {Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 4.0e-04 TopVia2 2.2e-04}
+    foreach {corner scale} {slow 1.11 fast 0.89} {
+        if {$corner ni $::corners} continue
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer \
+                -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} $via_resistance {
+            set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance [expr {2.48603e-03 * $scale}] -capacitance [expr {1.44812e-04 * $scale}]
+    }
+}
+
+# Design checks shared by the stages
+
+# Before the clock tree, the clocks named in the level's settings are propagated through
+# their pads. The host link compares its data with out_clk, and the ADC inputs are timed
+# against adc_clk at its pad, so both sides of these checks need the pad and mux delays.
+proc propagate_interface_clocks {} {
+    if {![info exists ::propagated_clocks]} return
+    set clocks [get_clocks -quiet $::propagated_clocks]
+    if {[llength $clocks] > 0} {
+        set_propagated_clock $clocks
+    }
+}
+
+# The flow leaves scan_en free, so that repair buffers its net and times the shift paths.
+# It is timed from the first clock's edge with no input delay. Sign-off holds it by case
+# analysis in the functional modes.
+proc free_scan_enable {} {
+    set port [get_ports -quiet scan_en]
+    if {[llength $port] > 0} {
+        unset_case_analysis $port
+        set_input_delay 0.0 -clock [lindex [all_clocks] 0] $port
+    }
+}
+
+proc load_checkpoint {odb} {
+    read_db $odb
+    set_parasitic_rc
+    read_constraints
+}
+
+# Every SDC command that names nothing stops the stage, and so does any other warning
+# from the timer while the constraints are read. OpenSTA only warns about an empty
+# match, so the object finders are wrapped while the constraints are read.
+proc read_constraints {} {
+    set finders {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach finder $finders {
+        rename $finder ::flow_sdc_$finder
+        proc $finder {args} [format {
+            set found [::flow_sdc_%s {*}$args]
+            if {"-quiet" ni $args && [llength $found] == 0} {
+                error "constraint names nothing: %s $args"
+            }
+            return $found
+        } $finder $finder]
+    }
+    utl::teeStringBegin
+    set failed [catch {
+        foreach sdc $::env(SDC) {
+            read_sdc $sdc
+        }
+    } message]
+    set text [utl::teeStringEnd]
+    foreach finder $finders {
+        rename $finder {}
+        rename ::flow_sdc_$finder $finder
+    }
+    if {$failed} {
+        error $message
+    }
+    if {[regexp -line {^\[WARNING STA-\d+\].*$} $text warning]} {
+        error "constraints: $warning"
+    }
+}
+
+proc check_constrained {{mode func}} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set text [utl::teeStringEnd]
+    set report $::reports/check_setup_$mode.rpt
+    set channel [open $report w]
+    puts -nonewline $channel $text
+    close $channel
+    set count 0
+    foreach {-> number} [regexp -all -inline -line {^Warning: There (?:is|are) (\d+)} $text] {
+        incr count $number
+    }
+    if {$count > 0} {
+        error "check_setup found $count problems, see $report"
+    }
+}
+
+proc check_supply_pins {} {
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "[llength $missing] supply pins are unconnected, first: [lrange $missing 0 9]"
+    }
+}
+
+proc check_macro_placement {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isPad]} continue
+        set name [$inst getName]
+        if {![$inst isFixed]} {
+            error "$name is not fixed"
+        }
+        set box [$inst getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+            error "$name lies outside the die"
+        }
+        if {$x1 % $grid || $y1 % $grid} {
+            error "$name is off the manufacturing grid"
+        }
+        if {[$master isBlock] && [$inst getOrient] ni {R0 MX MY R180}} {
+            error "$name is rotated ([$inst getOrient])"
+        }
+        foreach other $boxes {
+            lassign $other other_name ox1 oy1 ox2 oy2
+            if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+                error "$name overlaps $other_name"
+            }
+        }
+        if {![$master isCover]} {
+            lappend boxes [list $name $x1 $y1 $x2 $y2]
+        }
+    }
+}
+
+# Synthesis leaves ABC's buffers in the netlist; the resizer places its own.
+# Only ABC's are named, since remove_buffers without names strips every buffer.
+proc remove_synthesis_buffers {} {
+    set buffers {}
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match sg13g2_buf_* [get_property $inst ref_name]] && [regexp {(^|/)_\d+_$} [get_full_name $inst]]} {
+            lappend buffers $inst
+        }
+    }
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+}
+
+proc write_checkpoint {odb} {
+    write_db $odb
+}

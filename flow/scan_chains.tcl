@@ -1,0 +1,379 @@
+# Scan chain stitching, shared by the scan and placement stages
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return [lsort -command compare_names $flops]
+}
+
+proc compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Each flop's clock tree, named by the first driver that is not a buffer, an inverter or a
+# clock gate, and whether the flop sees that clock inverted. A chain that passes from one tree
+# to another needs a lock-up latch.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list [[lindex [$net getBTerms] 0] getName] $inverted]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set net [[$cell findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            return [list [$cell getName] $inverted]
+        }
+    }
+    return [list "" $inverted]
+}
+
+proc clock_tree_root {inst} {
+    lindex [clock_source $inst] 0
+}
+
+# Serpentine order over rows of the given height, so that each link is short.
+proc location_order {flops row_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $row_height)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $item 3]
+    }
+    return $ordered
+}
+
+# Splits an ordered list into count parts whose lengths differ by one at most.
+proc split_even {items count} {
+    set parts {}
+    set total [llength $items]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+        set end [expr {($index + 1) * $total / $count}]
+        lappend parts [lrange $items $start [expr {$end - 1}]]
+        set start $end
+    }
+    return $parts
+}
+
+# A chain must not end on the first stage of a synchroniser, so such a flop moves one place up.
+proc avoid_synchroniser_end {chain} {
+    set last [lindex $chain end]
+    if {[llength $chain] > 1 && [regexp {(sync|reset_sync).*stage_1} [$last getName]]} {
+        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    }
+    return $chain
+}
+
+proc lockup_latch {from_flop index} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_dllrq_1]
+    set name scan_lockup_$index
+    set latch [$block findInst $name]
+    if {$latch eq "NULL"} {
+        set latch [odb::dbInst_create $block $master $name]
+        connect_pin $latch RESET_B [tie_high_net]
+    }
+    connect_pin $latch GATE_N [[$from_flop findITerm CLK] getNet]
+    return $latch
+}
+
+proc tie_high_net {} {
+    set block [ord::get_db_block]
+    set inst [$block findInst scan_tie_high]
+    if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_tie_high]
+        [$inst findITerm L_HI] connect [odb::dbNet_create $block scan_tie_high]
+    }
+    return [[$inst findITerm L_HI] getNet]
+}
+
+# The chain's output port is tied low in the RTL. The first stitch puts a buffer from the
+# last flop in the tie's place, and later stitches only move the buffer's input.
+proc drive_scan_output {port_name source_net} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] ""} scan_out_buffer_$port_name]
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        set net [port_net $port_name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set cell [$iterm getInst]
+            $iterm disconnect
+            if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
+                odb::dbInst_destroy $cell
+            }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+        [$buffer findITerm X] connect $net
+    }
+    connect_pin $buffer A $source_net
+    return $buffer
+}
+
+proc remove_lockup_latches {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set net [[$inst findITerm Q] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}
+
+# New cells start at the flop that they follow, for the legaliser to move.
+proc place_beside {inst reference} {
+    if {[$inst isPlaced] || ![$reference isPlaced]} return
+    lassign [$reference getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Chain ends by port: a port of the level, or a pad of the chip, whose core-side net feeds the
+# chain or whose test mux takes the chain's last bit.
+proc pad_of_port {name} {
+    set net [port_net $name]
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "scan: no pad on port $name"
+}
+
+proc chain_input_net {spec} {
+    lassign $spec kind name
+    if {$kind eq "port"} {
+        return [port_net $name]
+    }
+    return [[[pad_of_port $name] findITerm p2c] getNet]
+}
+
+proc chain_sink {spec} {
+    lassign $spec kind name
+    if {$kind eq "port"} {
+        return $spec
+    }
+    set core_net [[[pad_of_port $name] findITerm c2p] getNet]
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin [$iterm getInst] A1]
+        }
+    }
+    error "scan: nothing drives the pad of $name"
+}
+
+# A chain whose output pad takes an engine's scan output in the RTL runs through that engine,
+# and the chip's flops of the chain come ahead of the engine's matching scan input.
+proc engine_scan_input {sink} {
+    lassign $sink kind inst pin
+    if {$kind ne "pin"} {
+        return ""
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set net [unbuffered_net $net]
+    foreach iterm [$net getITerms] {
+        set engine [$iterm getInst]
+        set name [[$iterm getMTerm] getName]
+        if {[[$engine getMaster] isBlock] && [regexp {^scan_out(\[\d+\])$} $name -> bit]} {
+            return [list pin $engine scan_in$bit]
+        }
+    }
+    return ""
+}
+
+# The net behind any buffers that placement put in front of a pin
+proc unbuffered_net {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Links one chain from its input net through the flops to its sink, with a lock-up latch
+# wherever the clock tree changes and ahead of an engine.
+proc stitch_chain {flops input_net sink {latch_index 0}} {
+    set previous $input_net
+    set previous_flop ""
+    foreach inst $flops {
+        if {$previous_flop ne "" && [clock_tree_root $previous_flop] ne [clock_tree_root $inst]} {
+            set latch [lockup_latch $previous_flop $latch_index]
+            connect_pin $latch D $previous
+            place_beside $latch $previous_flop
+            set previous [pin_net $latch Q]
+            incr latch_index
+        }
+        connect_pin $inst SCD $previous
+        set previous [pin_net $inst Q]
+        set previous_flop $inst
+    }
+    lassign $sink kind target pin
+    if {$kind eq "port"} {
+        set buffer [drive_scan_output $target $previous]
+        if {$previous_flop ne ""} {
+            place_beside $buffer $previous_flop
+        }
+        return $latch_index
+    }
+    if {[[$target getMaster] isBlock] && $previous_flop ne ""} {
+        set latch [lockup_latch $previous_flop $latch_index]
+        connect_pin $latch D $previous
+        place_beside $latch $previous_flop
+        set previous [pin_net $latch Q]
+        incr latch_index
+    }
+    connect_pin $target $pin $previous
+    return $latch_index
+}
+
+# Orders the flops by clock tree, with inverted clocks ahead so that no flop captures on the
+# same edge a bit that its neighbour launched, then by place or by name, and fills the
+# chains so that their lengths, engines included, differ as little as possible.
+proc stitch_scan_chains {by_location} {
+    upvar #0 scan_enable enable scan_inputs inputs scan_outputs outputs scan_row_height row_height
+    remove_lockup_latches
+    set flops [scan_flops]
+    connect_scan_enable $flops [chain_input_net $enable]
+
+    set groups [dict create]
+    foreach inst $flops {
+        lassign [clock_source $inst] root inverted
+        dict lappend groups [list $root [expr {!$inverted}]] $inst
+    }
+    set ordered {}
+    foreach key [lsort [dict keys $groups]] {
+        set members [dict get $groups $key]
+        if {$by_location} {
+            set members [location_order $members $row_height]
+        }
+        lappend ordered {*}$members
+    }
+
+    set chains [llength $inputs]
+    set ends {}
+    set fixed 0
+    foreach input $inputs output $outputs {
+        set net [chain_input_net $input]
+        set sink [chain_sink $output]
+        set engine [engine_scan_input $sink]
+        if {$engine ne ""} {
+            set length [engine_chain_length]
+            lappend ends [list $net $engine $length]
+        } else {
+            set length 0
+            lappend ends [list $net $sink 0]
+        }
+        incr fixed $length
+    }
+    set target [expr {double([llength $ordered] + $fixed) / $chains}]
+    set boundary 0.0
+    set start 0
+    set index 0
+    set latches 0
+    set channel [open $::reports/scan_chains.rpt w]
+    puts $channel [format "%-6s %10s %12s %8s  %s" chain "own flops" "engine flops" total "first ... last"]
+    foreach end $ends {
+        lassign $end net sink length
+        set boundary [expr {$boundary + max(0.0, $target - $length)}]
+        if {$index == $chains - 1} {
+            set stop [llength $ordered]
+        } else {
+            set stop [expr {min([llength $ordered], max($start, int(round($boundary))))}]
+        }
+        set chain [avoid_synchroniser_end [lrange $ordered $start [expr {$stop - 1}]]]
+        set latches [stitch_chain $chain $net $sink $latches]
+        set first [expr {[llength $chain] ? [[lindex $chain 0] getName] : "-"}]
+        set last [expr {[llength $chain] ? [[lindex $chain end] getName] : "-"}]
+        puts $channel [format "%-6d %10d %12d %8d  %s ... %s" $index [llength $chain] $length \
+            [expr {[llength $chain] + $length}] $first $last]
+        set start $stop
+        incr index
+    }
+    puts $channel "lock-up latches $latches"
+    close $channel
+}
+
+# Flops on each of an engine's chains, from the engine's views
+proc engine_chain_length {} {
+    set channel [open $::env(ENGINE_VIEWS)/fit_engine_scan.txt]
+    lassign [read $channel] flops chains
+    close $channel
+    return [expr {$flops / $chains}]
+}
+
+proc connect_scan_enable {flops enable_net} {
+    foreach inst $flops {
+        connect_pin $inst SCE $enable_net
+    }
+}

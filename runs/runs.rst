@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+with 5% OCV and the locked uncertainties, on placement-estimated parasitics
+unless the stage says otherwise. Area is standard-cell area.
+
+============ ============== ========== ========= ======= ======== ========== ====== ============ ============
+run          level          stage      WNS (ns)  TNS     hold     overflow   DRC    area (um2)   record
+============ ============== ========== ========= ======= ======== ========== ====== ============ ============
+trial-1      fit_engine     synthesis  -0.54     \-      \-       \-         \-     0.212e6      trial.rst
+trial-2      fit_engine     placement  +0.074    0.000   +0.168   \-         \-     249,643      trial.rst
+trial-3      chinook_acq    synthesis  \-        \-      \-       \-         \-     \-           trial.rst
+trial-4      fit_engine     placement  -0.042    -0.042  +0.169   \-         \-     253,575      trial.rst
+trial-5      chinook_acq    placement  -4.130    -77.88  -0.742   \-         \-     438,022      trial.rst
+============ ============== ========== ========= ======= ======== ========== ====== ============ ============
+
+trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
+no buffering of the Booth digit flops). Routing has not been run, so there
+is no overflow or DRC figure yet.

@@ -39,8 +39,8 @@ in `runs/trial.rst`.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/fit_engine.rst`), the reference model and its cases, the full RTL with
+Closed: the Chinook-ACQ specification, its interface specification and its
+Fit engine section (all under `doc/`), the reference model and its cases, the full RTL with
 both testbenches passing, the flow through placement at both levels, and the
 constraints of every mode read clean by `signoff --early`.
 

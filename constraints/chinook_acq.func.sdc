@@ -21,7 +21,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
 create_clock -name host_clk -period 20.0 [get_ports host_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
-# out_clk is host_clk itself, passed through the edge mux of its pad bit as a select.
+# out_clk is host_clk itself, passed through the edge mux of its pad bit as a select. Its
+# latency is traced through that select alone, not through the flops in front of the mux.
 create_generated_clock -name out_clk -combinational -source [get_ports host_clk] [get_ports out_clk]
 # out_clk and its data leave on the same host_clk edge and share that clock's jitter, so only
 # on-chip uncertainty is added.
@@ -91,8 +92,8 @@ set_false_path -rise_from [get_clocks host_clk] -fall_to [get_clocks out_clk]
 # A word that leaves on a falling edge is never compared with a rising edge of out_clk.
 set_false_path -fall_from [get_clocks host_clk] -rise_to [get_clocks out_clk]
 # The two flops in front of the out_clk pad hold 0 and 1, so out_clk changes only through the
-# edge mux select, which its generated clock times. Their own paths to the pad are only
-# bounded, by one host_clk cycle.
+# edge mux select, which its generated clock times. Their own paths to the pad are bounded
+# by one host_clk cycle.
 set out_clk_pad [get_cells -of_objects [get_nets out_clk] -filter {ref_name =~ sg13g2_IOPad*}]
 set test_mux [driver_cell [get_pins -of_objects $out_clk_pad -filter {direction == input}]]
 set edge_mux [driver_cell [get_pins -of_objects $test_mux -filter {lib_pin_name == A0}]]

@@ -93,7 +93,7 @@ proc set_parasitic_rc {} {
     }
 }
 
-# Design checks shared by the stages
+# Checks that every stage makes
 
 # Before the clock tree, the clocks named in the level's settings are propagated through
 # their pads. The host link compares its data with out_clk, and the ADC inputs are timed

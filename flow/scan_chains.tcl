@@ -1,4 +1,4 @@
-# Scan chain stitching, shared by the scan and placement stages
+# Scan chain stitching for the scan and placement stages
 
 proc scan_flops {} {
     set flops {}
@@ -99,19 +99,6 @@ proc location_order {flops row_height} {
     return $ordered
 }
 
-# Splits an ordered list into count parts whose lengths differ by one at most.
-proc split_even {items count} {
-    set parts {}
-    set total [llength $items]
-    set start 0
-    for {set index 0} {$index < $count} {incr index} {
-        set end [expr {($index + 1) * $total / $count}]
-        lappend parts [lrange $items $start [expr {$end - 1}]]
-        set start $end
-    }
-    return $parts
-}
-
 # A chain must not end on the first stage of a synchroniser, so such a flop moves one place up.
 proc avoid_synchroniser_end {chain} {
     set last [lindex $chain end]
@@ -168,14 +155,17 @@ proc drive_scan_output {port_name source_net} {
 }
 
 proc remove_lockup_latches {} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
+    set latches {}
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[string match scan_lockup_* [$inst getName]]} {
-            set net [[$inst findITerm Q] getNet]
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
+            lappend latches $inst
+        }
+    }
+    foreach inst $latches {
+        set net [[$inst findITerm Q] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
         }
     }
 }

@@ -73,9 +73,12 @@ the tree either. An earlier chip placement showed the template macro's read
 data into the BIST compare at -0.636 ns, and the compare was split over two
 cycles in the RTL. The chip's core_clk paths have not been read again since.
 
-The chip die came out close to square, not portrait, and the engines' chains
-are not yet joined into the chip's eight chains (538 flops per chip chain,
-579 per engine chain). Both stay open.
+The chip die came out slightly wider than tall (2,805 by 2,760 um), not
+portrait: the middle row of front end, engine, template stack, engine and
+east logic sets a core width of 2,094.5 um, above the 2,066 um that 52%
+utilisation alone would give. It stays open. In the last flow run the
+engines' two chains of 579 flops each were joined into chip chains 0 to 3,
+which gives eight chains of 829 to 830 flops with 7 lock-up latches.
 
 Not checked
 -----------

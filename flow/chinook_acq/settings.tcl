@@ -66,3 +66,4 @@ set scan_row_height 37.8
 # placement
 set place_density 0.60
 set propagated_clocks {adc_clk host_clk out_clk}
+set pad_launch_ports {out_data[*] out_valid out_frame out_clk}

@@ -44,7 +44,8 @@ Fit engine section (all under `doc/`), the reference model and its cases, the fu
 both testbenches passing, the flow through placement at both levels, and the
 constraints of every mode read clean by `signoff --early`.
 
-Open: scan chain balance across the engines' chains, clock trees, routing,
+Open: the scan-shift simulation through the eight chains (829 to 830 flops
+each in the placed chip), clock trees, routing,
 GDS, the whole sign-off run in every mode, IR drop, the flat-timing,
 four-state and scan-shift scripts, and RTL freeze. `signoff/pending` lists
 every open sign-off item with its figure.

@@ -1,7 +1,7 @@
 # Chinook-ACQ physical flow, by level (LEVEL=fit_engine or chinook_acq)
 
 LEVEL ?= fit_engine
-THREADS ?= 4
+THREADS ?= 6
 BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 FLOW := flow
@@ -30,7 +30,7 @@ COMMON := $(FLOW)/common.tcl $(FLOW)/tracks.tcl $(SETTINGS)
 
 ifeq ($(LEVEL),chinook_acq)
   LEVEL_VIEWS := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib \
-    $(ENGINE_VIEWS)/fit_engine_cell_area.txt $(ENGINE_VIEWS)/fit_engine_scan.txt
+    $(ENGINE_VIEWS)/fit_engine_typ.lib $(ENGINE_VIEWS)/fit_engine_cell_area.txt $(ENGINE_VIEWS)/fit_engine_scan.txt
   FLOORPLAN_SCRIPTS := $(FLOW)/chinook_acq/floorplan.tcl $(FLOW)/chinook_acq/pad_ring.tcl
 else
   LEVEL_VIEWS :=
@@ -48,13 +48,18 @@ YOSYS := yosys
 # Tools write a log beside each checkpoint; a failed stage leaves no checkpoint.
 run = mkdir -p $(BUILD)/logs && $(1) 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: synth floorplan scan pdn global_place place views place-all clean FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route final gds views place-all all signoff clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 global_place: $(BUILD)/5_global_place.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+global_route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 place-all:
 	$(MAKE) LEVEL=fit_engine place views
@@ -75,6 +80,10 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOORPLAN_SCRIPTS) 
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/scan.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC) $(LEVEL_VIEWS),$(THREADS)))
 $(eval $(call stamp,pdn,$(BUILD)/3_scan.odb $(COMMON) $(FLOW)/$(LEVEL)/pdn.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
+$(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,final,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 
 # Stages
@@ -106,12 +115,68 @@ $(BUILD)/6_place.odb: $(BUILD)/place.hash
 	done
 	@cat $(BUILD)/reports/place.rpt $(BUILD)/reports/place_modes.rpt
 
+$(BUILD)/7_cts.odb: $(BUILD)/cts.hash
+	$(call run,$(OPENROAD) $(FLOW)/cts.tcl,7_cts)
+	@for sdc in $(filter-out $(SDC_FUNC),$(SDC_MODES)); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode#$(LEVEL).}; \
+	    $(call run,SDC=$$sdc MODE=$$mode $(OPENROAD) $(FLOW)/cts_modes.tcl,7_cts_$$mode); \
+	done
+
+$(BUILD)/8_global_route.odb: $(BUILD)/global_route.hash
+	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,8_global_route)
+
+$(BUILD)/9_route.odb: $(BUILD)/route.hash
+	$(call run,$(OPENROAD) $(FLOW)/detail_route.tcl,9_route)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)
+
+# GDS
+# KLayout streams the final DEF and puts the kit's cell layouts in place of their abstracts.
+# The technology file that it reads names its LEF files relative to the DEF's folder.
+GDS_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+ifeq ($(LEVEL),chinook_acq)
+  SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+  GDS_LEFS += $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+    $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) $(abspath $(ENGINE_VIEWS))/fit_engine.lef
+  GDS_CELLS += $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+    $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds) $(abspath $(BUILD_ROOT))/fit_engine/final.gds
+endif
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(if $(filter chinook_acq,$(LEVEL)),$(BUILD_ROOT)/fit_engine/final.gds)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
+	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(BUILD)/logs/gds_tech.log 2>&1
+	$(call run,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD)/merged.gds \
+	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds_merge)
+ifeq ($(LEVEL),chinook_acq)
+	# The seal ring takes the die's outline, inside the 120 um between the pads and the edge.
+	die=($$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(BUILD)/final.def)); \
+	$(call run,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	    -rd width=$${die[0]} -rd height=$${die[1]} -rd input=$(BUILD)/merged.gds -rd output=$@ \
+	    -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py,gds_seal)
+else
+	mv $(BUILD)/merged.gds $@
+endif
+
+all:
+	$(MAKE) LEVEL=fit_engine gds views
+	$(MAKE) LEVEL=chinook_acq gds
+
+# Both levels to GDS, sign-off on each and the project's own checks
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
 # Engine views for the chip
 # Each corner is written in a session of its own, since a session with several corners gives
 # every view the slow corner's clock-to-output.
 ifeq ($(LEVEL),fit_engine)
-LEVEL_VIEWS_SELF := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib
-$(eval $(call stamp,views,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/fit_engine/views.tcl $(SDC_FUNC),$(THREADS)))
+LEVEL_VIEWS_SELF := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib \
+    $(ENGINE_VIEWS)/fit_engine_typ.lib
+$(eval $(call stamp,views,$(BUILD)/final.odb $(COMMON) $(FLOW)/fit_engine/views.tcl $(SDC_FUNC),$(THREADS)))
 $(ENGINE_VIEWS)/fit_engine.lef: $(BUILD)/views.hash
 	@mkdir -p $(@D)
 	$(call run,VIEW=lef $(OPENROAD) $(FLOW)/fit_engine/views.tcl,views_lef)
@@ -122,6 +187,8 @@ views: $(LEVEL_VIEWS_SELF)
 else
 $(ENGINE_VIEWS)/%: FORCE
 	$(MAKE) LEVEL=fit_engine views
+$(BUILD_ROOT)/fit_engine/final.gds: FORCE
+	$(MAKE) LEVEL=fit_engine gds
 endif
 
 clean:

@@ -75,6 +75,15 @@ set_input_delay -clock adc_clk -min 2.5 $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -max 7.5 -add_delay $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -min 2.5 -add_delay $adc_inputs
 
+# Scan inputs
+# adc_data[7:0] also carry the chains' scan inputs to the first flop of each chain. Scan enable
+# is held off here, so those scan data pins select nothing and their paths from the pads are
+# not timed. The synthesised netlist has no scan flops yet and so no such pins.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
+    set_false_path -from $adc_inputs -to $scan_data_pins
+}
+
 # Host link
 # Every output changes on both host_clk edges and must stay within 1.0 ns of out_clk at the pins.
 set link_outputs [get_ports {out_data[*] out_valid out_frame}]
@@ -82,15 +91,26 @@ set_output_delay -clock out_clk -max -1.0 $link_outputs
 set_output_delay -clock out_clk -min 1.0 $link_outputs
 set_output_delay -clock out_clk -clock_fall -max -1.0 -add_delay $link_outputs
 set_output_delay -clock out_clk -clock_fall -min 1.0 -add_delay $link_outputs
-# Data and out_clk leave on the same host_clk edge, so each word is checked against the out_clk
-# edge that it leaves with, not the next one.
-set_multicycle_path 0 -setup -from [get_clocks host_clk] -to $link_outputs
+# Each pad bit has an edge mux selected by host_clk itself, and out_clk comes out of the same
+# structure. A pad changes only when its select switches, since each mux input settles half a
+# cycle before it is selected, so every word leaves through the select on the same host_clk
+# edge as out_clk and is compared with that edge (the specification, section Host link timing).
+# The flops behind the mux inputs keep the default relation, their setup to the out_clk edge
+# that selects them and their hold to the edge that deselects them.
+# The 30 mA pads are exactly the link outputs and out_clk.
+set edge_selects {}
+foreach pad [get_cells * -filter {ref_name == sg13g2_IOPadOut30mA}] {
+    set port_test_mux [driver_cell [get_pins -of_objects $pad -filter {direction == input}]]
+    set port_edge_mux [driver_cell [get_pins -of_objects $port_test_mux -filter {lib_pin_name == A0}]]
+    lappend edge_selects [get_pins -of_objects $port_edge_mux -filter {lib_pin_name == S}]
+}
+set_multicycle_path 0 -setup -from [get_clocks host_clk] -through $edge_selects -to $link_outputs
 # The hold check then falls on that same edge.
-set_multicycle_path -1 -hold -from [get_clocks host_clk] -to $link_outputs
-# A word that leaves on a rising edge is never compared with a falling edge of out_clk.
-set_false_path -rise_from [get_clocks host_clk] -fall_to [get_clocks out_clk]
-# A word that leaves on a falling edge is never compared with a rising edge of out_clk.
-set_false_path -fall_from [get_clocks host_clk] -rise_to [get_clocks out_clk]
+set_multicycle_path -1 -hold -from [get_clocks host_clk] -through $edge_selects -to $link_outputs
+# A word that leaves through the select on a rising edge is never compared with a falling edge of out_clk.
+set_false_path -rise_from [get_clocks host_clk] -through $edge_selects -fall_to [get_clocks out_clk]
+# A word that leaves through the select on a falling edge is never compared with a rising edge of out_clk.
+set_false_path -fall_from [get_clocks host_clk] -through $edge_selects -rise_to [get_clocks out_clk]
 # The two flops in front of the out_clk pad hold 0 and 1, so out_clk changes only through the
 # edge mux select, which its generated clock times. Their own paths to the pad are bounded
 # by one host_clk cycle.

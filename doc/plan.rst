@@ -246,6 +246,29 @@ reset, so out_clk runs whenever host_clk runs. The minimum lengths are given in 
 specification, section Resets, and each covers at least four cycles of the slowest clock that
 the reset must clear.
 
+Host link timing
+----------------
+
+Each east output passes two kit muxes next to its pad, the edge mux and the test mux. The edge
+mux is selected by host_clk itself. It passes the rising-edge flop while host_clk is low and the
+falling-edge flop while host_clk is high. Each flop changes on the edge that turns the mux away
+from it, so its new value waits half a cycle at the mux input before the next edge selects it.
+A pad therefore changes only when the select switches. ``out_clk`` is bit 18 of the same
+structure with 0 in the rising flop and 1 in the falling flop, so it switches on the same edge
+and through the same cells as the words it carries.
+
+The constraints follow this. A word that leaves through the select is compared with the
+``out_clk`` edge that it leaves with (multicycle 0 for setup and -1 for hold) and never with the
+opposite edge. The path from each flop through its mux input keeps the default relation: it
+must settle before the edge that selects it, half a cycle after launch, and must not reach the
+mux before the launching edge has switched the select away. The testbench's link receiver
+takes each word with the ``out_clk`` edge that it leaves with, in every run that reads the
+link, so a word that left on the wrong edge would fail the packet checks.
+
+The nineteen selects hang on one net of their own, driven by a buffer beside the host_clk pad.
+The tree builder and the repairs leave that net and the mux-to-pad nets alone, so the words and
+``out_clk`` differ only by the select net's wire and the pads' own spread.
+
 Floorplan
 ---------
 

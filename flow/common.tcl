@@ -27,15 +27,19 @@ foreach lef $lef_files {
 # Timing corners
 set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corner_libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 if {$level eq "chinook_acq"} {
     lappend corner_libs(slow) $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
     lappend corner_libs(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+    lappend corner_libs(typ) $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
     foreach master $sram_masters {
         lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
         lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+        lappend corner_libs(typ) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
     }
-    lappend corner_libs(slow) $::env(ENGINE_VIEWS)/fit_engine_slow.lib
-    lappend corner_libs(fast) $::env(ENGINE_VIEWS)/fit_engine_fast.lib
+    foreach corner {slow fast typ} {
+        lappend corner_libs($corner) $::env(ENGINE_VIEWS)/fit_engine_$corner.lib
+    }
 }
 # A session that writes one corner's view, or judges the host link's forwarded clock, loads
 # only that corner. With both loaded, a generated clock's latency mixes the corners.
@@ -79,7 +83,7 @@ proc set_parasitic_rc {} {
         Metal5 6.84051e-04 8.57431e-05
     }
     set via_resistance {Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 4.0e-04 TopVia2 2.2e-04}
-    foreach {corner scale} {slow 1.11 fast 0.89} {
+    foreach {corner scale} {slow 1.11 fast 0.89 typ 1.0} {
         if {$corner ni $::corners} continue
         foreach {layer resistance capacitance} $layer_rc {
             set_layer_rc -corner $corner -layer $layer \
@@ -244,4 +248,29 @@ proc remove_synthesis_buffers {} {
 
 proc write_checkpoint {odb} {
     write_db $odb
+}
+
+# Setup repair can string dozens of rebuffer cells in series on a side path and then fail on
+# it. Every rebuffer cell that drives or is driven by another one is taken out again, by name,
+# since remove_buffers without names strips every buffer.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && [string match rebuffer* [$driver getName]]} {
+            dict set chained [$inst getName] 1
+            dict set chained [$driver getName] 1
+        }
+    }
+    if {[dict size $chained] > 0} {
+        puts "removing [dict size $chained] chained rebuffer cells"
+        remove_buffers {*}[dict keys $chained]
+    }
 }

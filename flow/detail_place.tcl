@@ -10,6 +10,7 @@ estimate_parasitics -placement
 # Cloning is left out, since a clone of a test clock mux would not carry the arc that the
 # constraints disable on the original.
 repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
+remove_rebuffer_chains
 
 detailed_placement
 optimize_mirroring

@@ -126,7 +126,7 @@ proc tie_high_net {} {
     set inst [$block findInst scan_tie_high]
     if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_tie_high]
-        [$inst findITerm L_HI] connect [odb::dbNet_create $block scan_tie_high]
+        [$inst findITerm L_HI] connect [odb::dbNet_create $block scan_tie_high_net]
     }
     return [[$inst findITerm L_HI] getNet]
 }
@@ -139,6 +139,13 @@ proc drive_scan_output {port_name source_net} {
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
         set net [port_net $port_name]
+        # Synthesis may tie several scan outputs from one cell, and each needs a net of its own.
+        if {[llength [$net getBTerms]] > 1} {
+            set bterm [$block findBTerm $port_name]
+            $bterm disconnect
+            set net [odb::dbNet_create $block [string map {[ _ ] ""} scan_out_$port_name]]
+            $bterm connect $net
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set cell [$iterm getInst]

@@ -1,4 +1,4 @@
-// Output pad, 30 mA for the host link and 4 mA for the slow outputs
+// Output pad, 30 mA for the host link and 16 mA for the slow outputs
 module io_out #(
   parameter bit STRONG = 1'b1
 ) (
@@ -11,8 +11,8 @@ module io_out #(
       .pad(pad),
       .c2p(core)
     );
-  end else begin : g_4ma
-    sg13g2_IOPadOut4mA u_cell (
+  end else begin : g_16ma
+    sg13g2_IOPadOut16mA u_cell (
       .pad(pad),
       .c2p(core)
     );

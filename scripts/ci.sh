@@ -29,8 +29,8 @@ step() {
 }
 
 # Lock, design, bench and mutants at each level
-step engine-function signoff run signoff/fit_engine.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-fit_engine
-step chip-function signoff run signoff/chinook_acq.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-chinook_acq
+step engine-function signoff run signoff/fit_engine.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff-fit_engine
+step chip-function signoff run signoff/chinook_acq.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff-chinook_acq
 
 # Engine flow through placement
 step engine-place make place LEVEL=fit_engine THREADS="$threads"

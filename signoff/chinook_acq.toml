@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/chinook_acq/1_synth.v"
-odb = "build/chinook_acq/6_final.odb"
-gds = "build/chinook_acq/6_final.gds"
+odb = "build/chinook_acq/final.odb"
+gds = "build/chinook_acq/final.gds"
 
 # Pads at each corner, beside the kit's cells
 [[corner]]
@@ -45,7 +45,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "fit_engine"
 lef = "build/fit_engine/views/fit_engine.lef"
-gds = "build/fit_engine/6_final.gds"
+gds = "build/fit_engine/final.gds"
 lib = { slow = "build/fit_engine/views/fit_engine_slow.lib", typical = "build/fit_engine/views/fit_engine_typ.lib", fast = "build/fit_engine/views/fit_engine_fast.lib" }
 
 # The board's 10 pF lies beyond the output pads' Liberty limit, inside their tables

@@ -4,8 +4,8 @@ design = "designs/fit_engine.json"
 
 [files]
 synth = "build/fit_engine/1_synth.v"
-odb = "build/fit_engine/6_final.odb"
-gds = "build/fit_engine/6_final.gds"
+odb = "build/fit_engine/final.odb"
+gds = "build/fit_engine/final.gds"
 
 [[mode]]
 name = "func"

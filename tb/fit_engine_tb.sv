@@ -326,7 +326,9 @@ module fit_engine_tb;
       if (ion_valid || rec_valid || tpl_read) fail("ion_valid, rec_valid or tpl_read high in reset");
       return;
     end
-    if (scan_out !== 2'b00) fail("scan_out is not tied low");
+    // The scan outputs are tied low in the RTL but follow the last flop of each chain in the
+    // netlist, so only a known level is checked.
+    if ($isunknown(scan_out)) fail("scan_out is unknown");
 
     // Busy rule
     while (busy_until.size() > 0 && busy_until[0] <= cycle) begin

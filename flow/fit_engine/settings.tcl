@@ -24,3 +24,19 @@ set scan_row_height 37.8
 
 # placement
 set place_density 0.70
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05
+# Sign-off extracts the slow corner with maximum RC, which reads about 0.3 ns worse on the
+# longest paths than the flow's placement and routing estimates.
+set setup_margin 0.4
+
+# routing
+# Metal2 is kept free for pin access, which halves detailed routing time on this kit.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

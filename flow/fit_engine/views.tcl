@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed engine, one view per session
+# Abstract and timing views of the routed engine, one view per session
 source $::env(FLOW_DIR)/common.tcl
 set view $::env(VIEW)
 set views $::env(ENGINE_VIEWS)
@@ -8,7 +8,8 @@ file mkdir $views
 # so the views are written without one.
 rename set_driving_cell ::flow_set_driving_cell
 proc set_driving_cell {args} {}
-load_checkpoint $build/6_place.odb
+set ::clock_tree_built 1
+load_checkpoint $build/final.odb
 rename set_driving_cell {}
 rename ::flow_set_driving_cell set_driving_cell
 
@@ -19,6 +20,7 @@ if {$view eq "lef"} {
     set cell_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
+        if {[string match sg13g2_fill_* [$master getName]]} continue
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
     }
     set channel [open $views/fit_engine_cell_area.txt w]
@@ -34,6 +36,7 @@ if {$view eq "lef"} {
     puts $channel "$flops [llength [get_ports scan_in*]]"
     close $channel
 } else {
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    read_spef $build/final.spef
     write_timing_model -library_name fit_engine_$view $views/fit_engine_$view.lib
 }

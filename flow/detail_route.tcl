@@ -1,0 +1,38 @@
+# Filler cells, then detailed routing
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint $build/8_global_route.odb
+set_propagated_clock [all_clocks]
+
+# Filler cells go in before routing, so that the router sees their rails. Decap cells are
+# left out, since they break Metal1 spacing beside some cells of this kit.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+# Antennas left by the router
+# Diodes go beside the gates that the detailed wires break, and the router mends their nets.
+check_antennas -report_file $reports/route_antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+    detailed_placement
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+    check_antennas -report_file $reports/route_antenna.rpt
+}
+
+# A route that leaves violations stops the flow here.
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+write_checkpoint $build/9_route.odb
+if {$violations > 0} {
+    error "detailed routing left $violations violations, see $reports/route_drc.rpt"
+}

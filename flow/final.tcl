@@ -1,0 +1,38 @@
+# Metal fill, antenna check, the final database, netlist and DEF, and extraction
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint $build/9_route.odb
+set_propagated_clock [all_clocks]
+
+# Metal fill
+# The kit platform's fill rules place Metal1 to Metal5 fill outside the cells and routes.
+density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+
+# Antennas
+check_antennas -report_file $reports/antenna.rpt
+global_connect
+check_supply_pins
+
+# Outputs
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_checkpoint $build/final.odb
+write_def $build/final.def
+set physical_cells {}
+foreach master [get_lib_cells -quiet {*/sg13g2_fill_* */sg13g2_Filler* */sg13g2_Corner */bondpad_*}] {
+    lappend physical_cells [get_name $master]
+}
+write_verilog -remove_cells $physical_cells $build/final.v
+
+# Parasitics
+# One extraction at nominal RC serves the engine's views and the flow's own reports. Sign-off
+# extracts each corner itself.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+report_worst_slack -max > $reports/final_slack.rpt
+report_worst_slack -min >> $reports/final_slack.rpt
+report_tns >> $reports/final_slack.rpt
+puts [exec cat $reports/final_slack.rpt]

@@ -1,0 +1,72 @@
+# Global routing, repair on routed parasitics and antenna diodes
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint $build/7_cts.odb
+set_propagated_clock [all_clocks]
+apply_dont_use
+free_scan_enable
+
+# Diodes at the engines' edges
+# The engine's abstract carries no antenna figures, so a net across its edge can break the
+# rule while the router's own check passes. Every net into or out of an engine gets a diode
+# beside the cell that drives or receives it at the chip.
+if {$level eq "chinook_acq"} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fit_engine"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+                if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+                if {[$iterm isOutputSignal] && ![$other isInputSignal]} continue
+                set diode [odb::dbInst_create $block $diode_master antenna_engine_$diodes]
+                incr diodes
+                set box [$cell getBBox]
+                $diode setLocation [$box xMax] [$box yMin]
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+            }
+        }
+    }
+    puts "engine edge diodes: $diodes"
+    global_connect
+    detailed_placement
+}
+
+# Congestion
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on routed estimates
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
+remove_rebuffer_chains
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/global_route_slack.rpt
+report_worst_slack -min >> $reports/global_route_slack.rpt
+report_tns >> $reports/global_route_slack.rpt
+puts [exec cat $reports/global_route_slack.rpt]
+write_checkpoint $build/8_global_route.odb
+write_guides $build/8_global_route.guide

@@ -48,7 +48,7 @@ YOSYS := yosys
 # Tools write a log beside each checkpoint; a failed stage leaves no checkpoint.
 run = mkdir -p $(BUILD)/logs && $(1) 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route final gds views place-all all signoff clean FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco final gds views handoff place-all all signoff clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -58,6 +58,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -83,7 +84,8 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_pla
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,final,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,final,$(BUILD)/10_eco.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 
 # Stages
@@ -128,6 +130,9 @@ $(BUILD)/8_global_route.odb: $(BUILD)/global_route.hash
 $(BUILD)/9_route.odb: $(BUILD)/route.hash
 	$(call run,$(OPENROAD) $(FLOW)/detail_route.tcl,9_route)
 
+$(BUILD)/10_eco.odb: $(BUILD)/eco.hash
+	$(call run,$(OPENROAD) $(FLOW)/eco.tcl,10_eco)
+
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)
 
@@ -165,6 +170,20 @@ endif
 all:
 	$(MAKE) LEVEL=fit_engine gds views
 	$(MAKE) LEVEL=chinook_acq gds
+
+# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin map
+HANDOFF := $(BUILD_ROOT)/handoff/$(LEVEL)
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD)/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(SDC_MODES) $(HANDOFF)/
+	for view in lef pins slow typ fast; do \
+	    corner=$$view; [ $$view = lef -o $$view = pins ] && corner=slow; \
+	    $(call run,VIEW=$$view CORNER=$$corner HANDOFF=$(HANDOFF) $(OPENROAD) $(FLOW)/handoff.tcl,handoff_$$view); \
+	done
+	@ls $(HANDOFF)
 
 # Both levels to GDS, sign-off on each and the project's own checks
 signoff:

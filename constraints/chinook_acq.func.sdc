@@ -83,6 +83,12 @@ set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins] > 0} {
     set_false_path -from $adc_inputs -to $scan_data_pins
 }
+# Each engine's scan inputs reach only the scan data pins of its first flops, which select
+# nothing while scan enable is held off, so the paths into them are not timed here.
+set engine_scan_inputs [get_pins -quiet u_engine_*/scan_in*]
+if {[llength $engine_scan_inputs] > 0} {
+    set_false_path -to $engine_scan_inputs
+}
 
 # Host link
 # Every output changes on both host_clk edges and must stay within 1.0 ns of out_clk at the pins.

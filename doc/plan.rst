@@ -201,7 +201,8 @@ BIST uses the macros' own BIST ports. ``mbist`` runs March C- on all ten macros 
 through port A of every macro and then through port B of the eight two-port macros, one
 operation per cycle. March C- costs 10 operations per word (w0, r0 w1, r1 w0, r0 w1, r1 w0,
 r0), so the two passes take 2 x 10 x 512 = 10,240 cycles. The template macros have 64 words
-and finish within the port A pass. BIST_EN rises one cycle before the first operation and
+and finish within the port A pass, so their collars, which register the read data beside the
+macro before they compare, are done long before the end. BIST_EN rises one cycle before the first operation and
 falls one after the last, and the collars compare two cycles after the last read, which adds
 about five cycles. ``BIST_CYCLES`` should read about 10,245 (87 us), 1,755 cycles under the
 limit of 12,000. BIST runs only with acquisition disabled, so no read-out can stretch it. The

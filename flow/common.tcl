@@ -74,6 +74,9 @@ set signal_layers Metal2-Metal5
 # Layer RC
 # These are the kit platform's correlated values. Sign-off extracts the slow corner with
 # maximum and the fast corner with minimum RC, about 11% either side, so we scale them alike.
+# On the engine's worst routed path the extracted capacitance of the long nets came out 1.3 to
+# 1.8 times the global-route estimate, coupling included, so the slow corner takes 40% more
+# capacitance to keep repair honest.
 proc set_parasitic_rc {} {
     set layer_rc {
         Metal1 8.54576e-03 1.0e-10
@@ -83,17 +86,17 @@ proc set_parasitic_rc {} {
         Metal5 6.84051e-04 8.57431e-05
     }
     set via_resistance {Via1 2.0e-03 Via2 2.0e-03 Via3 2.0e-03 Via4 2.0e-03 TopVia1 4.0e-04 TopVia2 2.2e-04}
-    foreach {corner scale} {slow 1.11 fast 0.89 typ 1.0} {
+    foreach {corner scale capacitance_scale} {slow 1.11 1.4 fast 0.89 0.89 typ 1.0 1.0} {
         if {$corner ni $::corners} continue
         foreach {layer resistance capacitance} $layer_rc {
             set_layer_rc -corner $corner -layer $layer \
-                -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+                -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $capacitance_scale}]
         }
         foreach {via resistance} $via_resistance {
             set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
         }
-        set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]
-        set_wire_rc -corner $corner -clock -resistance [expr {2.48603e-03 * $scale}] -capacitance [expr {1.44812e-04 * $scale}]
+        set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $capacitance_scale}]
+        set_wire_rc -corner $corner -clock -resistance [expr {2.48603e-03 * $scale}] -capacitance [expr {1.44812e-04 * $capacitance_scale}]
     }
 }
 
@@ -251,26 +254,63 @@ proc write_checkpoint {odb} {
 }
 
 # Setup repair can string dozens of rebuffer cells in series on a side path and then fail on
-# it. Every rebuffer cell that drives or is driven by another one is taken out again, by name,
-# since remove_buffers without names strips every buffer.
-proc remove_rebuffer_chains {} {
-    set chained {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set input [[$inst findITerm A] getNet]
-        set driver ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver ne "" && [string match rebuffer* [$driver getName]]} {
-            dict set chained [$inst getName] 1
-            dict set chained [$driver getName] 1
+# it. A run of four or more rebuffer cells that each drive only the next one is taken out
+# again, by name, since remove_buffers without names strips every buffer.
+proc only_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
         }
     }
-    if {[dict size $chained] > 0} {
-        puts "removing [dict size $chained] chained rebuffer cells"
-        remove_buffers {*}[dict keys $chained]
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc remove_rebuffer_chains {} {
+    set next {}
+    set has_previous {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set load [only_load $inst]
+        if {$load ne "" && [string match rebuffer* [$load getName]]} {
+            dict set next [$inst getName] $load
+            dict set has_previous [$load getName] 1
+        }
+    }
+    set names {}
+    dict for {name load} $next {
+        if {[dict exists $has_previous $name]} continue
+        set run [list $name]
+        while {[dict exists $next [lindex $run end]]} {
+            lappend run [[dict get $next [lindex $run end]] getName]
+        }
+        if {[llength $run] >= 4} {
+            lappend names {*}$run
+        }
+    }
+    if {[llength $names] > 0} {
+        puts "removing [llength $names] rebuffer cells in series"
+        remove_buffers {*}$names
+    }
+}
+
+# The host link's mux-to-pad nets are held as built, and a session with both corners loaded
+# mixes the corners in the forwarded clock's latency, so the link outputs look failing by
+# several nanoseconds. Repair would chase them for nothing, so the flow's repair sessions
+# leave them out. The checks of every mode, one corner each, still time them.
+proc ignore_link_outputs {} {
+    if {$::level ne "chinook_acq"} return
+    set outputs [get_ports -quiet {out_data[*] out_valid out_frame}]
+    if {[llength $outputs] > 0 && [llength $::corners] > 1} {
+        set_false_path -to $outputs
+    }
+}
+
+# Synthesis ties every constant pin to one cell, which would give a net across the whole block.
+# Each pin gets a tie cell of its own beside it.
+proc split_tie_cells {} {
+    foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+        repair_tie_fanout -separation 2 $library/$cell/$port
     }
 }

@@ -75,6 +75,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 free_scan_enable
+ignore_link_outputs
 
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt

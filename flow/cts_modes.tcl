@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_checkpoint $build/7_cts.odb
 set_propagated_clock [all_clocks]
 apply_dont_use
+ignore_link_outputs
 
 # Shift mode puts core_clk on every domain, so paths between domains that the functional
 # constraints bound as crossings become paths of one clock and need hold repair here. The BIST
@@ -14,6 +15,7 @@ estimate_parasitics -placement
 if {$mode eq "bist"} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,split
 }
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

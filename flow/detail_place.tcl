@@ -5,6 +5,7 @@ load_checkpoint $build/5_global_place.odb
 apply_dont_use
 propagate_interface_clocks
 free_scan_enable
+ignore_link_outputs
 
 estimate_parasitics -placement
 # Cloning is left out, since a clone of a test clock mux would not carry the arc that the

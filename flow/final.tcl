@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
 set ::clock_tree_built 1
-load_checkpoint $build/9_route.odb
+load_checkpoint $build/10_eco.odb
 set_propagated_clock [all_clocks]
 
 # Metal fill

@@ -6,6 +6,7 @@ load_checkpoint $build/7_cts.odb
 set_propagated_clock [all_clocks]
 apply_dont_use
 free_scan_enable
+ignore_link_outputs
 
 # Diodes at the engines' edges
 # The engine's abstract carries no antenna figures, so a net across its edge can break the

@@ -258,13 +258,22 @@ proc unbuffered_net {net} {
     return $net
 }
 
+# A lock-up latch goes between two flops on different trees that capture on the same edge. A
+# flop that captures on the other edge takes the bit half a cycle after its neighbour launched
+# it, and a latch there, open on the same edge, would race it.
+proc needs_lockup {from_flop to_source} {
+    lassign [clock_source $from_flop] from_root from_inverted
+    lassign $to_source to_root to_inverted
+    return [expr {$from_root ne $to_root && $from_inverted == $to_inverted}]
+}
+
 # Links one chain from its input net through the flops to its sink, with a lock-up latch
 # wherever the clock tree changes and ahead of an engine.
 proc stitch_chain {flops input_net sink {latch_index 0}} {
     set previous $input_net
     set previous_flop ""
     foreach inst $flops {
-        if {$previous_flop ne "" && [clock_tree_root $previous_flop] ne [clock_tree_root $inst]} {
+        if {$previous_flop ne "" && [needs_lockup $previous_flop [clock_source $inst]]} {
             set latch [lockup_latch $previous_flop $latch_index]
             connect_pin $latch D $previous
             place_beside $latch $previous_flop
@@ -283,7 +292,7 @@ proc stitch_chain {flops input_net sink {latch_index 0}} {
         }
         return $latch_index
     }
-    if {[[$target getMaster] isBlock] && $previous_flop ne ""} {
+    if {[[$target getMaster] isBlock] && $previous_flop ne "" && [needs_lockup $previous_flop [list [$target getName] 0]]} {
         set latch [lockup_latch $previous_flop $latch_index]
         connect_pin $latch D $previous
         place_beside $latch $previous_flop
@@ -294,8 +303,9 @@ proc stitch_chain {flops input_net sink {latch_index 0}} {
     return $latch_index
 }
 
-# Orders the flops by clock tree, with inverted clocks ahead so that no flop captures on the
-# same edge a bit that its neighbour launched, then by place or by name, and fills the
+# Orders the flops with every falling-edge flop ahead of every rising-edge one, so that no flop
+# captures on the same edge a bit that its neighbour launched, then by clock tree and by place
+# or by name, and fills the
 # chains so that their lengths, engines included, differ as little as possible.
 proc stitch_scan_chains {by_location} {
     upvar #0 scan_enable enable scan_inputs inputs scan_outputs outputs scan_row_height row_height
@@ -306,7 +316,7 @@ proc stitch_scan_chains {by_location} {
     set groups [dict create]
     foreach inst $flops {
         lassign [clock_source $inst] root inverted
-        dict lappend groups [list $root [expr {!$inverted}]] $inst
+        dict lappend groups [list [expr {!$inverted}] $root] $inst
     }
     set ordered {}
     foreach key [lsort [dict keys $groups]] {

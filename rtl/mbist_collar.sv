@@ -104,22 +104,38 @@ module mbist_collar #(
   assign difference    = read_data ^ expected_word;
 
   if (SPLIT_COMPARE) begin : g_split
-    // Read data that comes straight from the macro leaves too little of the cycle for the whole
-    // reduction, so bytes are compared in the first cycle and combined in the next.
+    // Read data that comes straight from the macro leaves too little of the cycle for any
+    // compare, so it is registered beside the macro first. Bytes are then compared in the next
+    // cycle and combined in the one after.
     localparam int GROUPS = DATA_BITS / 8;
 
-    logic [GROUPS-1:0] group_mismatch;
-    logic              check_late;
+    logic [DATA_BITS-1:0] read_q;
+    logic                 expected_q;
+    logic                 expected_bit0_q;
+    logic [DATA_BITS-1:0] difference_q;
+    logic [GROUPS-1:0]    group_mismatch;
+    logic                 check_mid;
+    logic                 check_late;
+
+    always_ff @(posedge collar_clk) begin
+      read_q          <= read_data;
+      expected_q      <= expected[COMPARE_DELAY-1];
+      expected_bit0_q <= expected_bit0[COMPARE_DELAY-1];
+    end
+
+    assign difference_q = read_q ^ {{(DATA_BITS-1){expected_q}}, expected_bit0_q};
 
     always_ff @(posedge collar_clk or negedge rst_n) begin
       if (!rst_n) begin
         group_mismatch <= '0;
+        check_mid      <= 1'b0;
         check_late     <= 1'b0;
       end else begin
         for (int group = 0; group < GROUPS; group++) begin
-          group_mismatch[group] <= |difference[group*8 +: 8];
+          group_mismatch[group] <= |difference_q[group*8 +: 8];
         end
-        check_late <= check[COMPARE_DELAY-1];
+        check_mid  <= check[COMPARE_DELAY-1];
+        check_late <= check_mid;
       end
     end
 

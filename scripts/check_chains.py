@@ -268,15 +268,20 @@ def check_links(chain, faults):
             # An engine's flops hang on its own tree behind its clock pin.
             launch = f"engine {previous.name}" if previous.kind == "engine" else previous.root
             capture = f"engine {element.name}" if element.kind == "engine" else element.root
-            if launch != capture and latch is None:
+            same_edge = previous.inverted == element.inverted
+            if launch != capture and same_edge and latch is None:
                 faults.append(f"{chain.label}: no lock-up latch from {previous.name} ({launch}) "
                               f"to {element.name} ({capture})")
+            elif latch is not None and not same_edge:
+                # A latch open on the launching edge would race a flop that captures on the other one.
+                faults.append(f"{chain.label}: lock-up latch {latch.name} between opposite edges, "
+                              f"{previous.name} to {element.name}")
             elif latch is not None and latch.root != previous.root:
                 faults.append(f"{chain.label}: lock-up latch {latch.name} is on {latch.root}, "
                               f"not on the launching tree {previous.root}")
-            elif launch == capture and latch is None and not previous.inverted and element.inverted:
-                # A falling-edge flop right after a rising-edge one on the same tree takes the bit
-                # in the same cycle, so a bit is lost on every shift.
+            elif latch is None and not previous.inverted and element.inverted:
+                # A falling-edge flop right after a rising-edge one takes the bit in the same
+                # cycle, so a bit is lost on every shift.
                 faults.append(f"{chain.label}: rising-edge {previous.name} feeds falling-edge {element.name}")
         previous = element
         latch = None

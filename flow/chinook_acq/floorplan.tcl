@@ -8,6 +8,7 @@ set_parasitic_rc
 read_constraints
 set block [ord::get_db_block]
 remove_synthesis_buffers
+split_tie_cells
 
 # Macros by their master and the place that their instance name gives
 set histogram_macros {}
@@ -59,7 +60,8 @@ set core_height [expr {$die_height - 2 * $edge}]
 
 # Core width
 # Utilisation counts the cells with the engines' own cells and the SRAM macros. Scan flops
-# replace the plain ones later, so their area is counted now.
+# replace the plain ones later, so their area is counted now, and the chip's own cells grow by
+# the clock tree and repair buffers that later stages add. The engines' area is already final.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -77,7 +79,7 @@ foreach inst [$block getInsts] {
 set channel [open $::env(ENGINE_VIEWS)/fit_engine_cell_area.txt]
 set engine_cells [string trim [read $channel]]
 close $channel
-set cell_area [expr {$cell_area + [dict size $engines] * $engine_cells}]
+set cell_area [expr {$cell_area * $cell_growth + [dict size $engines] * $engine_cells}]
 set utilisation_width [expr {($cell_area + $macro_area) / ($utilisation * $core_height)}]
 set stack_west [expr {$engine_west + $engine_width + $stack_gap}]
 set engine_1_west [expr {$stack_west + $stack_width + $stack_gap}]

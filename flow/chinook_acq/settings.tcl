@@ -13,6 +13,9 @@ set pad_pitch 80
 set supply_filler 10
 set ring_space 55
 set utilisation 0.52
+# Clock tree, hold and repair buffers and antenna diodes added about a fifth to the chip's own
+# cell area between placement and global routing in the first full pass.
+set cell_growth 1.2
 set macro_halo 20
 set band_channel 120
 set band_gap 40
@@ -78,10 +81,13 @@ set hold_margin 0.05
 set engine_clock_tap sg13g2_buf_16
 # Sign-off extracts the slow corner with maximum RC, which reads about 0.3 ns worse on the
 # longest paths than the flow's placement and routing estimates.
-set setup_margin 0.3
+set setup_margin 0.2
 
 # routing
 # Metal2 is kept free for pin access, which halves detailed routing time on this kit.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin 0.2

@@ -31,6 +31,7 @@ initialize_floorplan -site CoreSite \
 source $::env(FLOW_DIR)/tracks.tcl
 
 remove_synthesis_buffers
+split_tie_cells
 
 # Pins
 # Windows, ions, records, clock and control use the north edge, with the clock in the

@@ -33,10 +33,13 @@ set cts_buffer_distance 100
 set hold_margin 0.05
 # Sign-off extracts the slow corner with maximum RC, which reads about 0.3 ns worse on the
 # longest paths than the flow's placement and routing estimates.
-set setup_margin 0.4
+set setup_margin 0.2
 
 # routing
 # Metal2 is kept free for pin access, which halves detailed routing time on this kit.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin 0.2

@@ -24,8 +24,7 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Tester
-# Inputs change within 10 ns of the shift edge and the scan outputs are strobed 10 ns before
-# the next. The other outputs carry no scan data, so they need only settle within the cycle.
+# Inputs change within 10 ns of the shift edge and outputs are strobed 10 ns before the next.
 set tester_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_name $port] eq "test_mode"} continue
@@ -33,16 +32,5 @@ foreach port [all_inputs -no_clocks] {
 }
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 5.0 $tester_inputs
-set scan_outputs {}
-set other_outputs {}
-foreach port [all_outputs] {
-    if {[regexp {^out_data\[[0-7]\]$} [get_name $port]]} {
-        lappend scan_outputs $port
-    } else {
-        lappend other_outputs $port
-    }
-}
-set_output_delay -clock core_clk -max 10.0 $scan_outputs
-set_output_delay -clock core_clk -min 0.0 $scan_outputs
-set_output_delay -clock core_clk -max 0.0 $other_outputs
-set_output_delay -clock core_clk -min 0.0 $other_outputs
+set_output_delay -clock core_clk -max 10.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]

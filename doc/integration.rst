@@ -87,7 +87,7 @@ order pad          cell                function
 5     VDD          sg13g2_IOPadVdd     1.2 V core supply
 6     VSS          sg13g2_IOPadVss     core ground
 7     ``spi_mosi`` sg13g2_IOPadIn      SPI data in
-8     ``spi_miso`` sg13g2_IOPadOut16mA SPI data out
+8     ``spi_miso`` sg13g2_IOPadOut30mA SPI data out
 9     VDD          sg13g2_IOPadVdd     1.2 V core supply
 10    VSS          sg13g2_IOPadVss     core ground
 ===== ============ =================== ===========================
@@ -130,9 +130,11 @@ Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, ea
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
 at the slow corner, and ``out_clk`` takes the same path as its data, so the ±1.0 ns alignment
 holds at the pins. The board traces of ``out_clk`` and the other east outputs should be
-matched in length so that the alignment holds at the FPGA too. ``irq`` and ``spi_miso`` use
+matched in length so that the alignment holds at the FPGA too. ``irq`` uses
 sg13g2_IOPadOut16mA, whose delay tables reach 15 pF, so a 10 pF load lies well inside them.
-The 4 mA pad's tables end at 10 pF, where its edges already take 14 ns.
+``spi_miso`` uses the 30 mA pad, because in scan shift it leaves on the falling core_clk edge
+and the 16 mA pad's 5.2 ns into 10 pF missed the tester's strobe by 0.8 ns. The 4 mA pad's
+tables end at 10 pF, where its edges already take 14 ns.
 
 The constraints assume a board that drives each input from a mid-size buffer (modelled as
 sg13g2_buf_4) and loads each output with 10 pF. The kit's Liberty limits the pad pins to less

@@ -45,7 +45,7 @@ interface                              timing at the pins
 ADC data and marker                    valid from 2.5 ns before to 2.5 ns after each ``adc_clk`` edge
 host link                              data edge-aligned to ``out_clk`` within ±1.0 ns, into 10 pF
 SPI (mode 0)                           MOSI and CS_N held from 0 to 30 ns after SCLK falls; MISO valid 30 ns after SCLK falls
-scan shift                             inputs within 10 ns of the ``core_clk`` edge, scan outputs strobed 10 ns before the next, 25 MHz
+scan shift                             inputs within 10 ns of the ``core_clk`` edge, outputs strobed 10 ns before the next, 25 MHz
 ====================================== =========================================
 
 ADC input

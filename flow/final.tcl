@@ -23,6 +23,8 @@ foreach master [get_lib_cells -quiet {*/sg13g2_fill_* */sg13g2_Filler* */sg13g2_
     lappend physical_cells [get_name $master]
 }
 write_verilog -remove_cells $physical_cells $build/final.v
+exec klayout -b -r $::env(FLOW_DIR)/layout_image.py -rd def_file=$build/final.def \
+    -rd image=$reports/final.png -rd lefs=[join [lmap lef $lef_files {file normalize $lef}]] >@ stdout 2>@ stderr
 
 # Parasitics
 # One extraction at nominal RC serves the engine's views and the flow's own reports. Sign-off

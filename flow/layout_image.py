@@ -1,4 +1,4 @@
-# Picture of the placed layout, rendered by KLayout from the DEF and the kit's LEF views
+# Picture of a layout, rendered by KLayout from the DEF and the kit's LEF views
 import os
 import pya
 

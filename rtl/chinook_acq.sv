@@ -379,7 +379,7 @@ module chinook_acq
   );
 
   io_out #(
-    .STRONG(1'b0)
+    .STRONG(1'b1)
   ) u_pad_spi_miso (
     .core(spi_miso_out),
     .pad (spi_miso)

@@ -103,9 +103,8 @@ set_output_delay -clock out_clk -clock_fall -min 1.0 -add_delay $link_outputs
 # edge as out_clk and is compared with that edge (the specification, section Host link timing).
 # The flops behind the mux inputs keep the default relation, their setup to the out_clk edge
 # that selects them and their hold to the edge that deselects them.
-# The 30 mA pads are exactly the link outputs and out_clk.
 set edge_selects {}
-foreach pad [get_cells * -filter {ref_name == sg13g2_IOPadOut30mA}] {
+foreach pad [get_cells u_pad_out_* -filter {ref_name == sg13g2_IOPadOut30mA}] {
     set port_test_mux [driver_cell [get_pins -of_objects $pad -filter {direction == input}]]
     set port_edge_mux [driver_cell [get_pins -of_objects $port_test_mux -filter {lib_pin_name == A0}]]
     lappend edge_selects [get_pins -of_objects $port_edge_mux -filter {lib_pin_name == S}]

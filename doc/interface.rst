@@ -348,6 +348,7 @@ an ion's share on bins 2047 and 2048        low share counted, high share droppe
 engine template read and SPI template write the read is served in its slot, the write takes the next free slot; a read sees the whole old or whole new row
 SPI write to a threshold during acquisition takes effect at a word boundary; a window in flight may use either value
 SPI read of a counter while it counts       the value before or after the increment
+counter write (clear) while events arrive   events of the write's cycle and the one before are lost
 SPI access during BIST                      registers work as usual; template writes and ACQ_EN are held off
 BIST start during acquisition               ignored
 a marker during read-out                    the swap waits and ``FRAME_OVR`` counts

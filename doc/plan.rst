@@ -273,8 +273,12 @@ The tree builder and the repairs leave that net and the mux-to-pad nets alone, s
 Floorplan
 ---------
 
-The die is portrait. Its height comes from the west pad row, the longer of the two rows that
-face the ADC and the host, and the core width from 52% utilisation of cells plus macros.
+The requirements ask for a portrait die, with its height set by the west pad row, the longer
+of the two rows that face the ADC and the host, and the core width by 52% utilisation of cells
+plus macros. The height holds. The width comes out larger than planned, because the first
+synthesis gave about 57,800 cells against the estimate of 33,400, and the die is 6% wider than
+it is tall. We keep the utilisation, since the core can't be narrower without running above
+52%, and list the shape as open.
 
 ====================== ============================================================== ============
 quantity               derivation                                                     value
@@ -283,12 +287,19 @@ west pad row           26 pads x 80 um, a 10 um filler each side of the 4 supply
 die height             row, two 180 um corners, 2 x 120 um to the die edge            2,760 um
 core height            die less 2 x (120 + 180) um, less 2 x 55 um for the core ring  2,050 um
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
-cell area (estimate)   33,400 cells x 20 um2                                          0.668 mm2
-core area              (1.306 + 0.668) mm2 / 0.52                                     3.796 mm2
-core width             core area / core height                                        1,852 um
-die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,562 um
-engine slot (estimate) 9,500 cells x 20 um2 / 0.65 = 0.29 mm2                         370 x 810 um
+engine cells           2 x 0.266 mm2, from each routed engine's own cells             0.531 mm2
+chip cells             synthesised, scan flops counted, x 1.2 for the tree and repair 0.514 mm2
+core area              (1.306 + 0.531 + 0.514) mm2 / 0.52                            4.523 mm2
+core width             core area / core height, on the site grid                      2,208 um
+die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,918 um
+die area               2,918 x 2,760 um                                               8.05 mm2
+engine outline         routed engine, 66% of its core                                 490 x 810 um
 ====================== ============================================================== ============
+
+The factor of 1.2 on the chip's own cells covers the clock tree, hold and repair buffers, tie
+cells and antenna diodes that the stages after placement add. It was measured between
+placement and the clock tree in the trial runs of the first full pass. The floorplan stage
+derives these figures itself and prints them (``build/chinook_acq/logs/2_floorplan.log``).
 
 The 120 um between a pad row and the die edge holds the 70 um bond pad outside each pad cell
 and about 50 um for the seal ring with its 25 um edge box. The east row has one pad fewer and
@@ -303,17 +314,17 @@ south band pair y 0 to 580, x 120 to 1531               copy B, MX row at y 0 to
 middle band     y 580 to 1470                           40 um corridors at 580 to 620 and 1430 to 1470, engines between
 north band pair y 1470 to 2050                          copy A, MX row at 1490 to 1710, channel, R0 row at 1830 to 2050
 west end        x 0 to 120, x 0 to 100 in the middle    ADC routing, capture cluster at core y 1065, FIFO to dispatch
-engine 0        x 100 to 470, y 620 to 1430             R0, template pins east, other pins north
-template stack  x 510 to 1295, y 931 to 1119            T1 (MX), 60 um channel at y 995 to 1055, T0 (R0)
-engine 1        x 1335 to 1705, y 620 to 1430           MY, template pins west, other pins north
-above the stack x 510 to 1295, y 1119 to 1430           template logic, transport register of engine 0
-south centre    x 510 to 1295, y 620 to 931             SPI, register file, BIST sequencer
-east end        x 1531 to 1852, x 1705 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
+engine 0        x 100 to 590, y 620 to 1430             R0, template pins east, other pins north
+template stack  x 630 to 1415, y 931 to 1119            T1 (MX), 60 um channel at y 995 to 1055, T0 (R0)
+engine 1        x 1455 to 1945, y 620 to 1430           MY, template pins west, other pins north
+above the stack x 630 to 1415, y 1119 to 1430           template logic, transport register of engine 0
+south centre    x 630 to 1415, y 620 to 931             SPI, register file, BIST sequencer
+east end        x 1531 to 2208, x 1945 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
 =============== ======================================= ==================================================================
 
-The middle band row needs 100 + 370 + 40 + 784.5 + 40 + 370 = 1,704.5 um, which leaves 147 um
-for east logic. Note that the row also sets a floor on the core width. Below about 0.62 mm2 of
-cells the core can't shrink enough to reach 52%, and the bands would have to be rearranged.
+The middle band row needs 100 + 490 + 40 + 784.5 + 40 + 490 = 1,944.5 um, which leaves 263 um
+for east logic. The row also sets a floor of 2,094.5 um on the core width, with the 150 um that
+the east logic needs at least.
 
 A 40 um gap (x 805 to 845) separates the two macros of each band row. A macro channel opens
 only at its two ends, since signals can't cross a macro north to south. The 40 um gaps beside

@@ -23,6 +23,13 @@ report_worst_slack -max > $reports/eco_slack.rpt
 report_worst_slack -min >> $reports/eco_slack.rpt
 report_tns >> $reports/eco_slack.rpt
 
+# A routed block that already meets timing on its extraction is passed on as it is.
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    puts "eco: timing met on the extraction, nothing to change"
+    file copy -force $build/9_route.odb $build/10_eco.odb
+    exit
+}
+
 # Cells as they stand
 set before {}
 foreach inst [$block getInsts] {

@@ -242,11 +242,23 @@ module reg_file
   assign increments[6] = {1'b0, frame_swap_pulse};
   assign increments[7] = ion_total;
 
+  // Events are registered before they are counted, because their pulses come from logic
+  // across the die and the 32-bit add takes most of a cycle.
+  logic [NumCounters-1:0][1:0] increments_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increments_q <= '0;
+    end else begin
+      increments_q <= increments;
+    end
+  end
+
   for (genvar index = 0; index < NumCounters; index++) begin : g_counter
     logic [32:0] sum;
     logic        clear;
 
-    assign sum = {1'b0, counters[index]} + 33'(increments[index]);
+    assign sum = {1'b0, counters[index]} + 33'(increments_q[index]);
     assign clear = write & (cmd_addr == AddrWinCount + 7'(index));
 
     always_ff @(posedge clk or negedge rst_n) begin

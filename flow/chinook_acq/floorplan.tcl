@@ -9,6 +9,13 @@ read_constraints
 set block [ord::get_db_block]
 remove_synthesis_buffers
 split_tie_cells
+# The new tie cells sit at their loads' unplaced origin, outside the rows, where the grid
+# check would count them as unconnected. Global placement places them.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
 
 # Macros by their master and the place that their instance name gives
 set histogram_macros {}

@@ -1,7 +1,7 @@
 # Chinook-ACQ physical flow, by level (LEVEL=fit_engine or chinook_acq)
 
 LEVEL ?= fit_engine
-THREADS ?= 6
+THREADS ?= 8
 BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 FLOW := flow

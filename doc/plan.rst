@@ -288,11 +288,11 @@ die height             row, two 180 um corners, 2 x 120 um to the die edge      
 core height            die less 2 x (120 + 180) um, less 2 x 55 um for the core ring  2,050 um
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
 engine cells           2 x 0.266 mm2, from each routed engine's own cells             0.531 mm2
-chip cells             synthesised, scan flops counted, x 1.2 for the tree and repair 0.514 mm2
-core area              (1.306 + 0.531 + 0.514) mm2 / 0.52                            4.523 mm2
-core width             core area / core height, on the site grid                      2,208 um
-die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,918 um
-die area               2,918 x 2,760 um                                               8.05 mm2
+chip cells             synthesised, scan flops counted, x 1.2 for the tree and repair 0.517 mm2
+core area              (1.306 + 0.531 + 0.517) mm2 / 0.52                            4.528 mm2
+core width             core area / core height, on the site grid                      2,209 um
+die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,919 um
+die area               2,919 x 2,760 um                                               8.06 mm2
 engine outline         routed engine, 66% of its core                                 490 x 810 um
 ====================== ============================================================== ============
 
@@ -315,21 +315,24 @@ middle band     y 580 to 1470                           40 um corridors at 580 t
 north band pair y 1470 to 2050                          copy A, MX row at 1490 to 1710, channel, R0 row at 1830 to 2050
 west end        x 0 to 120, x 0 to 100 in the middle    ADC routing, capture cluster at core y 1065, FIFO to dispatch
 engine 0        x 100 to 590, y 620 to 1430             R0, template pins east, other pins north
-template stack  x 630 to 1415, y 931 to 1119            T1 (MX), 60 um channel at y 995 to 1055, T0 (R0)
-engine 1        x 1455 to 1945, y 620 to 1430           MY, template pins west, other pins north
-above the stack x 630 to 1415, y 1119 to 1430           template logic, transport register of engine 0
-south centre    x 630 to 1415, y 620 to 931             SPI, register file, BIST sequencer
-east end        x 1531 to 2208, x 1945 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
+template stack  x 670 to 1455, y 901 to 1149            T1 (MX), 120 um channel at y 965 to 1085, T0 (R0)
+engine 1        x 1535 to 2025, y 620 to 1430           MY, template pins west, other pins north
+above the stack x 670 to 1455, y 1149 to 1430           template logic, transport register of engine 0
+south centre    x 670 to 1455, y 620 to 901             SPI, register file, BIST sequencer
+east end        x 1531 to 2209, x 2025 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
 =============== ======================================= ==================================================================
 
-The middle band row needs 100 + 490 + 40 + 784.5 + 40 + 490 = 1,944.5 um, which leaves 263 um
-for east logic. The row also sets a floor of 2,094.5 um on the core width, with the 150 um that
+The middle band row needs 100 + 490 + 80 + 784.5 + 80 + 490 = 2,024.5 um, which leaves 184 um
+for east logic. The row also sets a floor of 2,174.5 um on the core width, with the 150 um that
 the east logic needs at least.
 
 A 40 um gap (x 805 to 845) separates the two macros of each band row. A macro channel opens
-only at its two ends, since signals can't cross a macro north to south. The 40 um gaps beside
+only at its two ends, since signals can't cross a macro north to south. The 80 um gaps beside
 the template stack keep its channel open for its clocks, SPI writes and BIST, which the
-engines' full metal stack would otherwise seal. Windows, ions and records run east-west in the
+engines' full metal stack would otherwise seal. The channel between the two template macros
+holds all of their signal pins, about 200 nets each, which leave through its ends and those
+gaps. With a 60 um channel and 40 um gaps global routing overflowed there, so the channel is
+120 um and the gaps 80 um. Windows, ions and records run east-west in the
 corridors and over the band macros on Metal5. core_clk enters at the north pad above the band
 gap, comes down through the gaps of both bands and passes the template stack through the gaps
 at its sides.
@@ -391,15 +394,14 @@ Sizes at first synthesis
 
 The measured figures come from the synthesis and placement runs recorded in ``runs/``.
 
-====================================== ================== ==============
+====================================== ================== ===================================
 figure                                 planned (estimate) measured
-====================================== ================== ==============
-``fit_engine`` cells                   9,500              to be measured
-``fit_engine`` cell area               0.19 mm2           to be measured
-``fit_engine`` density in 370 x 810 um 65%                to be measured
-chip-level cells, engines excluded     14,400             to be measured
-total cells                            33,400             to be measured
-total cell area                        0.668 mm2          to be measured
-core width at 52% utilisation          1,852 um           to be measured
-die                                    2,562 x 2,760 um   to be measured
-====================================== ================== ==============
+====================================== ================== ===================================
+``fit_engine`` cells                   9,500              19,745 (18,309 logic), trial-1
+``fit_engine`` cell area               0.19 mm2           0.266 mm2 routed, first-4
+``fit_engine`` density                 65% in 370 x 810   69.7% in 490 x 810 um, first-4
+chip-level cells, engines excluded     14,400             18,332 (16,765 logic), trial-3
+total cells                            33,400             about 57,800
+core width at 52% utilisation          1,852 um           2,209 um
+die                                    2,562 x 2,760 um   2,919 x 2,760 um (8.06 mm2)
+====================================== ================== ===================================

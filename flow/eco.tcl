@@ -27,6 +27,7 @@ report_tns >> $reports/eco_slack.rpt
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     puts "eco: timing met on the extraction, nothing to change"
     file copy -force $build/9_route.odb $build/10_eco.odb
+    file mtime $build/10_eco.odb [clock seconds]
     exit
 }
 

@@ -45,7 +45,12 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+set congestion_flags {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+    set congestion_flags -allow_congestion
+}
+global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags \
+    -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on routed estimates
 estimate_parasitics -global_routing
@@ -56,7 +61,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental {*}$congestion_flags -congestion_report_file $reports/congestion_repair.rpt
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

@@ -13,8 +13,14 @@ trial-2      fit_engine     placement  +0.074    0.000   +0.168   \-         \- 
 trial-3      chinook_acq    synthesis  \-        \-      \-       \-         \-     \-           trial.rst
 trial-4      fit_engine     placement  -0.042    -0.042  +0.169   \-         \-     253,575      trial.rst
 trial-5      chinook_acq    placement  -4.130    -77.88  -0.742   \-         \-     438,022      trial.rst
+first-1      fit_engine     sign-off   -0.490    -6.43   +0.105   0          0      261,030      first_pass.rst
+first-2      fit_engine     sign-off   -0.855    -17.13  +0.092   0          0      262,000      first_pass.rst
+first-3      chinook_acq    clock tree -3.875    -204.5  +0.050   \-         \-     \-           first_pass.rst
+first-4      fit_engine     sign-off   +0.533    0.000   +0.103   0          0      265,746      first_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
-no buffering of the Booth digit flops). Routing has not been run, so there
-is no overflow or DRC figure yet.
+no buffering of the Booth digit flops). Sign-off rows are the command's own
+figures on extracted parasitics, setup at the slow corner and hold at the
+fast corner. first-3 is the chip after its first clock tree, timed by the
+flow's per-mode check on estimated parasitics.

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-6}"
+threads="${THREADS:-8}"
 out=build/signoff
 log=build/signoff_all
 mkdir -p "$log"
@@ -42,6 +42,13 @@ step four-state "build/gate/four_state" python3 scripts/four_state.py --netlist
 step flat-timing "build/flat/reports" scripts/flat_timing.sh
 step utilisation "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py
 step chains "build/chinook_acq/final.odb" python3 scripts/check_chains.py
+
+# Each project check on a bad input
+step scan-shift-self-test "build/gate/scan_shift" python3 scripts/scan_shift.py --self-test
+step four-state-self-test "build/gate/four_state" python3 scripts/four_state.py --self-test
+step flat-timing-self-test "build/flat/reports" scripts/flat_timing.sh --self-test
+step utilisation-self-test "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py --self-test
+step chains-self-test "build/chinook_acq/final.odb" python3 scripts/check_chains.py --self-test
 
 echo
 printf '%-22s %-6s %7s  %s\n' step result time "figures from"

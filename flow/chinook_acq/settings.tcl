@@ -22,8 +22,8 @@ set band_gap 40
 set band_west 120
 set corridor 40
 set engine_west 100
-set stack_gap 40
-set stack_channel 60
+set stack_gap 80
+set stack_channel 120
 set east_end_min 150
 
 # pad ring
@@ -84,8 +84,14 @@ set engine_clock_tap sg13g2_buf_16
 set setup_margin 0.2
 
 # routing
-# Metal2 is kept free for pin access, which halves detailed routing time on this kit.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The chip is sparse but its macro channels are narrow, so it keeps more of each layer than
+# the engine does. With the engine's adjustments the template channel overflowed.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
+set route_congestion_iterations 30
+# The corridor ends beside the north band's east macros stay above capacity after 30 rounds
+# (about 18,000 overflows after 3 rounds in the first full pass). The detailed router is left
+# to clear the rest, and its violations are reported.
+set route_allow_congestion 1
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 

@@ -38,6 +38,7 @@ set setup_margin 0.2
 # routing
 # Metal2 is kept free for pin access, which halves detailed routing time on this kit.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 

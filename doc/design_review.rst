@@ -42,15 +42,20 @@ First review
      - Each port's CLK and BIST_CLK come from one gated clock, and
        BIST_EN is the only selector. Mode ``bist`` is ``func`` with case
        analysis on the BIST enables.
-     - Sign-off timing in mode ``bist`` at both corners (not yet run).
+     - The flow's per-mode check in ``bist`` after the clock tree (run
+       first-6): the template read and compare met once the collars
+       registered the read data (it missed by 1.7 ns before). The chip's
+       whole sign-off run in ``bist`` has not finished.
    * - The host link window cannot close with 0.6 ns of setup uncertainty
        on ``out_clk``.
      - high
      - ``out_clk`` carries only on-chip uncertainty, because it leaves with
        its data from the same ``host_clk`` edge. Every east output uses the
        30 mA pad with its flop pair and mux at the pad.
-     - Sign-off output budgets on ``out_*`` in ``func`` and ``bist`` (not
-       yet run).
+     - Open: the flow's check after the clock tree reads -0.65 ns on
+       ``out_data`` at the slow corner (run first-6), from the pads' rise
+       and fall delays and OCV on unshared paths. Listed in
+       ``signoff/pending``.
    * - The engines do not fit their floorplan slots, and the template
        channel is sealed.
      - high

@@ -128,8 +128,10 @@ Pad types and board loads
 
 Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, each with its
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
-at the slow corner, and ``out_clk`` takes the same path as its data, so the ±1.0 ns alignment
-holds at the pins. The board traces of ``out_clk`` and the other east outputs should be
+at the slow corner, and ``out_clk`` takes the same path as its data. The ±1.0 ns alignment is
+not met yet. After the clock tree the flow reads -0.65 ns at the slow corner, where a rising
+word meets a falling ``out_clk``: the pads' rise and fall delays differ, and the 5% OCV acts
+on paths that share nothing after the select buffer. The board traces of ``out_clk`` and the other east outputs should be
 matched in length so that the alignment holds at the FPGA too. ``irq`` uses
 sg13g2_IOPadOut16mA, whose delay tables reach 15 pF, so a 10 pF load lies well inside them.
 ``spi_miso`` uses the 30 mA pad, because in scan shift it leaves on the falling core_clk edge
@@ -208,6 +210,13 @@ specification. A scan test goes as follows:
 4. Capture with ``scan_en`` low for one ``core_clk`` cycle, then shift the result out.
 5. To leave scan, pull ``rst_n`` low, lower ``test_mode`` and start functional mode as above.
 
+Each chain starts with its falling-edge flops and then runs its rising-edge flops, and chains 0
+to 3 end in an engine's two chains. A lock-up latch sits only where a chain passes between
+clock trees whose flops capture on the same edge. A falling-edge flop at a chain's head takes
+the bit applied after a rising edge on the falling edge of the same cycle, so a chain's length
+in shift cycles can be one less than its flops. The tester's patterns use the lengths in
+cycles, which ``scripts/scan_shift.py`` prints for each chain (846 to 848 in run first-6).
+
 Scan is meant for the tester. On a board, the ADC must not drive ``adc_data[7:0]`` while
 ``test_mode`` is high, and the host must ignore the east outputs. ``out_data[15:8]``,
 ``out_clk``, ``out_valid`` and ``out_frame`` carry no defined value in test mode. The SRAM
@@ -216,18 +225,20 @@ macros are not on the chains and are covered by BIST.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final routed databases of both levels and places
-them under ``build/handoff/``. None of them is committed to the repository. The README states
-whether the design has passed sign-off.
+``make handoff LEVEL=chinook_acq`` and ``make handoff LEVEL=fit_engine`` build the views of
+each level from its final routed database and place them under ``build/handoff/LEVEL/``. None
+of them is committed to the repository. The README states whether the design has passed
+sign-off. The timing views are written one corner per session, without a driving cell on the
+inputs, so that each corner's view carries its own clock-to-output.
 
-======= ============================================================================= =============================================================
-view    files                                                                         contents
-======= ============================================================================= =============================================================
-GDS     ``chinook_acq.gds``                                                           whole die, with seal ring and fill
-LEF     ``chinook_acq.lef``                                                           die outline, pad and bond pad pins, obstructions
-Liberty ``chinook_acq_slow.lib``, ``chinook_acq_fast.lib``                            timing model at the pins, slow and fast corners
-netlist ``chinook_acq.v``, ``fit_engine.v``                                           final netlists, the engine as its own module
-SPEF    ``chinook_acq_rcmax.spef``, ``chinook_acq_rcmin.spef``                        parasitics at maximum and minimum RC, also for ``fit_engine``
-SDC     ``chinook_acq.func.sdc``, ``chinook_acq.shift.sdc``, ``chinook_acq.bist.sdc`` constraints of each mode
-pin map ``chinook_acq_pins.csv``                                                      pad order, name, cell, side and coordinates
-======= ============================================================================= =============================================================
+======= ========================================================== ===============================================
+view    files (for the chip; the engine's alike)                   contents
+======= ========================================================== ===============================================
+GDS     ``chinook_acq.gds``                                        whole die, with seal ring and metal fill
+LEF     ``chinook_acq.lef``                                        outline, pins and obstructions
+Liberty ``chinook_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``      timing model at the pins at each corner
+netlist ``chinook_acq.v``                                          final netlist, the engines as their own module
+SPEF    ``chinook_acq.spef``                                       parasitics at nominal RC, the flow's extraction
+SDC     ``chinook_acq.func.sdc``, ``.shift.sdc``, ``.bist.sdc``    constraints of each mode
+pin map ``chinook_acq_pins.csv``                                   pad name, cell, side, centre and port
+======= ========================================================== ===============================================

@@ -293,22 +293,21 @@ failure while the others pass.
 
 Resets
 ------
-
-=============== ================================ ===================== ====================
-reset           clears                           minimum length        port closed
-=============== ================================ ===================== ====================
-``rst_n`` low   every register of the chip,      100 ns                ADC words are not
-                every FIFO, the SPI shift logic                        taken, the link sends
-                and its command handshake                              nothing, SPI frames
-                                                                       are ignored
-``CTRL.FE_RST`` ADC capture, the ADC FIFO, the   until cleared by a    ADC words are not
-                baseline, the pulse detector     later SPI write       taken
-                and the timestamp (saturated)
-``CTRL.OUT_RST`` the record and frame FIFOs, the until cleared by a    the link sends
-                link and the record sequence     later SPI write       nothing, new records
-                number                                                 are dropped and
-                                                                       counted
-=============== ================================ ===================== ====================
+================ ================================ ===================== ====================
+reset            clears                           minimum length        port closed
+================ ================================ ===================== ====================
+``rst_n`` low    every register of the chip,      100 ns                ADC words are not
+                 every FIFO, the SPI shift logic                        taken, the link sends
+                 and its command handshake                              nothing, SPI frames
+                                                                        are ignored
+``CTRL.FE_RST``  ADC capture, the ADC FIFO, the   until cleared by a    ADC words are not
+                 baseline, the pulse detector     later SPI write       taken
+                 and the timestamp (saturated)
+``CTRL.OUT_RST`` the record and frame FIFOs, the  until cleared by a    the link sends
+                 link and the record sequence     later SPI write       nothing, new records
+                 number                                                 are dropped and
+                                                                        counted
+================ ================================ ===================== ====================
 
 ``rst_n`` is asserted asynchronously and released through a synchroniser in
 each clock domain. After ``rst_n`` rises, the ADC and link domains start

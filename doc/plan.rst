@@ -288,8 +288,8 @@ die height             row, two 180 um corners, 2 x 120 um to the die edge      
 core height            die less 2 x (120 + 180) um, less 2 x 55 um for the core ring  2,050 um
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
 engine cells           2 x 0.266 mm2, from each routed engine's own cells             0.531 mm2
-chip cells             synthesised, scan flops counted, x 1.2 for the tree and repair 0.517 mm2
-core area              (1.306 + 0.531 + 0.517) mm2 / 0.52                            4.528 mm2
+chip cells             synthesised with scan flops, x 1.2 for tree and repair         0.517 mm2
+core area              (1.306 + 0.531 + 0.517) mm2 / 0.52                             4.528 mm2
 core width             core area / core height, on the site grid                      2,209 um
 die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,919 um
 die area               2,919 x 2,760 um                                               8.06 mm2

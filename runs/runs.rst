@@ -17,6 +17,8 @@ first-1      fit_engine     sign-off   -0.490    -6.43   +0.105   0          0  
 first-2      fit_engine     sign-off   -0.855    -17.13  +0.092   0          0      262,000      first_pass.rst
 first-3      chinook_acq    clock tree -3.875    -204.5  +0.050   \-         \-     \-           first_pass.rst
 first-4      fit_engine     sign-off   +0.533    0.000   +0.103   0          0      265,746      first_pass.rst
+first-5      fit_engine     sign-off   +0.533    0.000   +0.103   0          0      265,746      first_pass.rst
+first-6      chinook_acq    clock tree -0.651    -26.30  +0.050   \-         \-     \-           first_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,

@@ -9,12 +9,14 @@ histogram held in two swapped copies of SRAM. The host gets a record per
 window and histogram frames over a 16-bit DDR link, and reaches the
 registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
-<img src="runs/chinook_acq_place.png" width="320" alt="chinook_acq placed">
+<img src="runs/chinook_acq_place.png" width="320" alt="chinook_acq placed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*`chinook_acq` after detailed placement: copy A north, copy B south, the two engines and the template stack in the middle band, pads on all four sides.*
+*Left: `chinook_acq` after detailed placement in the trial run, copy A north, copy B south, the two engines and the template stack in the middle band, pads on all four sides. Right: `fit_engine` routed, run first-5.*
 
 The design is **not signed off**. `fit_engine` is routed to GDS and its
-whole sign-off run passes every check. `chinook_acq` is open: CHIP_STATUS
+whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run first-5).
+`chinook_acq` is open: it has been through its clock tree, and its global
+routing, detailed routing, GDS and whole sign-off run have not finished.
 
 ## Targets and results
 
@@ -24,15 +26,16 @@ whole sign-off run passes every check. `chinook_acq` is open: CHIP_STATUS
 | record latency, worst over all runs | at most 43 cycles | 43 (42 in `workload`) | chip bench, `LAT_MAX` over SPI |
 | memory BIST, ten macros | at most 12,000 cycles | 10,244 | chip bench, run `bist` |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.533 / +0.103 ns | sign-off, run first-4 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run first-4 |
-| `fit_engine` static IR drop | 1.0% | 0.05% | sign-off, run first-4 |
-| `chinook_acq` timing, every mode | at least 0 | CHIP_TIMING | CHIP_RUN |
-| `chinook_acq` static IR drop | 2.0% | CHIP_IR | CHIP_RUN |
-| core utilisation at RTL freeze | 52% | CHIP_UTIL | CHIP_RUN |
-| die | portrait | 2,919 x 2,760 um (8.06 mm2), 6% wider than tall | floorplan, run first-5 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 28/30 and 19/20 in a chip run; 28/30 and 15/20 | `signoff --only mutants` |
-| coverage, chip / engine | 90% lines and branches | passed / 99.1% and 94.4% | `signoff --only coverage` |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.533 / +0.103 ns | sign-off, run first-5 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run first-5 |
+| `fit_engine` static IR drop | 1.0% | 0.05% | sign-off, run first-5 |
+| `chinook_acq` timing, every mode | at least 0 | open: -0.651 ns on the host link (func, bist), -1.893 ns on `spi_miso` (shift), hold +0.050 ns; estimated parasitics after the clock tree | flow check, run first-6 |
+| `chinook_acq` static IR drop | 2.0% | not run | |
+| core utilisation at RTL freeze | 52% | open: 52.88% after the clock tree | `check_utilisation.py`, run first-6 |
+| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight | `check_chains.py`, `scan_shift.py`, run first-6 |
+| die | portrait | 2,919 x 2,760 um (8.06 mm2), 6% wider than tall | chip floorplan, run first-6 |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 26/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | 99.3% and 97.2%; 99.1% and 94.4% | `signoff --only coverage` |
 
 Bench, mutant and coverage figures come from `signoff run --only
 design,bench,mutants,coverage` on the commit that carries this README. The
@@ -47,8 +50,11 @@ with both testbenches passing, the flow from synthesis to GDS at both levels
 (clock trees, routing, antenna repair, fill, seal ring, stream-out, hand-off
 views), and the engine's whole sign-off run.
 
-Open: CHIP_OPEN `signoff/pending` lists every open sign-off item with its
-figure.
+Open: the chip's routing, GDS, whole sign-off run in every mode, IR drop and
+flat timing; the host link window and MISO in shift, which miss after the
+clock tree; utilisation, 0.9 points over 52%; the portrait die. `signoff/pending`
+lists every open item with its figure, and `runs/first_pass.rst` tells how
+each was found.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells (18,309 without buffers and ties) and the
@@ -56,6 +62,15 @@ chip level 18,332 (16,765), about 57,800 in all. The plan keeps
 `NUM_ENGINES` at 2, and neither pads nor cuts the function. At 52%
 utilisation this makes the core wider than it is tall, so the die is not
 portrait.
+
+## RTL freeze
+
+The RTL is frozen at commit `43b2377`, the last change that the first full pass called
+for (event counters that take their increments one cycle late). From here every RTL change
+gives its reason from a report, a review or a failing test. Coverage at freeze is 99.3% of
+lines and 97.2% of branches at the chip, 99.1% and 94.4% in the engine, and CI checks it.
+The core is 2,209 x 2,050 um, set for 52% utilisation as the specification's Floorplan section
+derives, and the die 2,919 x 2,760 um, 8.06 mm2 (run first-6).
 
 ## Layout of the repository
 

@@ -10,6 +10,9 @@ ENGINE_VIEWS := $(BUILD_ROOT)/fit_engine/views
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+# A detailed route that leaves violations writes its database before it stops the flow, and
+# the database is kept for the reports and for an ECO round.
+.PRECIOUS: $(BUILD_ROOT)/%/9_route.odb
 .SUFFIXES:
 
 # build/ may be a link into the cache whose target does not exist yet.

@@ -275,67 +275,92 @@ Floorplan
 
 The requirements ask for a portrait die, with its height set by the west pad row, the longer
 of the two rows that face the ADC and the host, and the core width by 52% utilisation of cells
-plus macros. The height holds. The width comes out larger than planned, because the first
-synthesis gave about 57,800 cells against the estimate of 33,400, and the die is 6% wider than
-it is tall. We keep the utilisation, since the core can't be narrower without running above
-52%, and list the shape as open.
+plus macros. Neither holds in the second pass. The first synthesis gave about 57,800 cells
+against the estimate of 33,400, and the first full pass showed that the macro channels, the
+band gaps and the corridors that the pad rows left room for could not be routed: global
+routing overflowed by about 18,000 where nets crossed the band macros, the template macros and
+engine 1 (run first-6). The channels were widened until global routing ended without overflow
+(run second-1), and the bands and the middle band now set the die's height, 200 um more than
+the pad rows need, while the middle band's row sets the core width, 206 um more than 52%
+utilisation asks. The die is 5 um wider than it is tall, and cells plus macros fill about 46%
+of the core at placement. Both items are listed as open.
 
 ====================== ============================================================== ============
 quantity               derivation                                                     value
 ====================== ============================================================== ============
 west pad row           26 pads x 80 um, a 10 um filler each side of the 4 supply pads 2,160 um
-die height             row, two 180 um corners, 2 x 120 um to the die edge            2,760 um
-core height            die less 2 x (120 + 180) um, less 2 x 55 um for the core ring  2,050 um
+height for the pads    row, two 180 um corners, 2 x 120 um to the die edge            2,760 um
+band                   2 macro rows of 219.77 um, 160 um channel, 20 um halo          619.5 um
+middle band            engine 810 um, 2 x 100 um corridors                            1,010 um
+core height            2 bands and the middle band                                    2,250 um
+die height             core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,960 um
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
-engine cells           2 x 0.266 mm2, from each routed engine's own cells             0.531 mm2
-chip cells             synthesised with scan flops, x 1.2 for tree and repair         0.517 mm2
-core area              (1.306 + 0.531 + 0.517) mm2 / 0.52                             4.528 mm2
-core width             core area / core height, on the site grid                      2,209 um
-die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,919 um
-die area               2,919 x 2,760 um                                               8.06 mm2
+engine cells           2 x 0.265 mm2, from each routed engine's own cells             0.531 mm2
+chip cells             synthesised with scan flops, x 1.3 for tree and repair         0.559 mm2
+core width at 52%      (1.306 + 0.531 + 0.559) mm2 / 0.52 / 2,250 um                  2,048 um
+middle band row        100 + 490 + 120 + 784.5 + 120 + 490 + 150 um                   2,254.5 um
+core width             the larger, on the site grid                                   2,254.6 um
+die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,965 um
+die area               2,965 x 2,960 um                                               8.78 mm2
 engine outline         routed engine, 66% of its core                                 490 x 810 um
 ====================== ============================================================== ============
 
-The factor of 1.2 on the chip's own cells covers the clock tree, hold and repair buffers, tie
+The factor of 1.3 on the chip's own cells covers the clock tree, hold and repair buffers, tie
 cells and antenna diodes that the stages after placement add. It was measured between
-placement and the clock tree in the trial runs of the first full pass. The floorplan stage
+synthesis and the clock tree in the first full pass (1.29, run first-6). The floorplan stage
 derives these figures itself and prints them (``build/chinook_acq/logs/2_floorplan.log``).
 
 The 120 um between a pad row and the die edge holds the 70 um bond pad outside each pad cell
 and about 50 um for the seal ring with its 25 um edge box. The east row has one pad fewer and
 takes 80 um more filler at its ends. The kit has no full-adder cell, so the engines'
 multipliers cost more area than the cell count suggests, and each engine is sized from its
-area at about 65% density. The regions below are in core coordinates (um).
+area at about 65% density. The regions below are in core coordinates (um), as the floorplan
+stage places them.
 
 =============== ======================================= ==================================================================
 region          place                                   contents
 =============== ======================================= ==================================================================
-south band pair y 0 to 580, x 120 to 1531               copy B, MX row at y 0 to 220, 120 um channel, R0 row at 340 to 560
-middle band     y 580 to 1470                           40 um corridors at 580 to 620 and 1430 to 1470, engines between
-north band pair y 1470 to 2050                          copy A, MX row at 1490 to 1710, channel, R0 row at 1830 to 2050
-west end        x 0 to 120, x 0 to 100 in the middle    ADC routing, capture cluster at core y 1065, FIFO to dispatch
-engine 0        x 100 to 590, y 620 to 1430             R0, template pins east, other pins north
-template stack  x 670 to 1455, y 901 to 1149            T1 (MX), 120 um channel at y 965 to 1085, T0 (R0)
-engine 1        x 1535 to 2025, y 620 to 1430           MY, template pins west, other pins north
-above the stack x 670 to 1455, y 1149 to 1430           template logic, transport register of engine 0
-south centre    x 670 to 1455, y 620 to 901             SPI, register file, BIST sequencer
-east end        x 1531 to 2209, x 2025 on in the middle ``hist_update``, FIFOs, ``out_ddr`` with flops at the pads
+south band pair y 0 to 620, x 367 to 1838               copy B, MX row at y 0 to 220, 160 um channel, R0 row at 380 to 600
+middle band     y 620 to 1630                           100 um corridors at 620 to 720 and 1530 to 1630, engines between
+north band pair y 1630 to 2250                          copy A, MX row at 1650 to 1870, channel, R0 row at 2030 to 2250
+band gaps       x 1052 to 1153, in both bands            the middle band's way into each band's channel, kept free of cells
+west end        x 0 to 367, x 0 to 100 in the middle    ADC routing, capture cluster, FIFO to dispatch
+engine 0        x 100 to 590, y 720 to 1530             R0, template pins east, other pins north
+template stack  x 710 to 1495, y 1000 to 1249           T1 (MX), 120 um channel at y 1065 to 1185, T0 (R0)
+engine 1        x 1615 to 2105, y 720 to 1530           MY, template pins west, other pins north
+above the stack x 710 to 1495, y 1249 to 1530           template logic, ``hist_update``, transport register of engine 0
+south centre    x 710 to 1495, y 720 to 1000            SPI, register file, BIST sequencer
+east end        x 1838 to 2255, x 2105 on in the middle FIFOs, ``out_ddr`` with flops at the pads
 =============== ======================================= ==================================================================
 
-The middle band row needs 100 + 490 + 80 + 784.5 + 80 + 490 = 2,024.5 um, which leaves 184 um
-for east logic. The row also sets a floor of 2,174.5 um on the core width, with the 150 um that
-the east logic needs at least.
+The middle band row needs 100 + 490 + 120 + 784.5 + 120 + 490 = 2,104.5 um, and the 150 um
+that the east logic needs at least give the core width of 2,254.5 um.
 
-A 40 um gap (x 805 to 845) separates the two macros of each band row. A macro channel opens
-only at its two ends, since signals can't cross a macro north to south. The 80 um gaps beside
-the template stack keep its channel open for its clocks, SPI writes and BIST, which the
-engines' full metal stack would otherwise seal. The channel between the two template macros
-holds all of their signal pins, about 200 nets each, which leave through its ends and those
-gaps. With a 60 um channel and 40 um gaps global routing overflowed there, so the channel is
-120 um and the gaps 80 um. Windows, ions and records run east-west in the
-corridors and over the band macros on Metal5. core_clk enters at the north pad above the band
-gap, comes down through the gaps of both bands and passes the template stack through the gaps
-at its sides.
+A macro channel opens only at its ends and at the band gap, since signals can't cross a macro
+north to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
+read-out and BIST collars. The 100 um gap between the two macros of each row lies over the
+middle of the template stack, under the middle band's logic, so the nets between the middle
+band and a band's channel run straight through it; the gap beside each macro row is kept free
+of cells. The 120 um gaps beside the template stack are the middle band's only north-south
+passages between the engines, and keep the stack's channel open for its clocks, SPI writes
+and BIST, which the engines' full metal stack would otherwise seal. The global placer keeps out
+of the stack's channel and of the corridors, whose nets run east-west, while detailed
+placement may still put buffers there. core_clk enters at the north pad above the band gap,
+comes down through the gaps of both bands and passes the template stack through the gaps at
+its sides.
+
+Each of these widths was set from the first full pass's global routing (run first-6) and a
+trial of the second (run second-1):
+
+======================= ============ ============ =============================================================
+passage                 first pass   second pass  overflow in the first pass
+======================= ============ ============ =============================================================
+band channel            120 um       160 um       its mouths at the band gap, nets over the band macros
+band gap                40 um        100 um       about 290 nets from the middle band over the north inner row
+corridors               40 um        100 um       about 5,100 overflows through the engines
+stack gaps              80 um        120 um       nets across the template macros
+stack channel           placed       kept free    cells of other units in it, reached across the template macros
+======================= ============ ============ =============================================================
 
 Power grid and IR drop
 ----------------------
@@ -354,10 +379,10 @@ Signal routing
 --------------
 
 Signals route on Metal1 to Metal5, with Metal1, Metal3 and Metal5 horizontal at a 0.42 um
-pitch and Metal2 and Metal4 vertical at 0.48 um. The macros block Metal1 to Metal4, so only
-Metal5 crosses them, without buffers. A 40 um corridor holds about 190 horizontal tracks on
-Metal3 and Metal5, while about 230 nets run east-west above engine 0 (windows for engine 1,
-engine 0's ions and records), so part of them take Metal5 over copy A.
+pitch and Metal2 and Metal4 vertical at 0.48 um. The SRAMs block Metal1 to Metal4, so only
+Metal5 crosses them, without buffers, and the engines block every signal layer. A 100 um
+corridor holds about 470 horizontal tracks on Metal3 and Metal5, against the 230 nets or so
+that run east-west above engine 0 (windows for engine 1, engine 0's ions and records).
 
 Engine port budgets
 -------------------

@@ -114,13 +114,20 @@ proc propagate_interface_clocks {} {
 }
 
 # The flow leaves scan_en free, so that repair buffers its net and times the shift paths.
-# It is timed from the first clock's edge with no input delay. Sign-off holds it by case
-# analysis in the functional modes.
+# Its latest change is taken at the first clock's edge, so the whole net settles within one
+# functional cycle. Its earliest change is the tester's, 5 ns after the shift edge as the shift
+# mode's constraints give it. With no delay, hold repair at the chip found 3,580 scan-enable
+# pins short against the clock tree's insertion delay, and its delay cells at the root of the
+# net added about 1.1 ns to every scan-enable path. Sign-off holds scan_en by case analysis in
+# the functional modes and times it against the tester in shift.
+set scan_enable_min_delay 5.0
 proc free_scan_enable {} {
     set port [get_ports -quiet scan_en]
     if {[llength $port] > 0} {
         unset_case_analysis $port
-        set_input_delay 0.0 -clock [lindex [all_clocks] 0] $port
+        set clock [lindex [all_clocks] 0]
+        set_input_delay -max 0.0 -clock $clock $port
+        set_input_delay -min $::scan_enable_min_delay -clock $clock $port
     }
 }
 

@@ -32,15 +32,26 @@ module baseline_restorer (
   assign quiet = (early < threshold) & (late < threshold);
 
   // Baseline step
-  logic [10:0]        pair_sum;
-  logic [15:0]        target;
+  // The difference 32 * (x0 + x1) - B is summed in one carry-save layer and a single adder,
+  // since a sum of the samples ahead of the subtraction put two carry chains on the loop. The
+  // three terms are 32 * x0, 32 * x1 and the complement of B, and the complement's +1 enters
+  // as the adder's carry in.
+  logic [16:0]        term_early;
+  logic [16:0]        term_late;
+  logic [16:0]        term_baseline;
+  logic [16:0]        save_sum;
+  logic [16:0]        save_carry;
   logic signed [16:0] difference;
   logic [15:0]        step;
   logic [15:0]        baseline_next;
 
-  assign pair_sum = {1'b0, word_data[9:0]} + {1'b0, word_data[19:10]};
-  assign target = {pair_sum, 5'd0};
-  assign difference = {1'b0, target} - {1'b0, baseline};
+  assign term_early = {2'b00, word_data[9:0], 5'd0};
+  assign term_late = {2'b00, word_data[19:10], 5'd0};
+  assign term_baseline = {1'b1, ~baseline};
+  assign save_sum = term_early ^ term_late ^ term_baseline;
+  assign save_carry = {(term_early[15:0] & term_late[15:0]) | (term_early[15:0] & term_baseline[15:0])
+                       | (term_late[15:0] & term_baseline[15:0]), 1'b1};
+  assign difference = save_sum + save_carry;
   assign step = 16'(difference >>> bl_shift);
   assign baseline_next = baseline + step;
 

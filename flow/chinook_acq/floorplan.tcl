@@ -107,6 +107,10 @@ set core_height [expr {[$core dy] / 1000.0}]
 
 # Pad ring
 # core_clk sits above the gap between the two macros of each band row.
+# The gap between the two macros of each band row lies over the middle of the template stack,
+# under the middle band's logic, where the nets between the middle band and the bands' channels
+# start.
+set band_west [expr {$stack_west + $stack_width / 2.0 - $band_gap / 2.0 - $band_width}]
 set band_gap_centre [expr {$edge + $band_west + $band_width + $band_gap / 2.0}]
 set pad_anchor(north) [list core_clk $band_gap_centre]
 source $::env(FLOW_DIR)/chinook_acq/pad_ring.tcl
@@ -155,6 +159,36 @@ dict for {key inst} $histogram_macros {
 
 # No standard cell rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Routing passages
+# Nothing crosses a band macro north-south, so the gap between the two macros of each band row
+# is the only way from the middle band into a band's channel short of its ends. The gap beside
+# each row is kept free of cells. The corridors above and below the engines carry the middle
+# band's east-west nets; the global placer keeps out of them, while detailed placement may still
+# put buffers there.
+proc placement_blockage {x1 y1 x2 y2 soft} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$core xMin] + round($x1 * 1000)}] [expr {[$core yMin] + round($y1 * 1000)}] \
+        [expr {[$core xMin] + round($x2 * 1000)}] [expr {[$core yMin] + round($y2 * 1000)}]]
+    if {$soft} {
+        $blockage setSoft
+    }
+}
+set gap_west [expr {$band_west + $band_width}]
+foreach row_south [list 0 $south_upper $north_lower $north_upper] {
+    placement_blockage $gap_west $row_south $band_east [expr {$row_south + $band_height}] 0
+}
+# The template stack's channel holds the macros' pins. The global placer keeps other logic out
+# of it, since a cell there reaches the rest of the middle band only across a template macro or
+# through the gaps at the channel's ends.
+placement_blockage $stack_west [expr {$middle_centre - $stack_channel / 2.0}] \
+    [expr {$stack_west + $stack_width}] [expr {$middle_centre + $stack_channel / 2.0}] 1
+set engine_north [expr {$engine_south + $engine_height}]
+set corridor_x2 [expr {$engine_1_west + $engine_width}]
+placement_blockage $engine_west [expr {$band_height * 2 + $band_channel}] $corridor_x2 $engine_south 1
+placement_blockage $engine_west $engine_north $corridor_x2 $north_lower 1
 
 check_constrained
 write_checkpoint $build/2_floorplan.odb

@@ -13,16 +13,24 @@ set pad_pitch 80
 set supply_filler 10
 set ring_space 55
 set utilisation 0.52
-# Clock tree, hold and repair buffers and antenna diodes added about a fifth to the chip's own
-# cell area between placement and global routing in the first full pass.
-set cell_growth 1.2
+# Clock tree, hold and repair buffers and antenna diodes added 29% to the chip's own cell area
+# between synthesis and the clock tree in the first full pass (run first-6).
+set cell_growth 1.3
 set macro_halo 20
-set band_channel 120
-set band_gap 40
-set band_west 120
-set corridor 40
+# Each band's channel holds the copy's update, read-out and BIST collars. At 120 um its mouths
+# at the band gap overflowed in global routing, and nets crossed the macros; 160 um routed.
+set band_channel 160
+# The gap between the two macros of each band row is the way from the middle band into the
+# band's channel, and lies over the middle of the template stack. At 40 um, about 290 nets
+# crossed the north band's inner row over the macros.
+set band_gap 100
+# The corridors above and below the engines carry the middle band's east-west nets and the
+# engines' north pins. At 40 um, global routing took about 3,000 overflows through the engines.
+set corridor 100
 set engine_west 100
-set stack_gap 80
+# The gaps beside the template stack are the middle band's only north-south passages between
+# the engines. At 80 um, nets crossed the template macros.
+set stack_gap 120
 set stack_channel 120
 set east_end_min 150
 
@@ -88,9 +96,9 @@ set setup_margin 0.2
 # the engine does. With the engine's adjustments the template channel overflowed.
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
 set route_congestion_iterations 30
-# The corridor ends beside the north band's east macros stay above capacity after 30 rounds
-# (about 18,000 overflows after 3 rounds in the first full pass). The detailed router is left
-# to clear the rest, and its violations are reported.
+# With the channels and gaps of the floorplan above, global routing ends without overflow
+# (26 rounds in the trial of the second pass). Should some remain, the detailed router is left
+# to clear it, and its violations are reported.
 set route_allow_congestion 1
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

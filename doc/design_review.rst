@@ -59,10 +59,14 @@ First review
    * - The engines do not fit their floorplan slots, and the template
        channel is sealed.
      - high
-     - Engines are sized at 65% density, about 370 by 810 um, with 40 um
-       corridors and 40 um gaps beside the template stack.
-     - Global placement of both levels on the designed floorplan, and the
-       floorplan check in CI.
+     - Engines are sized from their routed area, 490 by 810 um, with 100 um
+       corridors above and below them and 120 um gaps beside the template
+       stack; the global placer keeps out of the stack's channel and the
+       corridors. The first full pass's 40 um corridors and 80 um gaps
+       overflowed in global routing (run first-6).
+     - Global placement of both levels on the designed floorplan, the
+       floorplan check in CI, and the chip's global routing without
+       overflow in the second pass (run second-3).
    * - Three engines miss the record latency and one misses the window
        interval.
      - medium

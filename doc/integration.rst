@@ -10,7 +10,7 @@ What the pins do and their timing are defined in the interface specification.
 Pin map
 -------
 
-The die is 2,562 um wide and 2,760 um tall. Pads sit at an 80 um pitch, each with a 70 um by
+The die is 2,965 um wide and 2,960 um tall (the specification's Floorplan section). Pads sit at an 80 um pitch, each with a 70 um by
 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The
 west and east sides are listed from south to north, and the north and south sides from west to
 east. The placed coordinates of every pad are in the pin map of the hand-off.

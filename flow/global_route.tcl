@@ -53,11 +53,16 @@ global_route -congestion_iterations $route_congestion_iterations {*}$congestion_
     -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on routed estimates
+# Each move of the repair reroutes globally. A level that sets route_repair_timing to 0 keeps
+# only the electrical repair here and leaves timing to the clock tree stage's repair on
+# placement estimates and to the ECO on the extracted layout.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {![info exists route_repair_timing] || $route_repair_timing} {
+    repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
+    remove_rebuffer_chains
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -69,10 +74,24 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-estimate_parasitics -global_routing
-report_worst_slack -max > $reports/global_route_slack.rpt
+write_checkpoint $build/8_global_route.odb
+# The guides are written for reading only; the detailed router takes them from the database.
+if {[catch {write_guides $build/8_global_route.guide} message]} {
+    puts "no guide file: $message"
+}
+
+# Slack on the routes as they stand. Antenna repair that places jumpers can leave the router
+# without routes to estimate from (EST-0005); the report then says so and gives the placement
+# estimate instead.
+set estimate global_routing
+if {[catch {estimate_parasitics -global_routing} message]} {
+    set estimate placement
+    estimate_parasitics -placement
+}
+set channel [open $reports/global_route_slack.rpt w]
+puts $channel "parasitics from the $estimate estimate"
+close $channel
+report_worst_slack -max >> $reports/global_route_slack.rpt
 report_worst_slack -min >> $reports/global_route_slack.rpt
 report_tns >> $reports/global_route_slack.rpt
 puts [exec cat $reports/global_route_slack.rpt]
-write_checkpoint $build/8_global_route.odb
-write_guides $build/8_global_route.guide

@@ -19,10 +19,15 @@ first-3      chinook_acq    clock tree -3.875    -204.5  +0.050   \-         \- 
 first-4      fit_engine     sign-off   +0.533    0.000   +0.103   0          0      265,746      first_pass.rst
 first-5      fit_engine     sign-off   +0.533    0.000   +0.103   0          0      265,746      first_pass.rst
 first-6      chinook_acq    clock tree -0.651    -26.30  +0.050   \-         \-     \-           first_pass.rst
+second-1     chinook_acq    GRT        -0.27     \-      \-       0          \-     \-           second_pass.rst
+second-2     fit_engine     sign-off   +0.399    0.000   +0.109   0          0      265,296      second_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
 no buffering of the Booth digit flops). Sign-off rows are the command's own
 figures on extracted parasitics, setup at the slow corner and hold at the
 fast corner. first-3 is the chip after its first clock tree, timed by the
-flow's per-mode check on estimated parasitics.
+flow's per-mode check on estimated parasitics. second-1 is the last of the
+chip's floorplan trials (v5 in ``second_pass.rst``): its slack is the clock
+tree stage's own, and its overflow is global routing's at the end of the
+stage.

@@ -100,6 +100,11 @@ set route_congestion_iterations 30
 # (26 rounds in the trial of the second pass). Should some remain, the detailed router is left
 # to clear it, and its violations are reported.
 set route_allow_congestion 1
+# Timing repair on the global routes reroutes the chip after every move: setup repair took 15
+# minutes to go from -5.9 to -4.1 ns, and hold repair had placed no buffer after 30 minutes with
+# 1,505 endpoints short (second pass). The clock tree stage repairs both on placement estimates
+# (-0.07 ns setup, +0.05 ns hold) and the ECO stage on the extracted layout.
+set route_repair_timing 0
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 

@@ -1,0 +1,63 @@
+Second full pass
+================
+
+The chip from synthesis to GDS on a floorplan whose routing passages were sized from the first
+pass's global routing, and the engine rebuilt with the flow's new scan-enable timing. The runs
+below are the ones that changed something.
+
+Floorplan trials (run second-1)
+-------------------------------
+
+The first full pass's chip never finished global routing: after three rounds it still had about
+18,000 overflows, in gcells with no capacity, where nets crossed the band macros north to south,
+the template macros, and engine 1 east to west (run first-6). Each trial below took the
+first pass's netlist and engine views through the floorplan, placement and the clock tree with 4
+threads, then three rounds of global routing with the stage's layer adjustments. Overflow is the
+router's total over Metal2 to Metal5 after those three rounds; the slack is the clock tree
+stage's own report (both corners, estimated parasitics).
+
+======== ============================================================ ======== ==================
+trial    floorplan                                                    overflow setup after tree
+======== ============================================================ ======== ==================
+first-6  first pass: 40 um corridors and band gaps, 80 um stack gaps  18,019   -0.65 ns (modes)
+v1       corridors and band gaps 100 um                               11,760   -1.05 ns
+v2       v1, the global placer kept out of the corridors              8,628    -2.06 ns
+v3       v2, band gaps over the stack's middle, 120 um stack gaps     6,002    -0.40 ns
+v4       v3, 160 um band channels                                     4,990    -0.64 ns
+v5       v4, the global placer kept out of the stack's channel        2,048    -0.27 ns
+v6       v5 with 120 um band channels                                 2,896    -0.33 ns
+v7       v5 with the template macros' pins facing outwards            2,682    -1.56 ns
+======== ============================================================ ======== ==================
+
+Maps of the overflow over the macro outlines showed what each step removed. In first-6 and v1,
+vertical overflow covered the north band's east macros, where the logic above the stack reached
+the band channel's pins straight across them, and the template macros, where cells of other units
+that the placer had put into the stack's channel met the rest of the middle band. Horizontal
+overflow ran straight through engine 1 between the east end and the stack's gap. With the band
+gap over the stack (v3) and wider band channels (v4), the bands cleared; with the stack's channel
+kept free of cells (v5), most of the template crossings went. v5's global routing stage, run whole
+(30 rounds allowed), ended without overflow after 26 rounds, and v5 is the committed floorplan.
+
+The flow and the RTL changed at the same time, each for a reason of its own:
+
+- The flow's free scan enable had no input delay, so hold repair found 3,580 scan-enable pins
+  short against the clock tree and put about 1.1 ns of delay cells at the root of the net, which
+  then missed its own setup by 2.97 ns at global routing in v5. It now takes the tester's earliest
+  change, 5 ns after the edge, as the shift mode's constraints do.
+- The baseline restorer's step loop (``u_baseline.baseline``) was v5's worst path after the clock
+  tree (-0.27 ns) and -1.69 ns at global routing: the sum of the two samples ran ahead of the
+  subtraction, two carry chains in one cycle. The step is now one carry-save layer and one adder,
+  proved equal to the old step by a SAT miter on its combinational logic.
+
+Engine (run second-2)
+---------------------
+
+The engine was rebuilt from its floorplan stage with 8 threads and the flow's new scan-enable
+timing. Hold repair no longer pads its scan-enable net, and its cells came out 450 um2 smaller
+(265,296 against 265,746 um2). Its whole sign-off run with ``--record`` ended::
+
+    SIGNOFF PASS fit_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+with setup +0.399 ns at the slow corner and hold +0.109 ns at the fast corner (against +0.533
+and +0.103 ns in run first-5), IR drop 0.045% on VSS and 0.045% on VDD, 11.71 mW in the sustained
+workload, coverage 99.1% of lines and 94.4% of branches, and mutants 28 of 30 and 15 of 20.

@@ -26,15 +26,15 @@ routing, detailed routing, GDS and whole sign-off run have not finished.
 | record latency, worst over all runs | at most 43 cycles | 43 (42 in `workload`) | chip bench, `LAT_MAX` over SPI |
 | memory BIST, ten macros | at most 12,000 cycles | 10,244 | chip bench, run `bist` |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.533 / +0.103 ns | sign-off, run first-5 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run first-5 |
-| `fit_engine` static IR drop | 1.0% | 0.05% | sign-off, run first-5 |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.399 / +0.109 ns | sign-off, run second-2 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run second-2 |
+| `fit_engine` static IR drop | 1.0% | 0.045% | sign-off, run second-2 |
 | `chinook_acq` timing, every mode | at least 0 | open: -0.651 ns on the host link (func, bist), -1.893 ns on `spi_miso` (shift), hold +0.050 ns; estimated parasitics after the clock tree | flow check, run first-6 |
 | `chinook_acq` static IR drop | 2.0% | not run | |
 | core utilisation at RTL freeze | 52% | open: 52.88% after the clock tree | `check_utilisation.py`, run first-6 |
 | scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight | `check_chains.py`, `scan_shift.py`, run first-6 |
 | die | portrait | 2,919 x 2,760 um (8.06 mm2), 6% wider than tall | chip floorplan, run first-6 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 26/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | 99.3% and 97.2%; 99.1% and 94.4% | `signoff --only coverage` |
 
 Bench, mutant and coverage figures come from `signoff run --only
@@ -69,8 +69,17 @@ The RTL is frozen at commit `43b2377`, the last change that the first full pass 
 for (event counters that take their increments one cycle late). From here every RTL change
 gives its reason from a report, a review or a failing test. Coverage at freeze is 99.3% of
 lines and 97.2% of branches at the chip, 99.1% and 94.4% in the engine, and CI checks it.
-The core is 2,209 x 2,050 um, set for 52% utilisation as the specification's Floorplan section
-derives, and the die 2,919 x 2,760 um, 8.06 mm2 (run first-6).
+At freeze the core was 2,209 x 2,050 um, set for 52% utilisation, and the die 2,919 x 2,760 um,
+8.06 mm2 (run first-6). The second full pass widened the floorplan's routing passages, since
+the first could not be routed, and the die is now 2,965 x 2,960 um, 8.78 mm2, with a core of
+2,254.6 x 2,250 um that cells plus macros fill to 45.8% at placement (run second-3); the
+specification's Floorplan section derives it.
+
+RTL changes after freeze:
+
+| commit | change | reason |
+| --- | --- | --- |
+| `273ecfa` | the baseline restorer's step in one carry-save layer and one adder, proved equal to the old step | the step loop missed by 0.27 ns after the clock tree and 1.69 ns at global routing in the floorplan trials (`runs/second_pass.rst`) |
 
 ## Layout of the repository
 

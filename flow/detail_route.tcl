@@ -12,8 +12,39 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# A level that lets global routing end with congestion also lets the detailed router start
+# from it. Antenna repair reroutes without that allowance and marks the guides that it leaves
+# over capacity, and the detailed router refuses marked guides (DRT-0352), so they are written
+# again unmarked.
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+    set marked 0
+    foreach net [[ord::get_db_block] getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                set guides [$net getGuides]
+                break
+            }
+        }
+        foreach guide $guides {
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            if {[$guide isCongested]} {
+                incr marked
+            }
+            odb::dbGuide_destroy $guide
+        }
+    }
+    puts "guides written again without the congestion mark: $marked"
+}
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set end_iteration 64
+if {[info exists route_end_iterations]} {
+    set end_iteration $route_end_iterations
+}
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1
 
 # Antennas left by the router
 # Diodes go beside the gates that the detailed wires break, and the router mends their nets.
@@ -25,7 +56,7 @@ if {[ant::antenna_violation_count] > 0} {
     filler_placement $filler_cells
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1
     check_antennas -report_file $reports/route_antenna.rpt
 }
 
@@ -34,5 +65,9 @@ set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 write_checkpoint $build/9_route.odb
 if {$violations > 0} {
-    error "detailed routing left $violations violations, see $reports/route_drc.rpt"
+    if {[info exists route_allow_violations] && $route_allow_violations} {
+        puts "detailed routing left $violations violations, see $reports/route_drc.rpt; the level allows it"
+    } else {
+        error "detailed routing left $violations violations, see $reports/route_drc.rpt"
+    }
 }

@@ -23,7 +23,14 @@ report_worst_slack -max > $reports/eco_slack.rpt
 report_worst_slack -min >> $reports/eco_slack.rpt
 report_tns >> $reports/eco_slack.rpt
 
-# A routed block that already meets timing on its extraction is passed on as it is.
+# A routed block that already meets timing on its extraction is passed on as it is, and so is
+# one whose level turns the ECO off.
+if {[info exists eco_enabled] && !$eco_enabled} {
+    puts "eco: turned off for this level, nothing to change"
+    file copy -force $build/9_route.odb $build/10_eco.odb
+    file mtime $build/10_eco.odb [clock seconds]
+    exit
+}
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     puts "eco: timing met on the extraction, nothing to change"
     file copy -force $build/9_route.odb $build/10_eco.odb

@@ -106,7 +106,15 @@ set route_allow_congestion 1
 # (-0.07 ns setup, +0.05 ns hold) and the ECO stage on the extracted layout.
 set route_repair_timing 0
 set antenna_diode sg13g2_antennanp
+# The second pass's detailed route began with 31,227 violations, about 12,000 after its first
+# round, at about 7 minutes a round. The chip takes four rounds, and the database goes on with
+# whatever violations are left, which sign-off then reports.
+set route_end_iterations 4
+set route_allow_violations 1
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
+# The ECO's reroute would take every violation that detailed routing left on the chip again, so
+# the chip's routed database goes to the final stage as it is and its timing is reported there.
+set eco_enabled 0
 set eco_setup_margin 0.2

@@ -48,8 +48,11 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iteratio
 
 # Antennas left by the router
 # Diodes go beside the gates that the detailed wires break, and the router mends their nets.
+# A level that sets route_antenna_repair to 0 only reports them, since the repair costs a second
+# detailed route.
 check_antennas -report_file $reports/route_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
+set antenna_repair [expr {![info exists route_antenna_repair] || $route_antenna_repair}]
+if {$antenna_repair && [ant::antenna_violation_count] > 0} {
     remove_fillers
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
     detailed_placement

@@ -14,6 +14,17 @@ check_antennas -report_file $reports/antenna.rpt
 global_connect
 check_supply_pins
 
+# A net named like an instance reads as that instance in the Verilog netlist and the SPEF, which
+# Yosys refuses and OpenSTA misreads; the engines' clock taps at the chip name their nets so.
+# Such a net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "net [$net getName] renamed [$net getName]_net"
+        $net rename [$net getName]_net
+    }
+}
+
 # Outputs
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_checkpoint $build/final.odb

@@ -61,3 +61,33 @@ timing. Hold repair no longer pads its scan-enable net, and its cells came out 4
 with setup +0.399 ns at the slow corner and hold +0.109 ns at the fast corner (against +0.533
 and +0.103 ns in run first-5), IR drop 0.045% on VSS and 0.045% on VDD, 11.71 mW in the sustained
 workload, coverage 99.1% of lines and 94.4% of branches, and mutants 28 of 30 and 15 of 20.
+
+Chip (run second-3)
+-------------------
+
+The chip was rebuilt from synthesis with the committed floorplan (the trial v5's), the new
+scan-enable timing and the new baseline step, with 8 threads.
+
+====================================== =========================================================
+stage                                  result
+====================================== =========================================================
+placement                              27,629 cells, 485,372 um2; cells plus macros 45.8% of the
+                                       core, engines counted by their cells
+clock tree                             setup -0.07 ns, hold +0.05 ns (both corners, estimated)
+global routing                         no overflow after 79 rounds, two clock nets' non-default
+                                       rules given up on the way
+====================================== =========================================================
+
+Global routing then showed what the placement estimate had hidden. The placer had split the
+register file's read multiplexer and other logic across the template stack, so nets between the
+two sides went round through the stack's gaps or further, and some of them came out several
+millimetres long. Setup repair on the routes took 15 minutes to go from -5.9 to -4.1 ns (worst
+at ``u_template.u_tpl_1.u_macro/A_DIN[39]``), and hold repair, which reroutes after every buffer,
+had placed none after 30 minutes with 1,505 endpoints short. Both were turned off for the chip at
+this stage, leaving the clock tree stage's repair and the extracted timing. Antenna repair then
+placed 980 diodes and 46 jumpers, and its reroute marked 49,732 guides as congested, which the
+detailed router refused until the stage wrote them again unmarked.
+
+The detailed route began with 31,227 violations, about 12,000 after its first round at about 7
+minutes a round. With the time left in the pass, the chip took four rounds and went on with the
+violations that were left; its antennas are reported and not repaired, and the ECO is off.

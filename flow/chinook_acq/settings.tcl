@@ -111,6 +111,9 @@ set antenna_diode sg13g2_antennanp
 # whatever violations are left, which sign-off then reports.
 set route_end_iterations 4
 set route_allow_violations 1
+# Antenna repair after the detailed route would cost the chip a second route; its antennas are
+# reported instead.
+set route_antenna_repair 0
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO

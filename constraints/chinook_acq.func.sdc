@@ -84,8 +84,10 @@ if {[llength $scan_data_pins] > 0} {
     set_false_path -from $adc_inputs -to $scan_data_pins
 }
 # Each engine's scan inputs reach only the scan data pins of its first flops, which select
-# nothing while scan enable is held off, so the paths into them are not timed here.
-set engine_scan_inputs [get_pins -quiet u_engine_*/scan_in*]
+# nothing while scan enable is held off, so the paths into them are not timed here. In a flat
+# session with the engines' netlists linked in, these are hierarchical pins, where a path
+# cannot end, and the scan data pins' own conditions hold the paths instead.
+set engine_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" u_engine_*/scan_in*]
 if {[llength $engine_scan_inputs] > 0} {
     set_false_path -to $engine_scan_inputs
 }

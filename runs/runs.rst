@@ -21,6 +21,7 @@ first-5      fit_engine     sign-off   +0.533    0.000   +0.103   0          0  
 first-6      chinook_acq    clock tree -0.651    -26.30  +0.050   \-         \-     \-           first_pass.rst
 second-1     chinook_acq    GRT        -0.27     \-      \-       0          \-     \-           second_pass.rst
 second-2     fit_engine     sign-off   +0.399    0.000   +0.109   0          0      265,296      second_pass.rst
+second-3     chinook_acq    sign-off   -8.277    -109.8  -0.620   0          1,385  \-           second_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,

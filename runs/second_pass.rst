@@ -91,3 +91,42 @@ detailed router refused until the stage wrote them again unmarked.
 The detailed route began with 31,227 violations, about 12,000 after its first round at about 7
 minutes a round. With the time left in the pass, the chip took four rounds and went on with the
 violations that were left; its antennas are reported and not repaired, and the ECO is off.
+
+The chip reached sealed GDS. Its final stage now gives a suffix to the nets that the engines'
+clock taps drive, which bore the taps' own names and stopped Yosys in sign-off's first run. The
+whole sign-off run in every mode (func, shift, bist) then reported, before its DRC had finished::
+
+    PASS  lock, design, bench (18 of 18), coverage, sdc (32 of 32), mutants
+    pass, but for a stale pending row: size, placement, parasitics, corners, grid, gatesim,
+          power, macros, ir
+    fail setup/func/slow_1p08V_125C: -8.2765 ns, u_rec_fifo.g_entry[5].entry[30]$_DFF_P_/Q to
+          u_out_ddr.rise_q[14]$_DFFE_PN0P_/D; 140 of 10945 endpoints miss
+    fail output_setup/func/slow_1p08V_125C: -0.17217 ns, host_clk to out_data[15]
+    fail hold/func/slow_1p08V_125C: -0.61991 ns, u_rec_fifo.g_entry[8].entry[25] to entry[26]/SCD
+    fail output_setup/shift/slow_1p08V_125C: -0.92333 ns, u_spi.miso_shift[31]$_DFF_NN0_/Q to spi_miso
+    fail routing: 1,385 violations, 83 shorts; 52 pad nets on TopMetal2
+    fail lvs shorts: 9 shorts
+    fail antenna nets: 108 nets, worst ratio 584.66 against 200
+    fail clocks: adc_clk port skew 0.99 ns, core_clk port skew in shift 3.34 ns, clock slew 1,273 ps
+    fail equiv, rtl: the engines' scan inputs differ (lock-up latches on the chains)
+
+Structure, crossings and electrical failed in that run on the configuration: the lock-up latches
+were not listed, the chip had no [[crossing]] entries, and the pads' board-load pins were named
+as module pins. With the entries now in ``signoff/chinook_acq.toml``, a run with ``--only
+structure,crossings,electrical`` on the same layout passed the crossings, left three dead buffers
+under structure, and gave the electrical misses in ``signoff/pending``.
+
+On the same final netlists the project's checks gave: scan shift PASS through all eight chip
+chains and both engine chains; four-state PASS; chains PASS (4,463 flops, 847 to 848 a chain);
+utilisation 47.50% (at most 52%); and flat timing, after its SDC stopped naming the engines'
+scan inputs as endpoints where they are hierarchical pins::
+
+    RESULT func  slow setup WNS   -8.344 ns  TNS   -139.743 ns
+    RESULT func  fast hold  WNS   -0.505 ns  TNS    -90.149 ns
+    RESULT shift slow setup WNS   -0.965 ns  (spi_miso)
+    RESULT bist  slow setup WNS   -8.344 ns
+
+Each check's self-test caught its bad inputs. The chip's hand-off views were built with ``make
+handoff``. The timing misses come from the floorplan: the placer split logic across the template
+stack, and the routes between the two sides run round it. Next: keep the middle band's logic on
+one side of the stack or open a passage through it, then repair timing after global routing.

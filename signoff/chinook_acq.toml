@@ -50,7 +50,7 @@ lib = { slow = "build/fit_engine/views/fit_engine_slow.lib", typical = "build/fi
 
 # The board's 10 pF lies beyond the output pads' Liberty limit, inside their tables
 [[timing.macro_pin]]
-name = ["u_pad_out_*/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
+name = ["u_pad_out_*.g_30ma.u_cell/pad", "u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_30ma.u_cell/pad"]
 reason = "pad pins drive the 10 pF board load of the specification; the pads' delay tables reach it"
 
 [[inserted]]
@@ -58,3 +58,73 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Lock-up latches between the scan chains' clock trees (the specification's scan section)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between clock trees, transparent on the low phase; open only in shift"
+
+# Clock-domain crossings (the specification, sections Clocks and Resets; the interface
+# specification, section Reset and first access)
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_reg_file.u_cs_sync.stage_1"]
+reason = "SPI chip select, asynchronous to core_clk, into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_ready"]
+to = ["u_out_ddr.u_ready_sync.stage_1"]
+reason = "host_ready from the host, asynchronous, into a two-flop synchroniser in the host_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.lost_gray", "u_adc_fifo.read_gray", "u_adc_fifo.write_count[2]", "u_adc_fifo.write_gray", "u_clock_reset.u_out_reset_sync.q", "u_frame_fifo.read_gray", "u_frame_fifo.write_count[3]", "u_frame_fifo.write_gray", "u_rec_fifo.read_count[4]", "u_rec_fifo.read_gray", "u_rec_fifo.write_count[4]", "u_rec_fifo.write_gray", "u_reg_file.ack_toggle", "u_reg_file.out_rst", "u_spi.cmd_toggle"]
+reason = "Gray-coded FIFO pointers and their top bits, the SPI command and answer toggles, and resets released in one domain for another, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_file.fe_rst"]
+reason = "the front end's soft reset from the register file, asserted asynchronously and released through the adc_clk domain's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+to = ["u_spi.miso_shift"]
+reason = "read data held in the register file after the SPI command toggle; the SPI side loads it only once the answer toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_fifo.g_entry[*].held_entry", "u_rec_fifo.g_entry[*].entry"]
+to = ["u_out_ddr.hold", "u_out_ddr.rise_q"]
+reason = "FIFO words, read in the host_clk domain only at entries that the synchronised Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.g_entry[*].entry"]
+to = ["u_adc_fifo.word"]
+reason = "ADC FIFO words, read in the core_clk domain only at entries that the synchronised Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.cmd_addr", "u_spi.cmd_data", "u_spi.cmd_read"]
+reason = "the SPI command, held in the spi_sclk domain from its toggle until the core's answer; the core reads it only after the toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_data", "adc_marker"]
+to = ["u_adc_capture.fall_word", "u_adc_capture.rise_word"]
+reason = "ADC words are source-synchronous to adc_clk and timed against it at the pins on both edges by the interface budget"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n clears flops asynchronously and is released in each domain through its reset synchroniser; the chip bench applies it alone and with each domain's reset in mid-traffic"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_2"]
+to = ["u_engine_0.scan_in"]
+reason = "a scan path into engine 0's chain; in the functional modes scan_en is 0 and the engine's scan flops take their data inputs"

@@ -9,14 +9,15 @@ histogram held in two swapped copies of SRAM. The host gets a record per
 window and histogram frames over a 16-bit DDR link, and reaches the
 registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
-<img src="runs/chinook_acq_place.png" width="320" alt="chinook_acq placed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
+<img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` after detailed placement in the trial run, copy A north, copy B south, the two engines and the template stack in the middle band, pads on all four sides. Right: `fit_engine` routed, run first-5.*
+*Left: `chinook_acq` routed, run second-3: copy A north, copy B south, the two engines and the template stack in the middle band, pads on all four sides. Right: `fit_engine` routed, run first-5 (second-2 has the same layout flow).*
 
 The design is **not signed off**. `fit_engine` is routed to GDS and its
-whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run first-5).
-`chinook_acq` is open: it has been through its clock tree, and its global
-routing, detailed routing, GDS and whole sign-off run have not finished.
+whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run second-2).
+`chinook_acq` is routed to sealed GDS (run second-3) with routing violations
+left, and its whole sign-off run in every mode was still in DRC when this
+README was written; every miss it had reported is in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,18 +30,21 @@ routing, detailed routing, GDS and whole sign-off run have not finished.
 | `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.399 / +0.109 ns | sign-off, run second-2 |
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run second-2 |
 | `fit_engine` static IR drop | 1.0% | 0.045% | sign-off, run second-2 |
-| `chinook_acq` timing, every mode | at least 0 | open: -0.651 ns on the host link (func, bist), -1.893 ns on `spi_miso` (shift), hold +0.050 ns; estimated parasitics after the clock tree | flow check, run first-6 |
-| `chinook_acq` static IR drop | 2.0% | not run | |
-| core utilisation at RTL freeze | 52% | open: 52.88% after the clock tree | `check_utilisation.py`, run first-6 |
-| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight | `check_chains.py`, `scan_shift.py`, run first-6 |
-| die | portrait | 2,919 x 2,760 um (8.06 mm2), 6% wider than tall | chip floorplan, run first-6 |
+| `chinook_acq` timing, every mode | at least 0 | open: setup -8.28 ns (func, bist), -0.92 ns on `spi_miso` (shift); hold -0.62 ns; host link -0.17 ns | sign-off, run second-3 |
+| `chinook_acq` routing, LVS, antennas | no error | open: 1,385 routing violations, 9 LVS shorts, 108 antenna nets; DRC not finished | sign-off, run second-3 |
+| `chinook_acq` static IR drop | 2.0% | within the limit (the check passes) | sign-off, run second-3 |
+| flat timing, every mode | at least 0 | open: setup -8.34 ns, hold -0.51 ns | `flat_timing.sh`, run second-3 |
+| core utilisation at RTL freeze | 52% | 47.5% after routing; the passages set the core | `check_utilisation.py`, run second-3 |
+| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight on the final netlist | `check_chains.py`, `scan_shift.py`, run second-3 |
+| four-state, chip netlist | no unknown control output | passes on the final netlist | `four_state.py`, run second-3 |
+| die | portrait | 2,965 x 2,960 um (8.78 mm2), 5 um wider than tall | chip floorplan, run second-3 |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | 99.3% and 97.2%; 99.1% and 94.4% | `signoff --only coverage` |
 
 Bench, mutant and coverage figures come from `signoff run --only
 design,bench,mutants,coverage` on the commit that carries this README. The
 layout figures come from the runs in `runs/runs.rst`, described in
-`runs/first_pass.rst`.
+`runs/first_pass.rst` and `runs/second_pass.rst`.
 
 ## Status
 
@@ -48,12 +52,16 @@ Closed: the specification, its interface specification and its Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches passing, the flow from synthesis to GDS at both levels
 (clock trees, routing, antenna repair, fill, seal ring, stream-out, hand-off
-views), and the engine's whole sign-off run.
+views), the engine's whole sign-off run, the chip's floorplan routed globally
+without overflow, and the chip's scan shift, chain, four-state and
+utilisation checks on its final netlist.
 
-Open: the chip's routing, GDS, whole sign-off run in every mode, IR drop and
-flat timing; the host link window and MISO in shift, which miss after the
-clock tree; utilisation, 0.9 points over 52%; the portrait die. `signoff/pending`
-lists every open item with its figure, and `runs/first_pass.rst` tells how
+Open: the chip's timing in every mode (nets that global routing took round
+the template stack, with no timing repair after the clock tree), its
+detailed-routing violations, LVS shorts, antennas and electrical limits, its
+DRC result, flat timing, the host link window, the utilisation that the
+routing passages hold under 52%, and the portrait die. `signoff/pending`
+lists every open item with its figure, and `runs/second_pass.rst` tells how
 each was found.
 
 The first synthesis came out far above the plan's estimate of about 31,000

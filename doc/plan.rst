@@ -326,10 +326,10 @@ north band pair y 1630 to 2250                          copy A, MX row at 1650 t
 band gaps       x 1052 to 1153, in both bands            the middle band's way into each band's channel, kept free of cells
 west end        x 0 to 367, x 0 to 100 in the middle    ADC routing, capture cluster, FIFO to dispatch
 engine 0        x 100 to 590, y 720 to 1530             R0, template pins east, other pins north
-template stack  x 710 to 1495, y 1000 to 1249           T1 (MX), 120 um channel at y 1065 to 1185, T0 (R0)
+template stack  x 710 to 1495, y 720 to 969             T1 (MX), 120 um channel at y 784 to 904, T0 (R0)
 engine 1        x 1615 to 2105, y 720 to 1530           MY, template pins west, other pins north
-above the stack x 710 to 1495, y 1249 to 1530           template logic, ``hist_update``, transport register of engine 0
-south centre    x 710 to 1495, y 720 to 1000            SPI, register file, BIST sequencer
+above the stack x 590 to 1615, y 989 to 1530            the middle band's logic in one piece: dispatch, ``hist_update``, SPI,
+                                                        register file, BIST sequencer, template logic, beside the engines' pins
 east end        x 1838 to 2255, x 2105 on in the middle FIFOs, ``out_ddr`` with flops at the pads
 =============== ======================================= ==================================================================
 
@@ -339,15 +339,20 @@ that the east logic needs at least give the core width of 2,254.5 um.
 A macro channel opens only at its ends and at the band gap, since signals can't cross a macro
 north to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
 read-out and BIST collars. The 100 um gap between the two macros of each row lies over the
-middle of the template stack, under the middle band's logic, so the nets between the middle
-band and a band's channel run straight through it; the gap beside each macro row is kept free
-of cells. The 120 um gaps beside the template stack are the middle band's only north-south
-passages between the engines, and keep the stack's channel open for its clocks, SPI writes
-and BIST, which the engines' full metal stack would otherwise seal. The global placer keeps out
+middle of the template stack. The north band's gap lies over the middle band's logic, so the
+nets between that logic and copy A's channel run straight through it; copy B's nets reach the
+south band's gap through the gaps beside the stack and the south corridor. The gap beside each
+macro row is kept free of cells. The template stack stands against the engines' south edge, so
+that the middle band's logic lies in one piece above it, next to the engines' north pins. Level
+with the engines' middle, as in the second pass, the stack split that logic in two, and global
+routing took the nets between the halves round the stack, some of them 4 mm long (run
+second-3). The 120 um gaps beside the stack keep its channel open for its clocks, SPI writes,
+BIST and the template rows to the engines, which the engines' full metal stack would otherwise
+seal. The global placer keeps out
 of the stack's channel and of the corridors, whose nets run east-west, while detailed
 placement may still put buffers there. core_clk enters at the north pad above the band gap,
-comes down through the gaps of both bands and passes the template stack through the gaps at
-its sides.
+comes down through the north band's gaps to the middle band's logic, and reaches the south
+band through the gaps beside the template stack.
 
 Each of these widths was set from the first full pass's global routing (run first-6) and a
 trial of the second (run second-1):

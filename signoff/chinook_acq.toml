@@ -128,3 +128,9 @@ scheme = "other"
 from = ["scan_lockup_2"]
 to = ["u_engine_0.scan_in"]
 reason = "a scan path into engine 0's chain; in the functional modes scan_en is 0 and the engine's scan flops take their data inputs"
+
+[decks]
+# A release leaves out the kit's extra rules on a design of over 10,000 cells, and every run of
+# the chip does the same; with them, the DRC of the 3 x 3 mm die had not ended after 50 minutes
+# (run second-3). Sign-off prints the setting on every run.
+extra_rules = false

@@ -141,8 +141,17 @@ set middle_centre [expr {($south_upper + $band_height + $north_lower) / 2.0}]
 set engine_south [expr {$middle_centre - $engine_height / 2.0}]
 place_at [dict get $engines 0] $engine_west $engine_south R0
 place_at [dict get $engines 1] $engine_1_west $engine_south MY
-place_at [dict get $template_macros 0] $stack_west [expr {$middle_centre + $stack_channel / 2.0}] R0
-place_at [dict get $template_macros 1] $stack_west [expr {$middle_centre - $stack_channel / 2.0 - $stack_height}] MX
+# The stack sits level with the engines' middle, or against their south or north edge, which
+# leaves the middle band's logic on one side of it.
+set engine_north [expr {$engine_south + $engine_height}]
+set stack_half [expr {$stack_height + $stack_channel / 2.0}]
+switch $stack_place {
+    south { set stack_centre [expr {$engine_south + $stack_half}] }
+    north { set stack_centre [expr {$engine_north - $stack_half}] }
+    default { set stack_centre $middle_centre }
+}
+place_at [dict get $template_macros 0] $stack_west [expr {$stack_centre + $stack_channel / 2.0}] R0
+place_at [dict get $template_macros 1] $stack_west [expr {$stack_centre - $stack_channel / 2.0 - $stack_height}] MX
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -183,9 +192,8 @@ foreach row_south [list 0 $south_upper $north_lower $north_upper] {
 # The template stack's channel holds the macros' pins. The global placer keeps other logic out
 # of it, since a cell there reaches the rest of the middle band only across a template macro or
 # through the gaps at the channel's ends.
-placement_blockage $stack_west [expr {$middle_centre - $stack_channel / 2.0}] \
-    [expr {$stack_west + $stack_width}] [expr {$middle_centre + $stack_channel / 2.0}] 1
-set engine_north [expr {$engine_south + $engine_height}]
+placement_blockage $stack_west [expr {$stack_centre - $stack_channel / 2.0}] \
+    [expr {$stack_west + $stack_width}] [expr {$stack_centre + $stack_channel / 2.0}] 1
 set corridor_x2 [expr {$engine_1_west + $engine_width}]
 placement_blockage $engine_west [expr {$band_height * 2 + $band_channel}] $corridor_x2 $engine_south 1
 placement_blockage $engine_west $engine_north $corridor_x2 $north_lower 1

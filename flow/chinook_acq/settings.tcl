@@ -32,6 +32,12 @@ set engine_west 100
 # the engines. At 80 um, nets crossed the template macros.
 set stack_gap 120
 set stack_channel 120
+# Level with the engines' middle, the stack split the middle band's logic in two, and global
+# routing took the nets between the halves round it: 79 rounds, nets up to 4 mm and -8.28 ns at
+# sign-off (run second-3). Against the engines' south edge it leaves the logic in one piece above
+# it, beside the engines' north pins: 5.0 against 5.8 m of wire and no overflow after 1.5
+# minutes of global routing, where the stack against the north edge gave 5.8 m (run third-1).
+set stack_place south
 set east_end_min 150
 
 # pad ring
@@ -100,16 +106,15 @@ set route_congestion_iterations 30
 # (26 rounds in the trial of the second pass). Should some remain, the detailed router is left
 # to clear it, and its violations are reported.
 set route_allow_congestion 1
-# Timing repair on the global routes reroutes the chip after every move: setup repair took 15
-# minutes to go from -5.9 to -4.1 ns, and hold repair had placed no buffer after 30 minutes with
-# 1,505 endpoints short (second pass). The clock tree stage repairs both on placement estimates
-# (-0.07 ns setup, +0.05 ns hold) and the ECO stage on the extracted layout.
-set route_repair_timing 0
+# With the stack against the engines' south edge, global routing ends in 1.5 minutes, and
+# setup and hold repair on its routes take the stage from -3.43 to -1.69 ns and from -0.98 to
+# -0.24 ns in about six minutes (run third-1).
+set route_repair_timing 1
 set antenna_diode sg13g2_antennanp
-# The second pass's detailed route began with 31,227 violations, about 12,000 after its first
-# round, at about 7 minutes a round. The chip takes four rounds, and the database goes on with
-# whatever violations are left, which sign-off then reports.
-set route_end_iterations 4
+# The second pass's detailed route began with 31,227 violations and left 1,385 after five
+# rounds, still falling by a tenth a round. The chip takes up to eight rounds, and the database
+# goes on with whatever violations are left, which sign-off then reports.
+set route_end_iterations 8
 set route_allow_violations 1
 # Antenna repair after the detailed route would cost the chip a second route; its antennas are
 # reported instead.

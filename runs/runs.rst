@@ -22,6 +22,8 @@ first-6      chinook_acq    clock tree -0.651    -26.30  +0.050   \-         \- 
 second-1     chinook_acq    GRT        -0.27     \-      \-       0          \-     \-           second_pass.rst
 second-2     fit_engine     sign-off   +0.399    0.000   +0.109   0          0      265,296      second_pass.rst
 second-3     chinook_acq    sign-off   -8.277    -109.8  -0.620   0          1,385  \-           second_pass.rst
+third-1      chinook_acq    GRT        -1.69     -127.7  -0.24    0          \-     \-           third_pass.rst
+third-2      chinook_acq    sign-off   -0.951    -2.70   -0.042   0          132    \-           third_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -32,3 +34,5 @@ flow's per-mode check on estimated parasitics. second-1 is the last of the
 chip's floorplan trials (v5 in ``second_pass.rst``): its slack is the clock
 tree stage's own, and its overflow is global routing's at the end of the
 stage.
+third-1 is the trial v9r in ``third_pass.rst``, timed by the global routing stage on the
+global routes' parasitics.

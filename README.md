@@ -11,13 +11,15 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run second-3: copy A north, copy B south, the two engines and the template stack in the middle band, pads on all four sides. Right: `fit_engine` routed, run first-5 (second-2 has the same layout flow).*
+*Left: `chinook_acq` routed, run third-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run first-5 (second-2 has the same layout flow).*
 
 The design is **not signed off**. `fit_engine` is routed to GDS and its
 whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run second-2).
-`chinook_acq` is routed to sealed GDS (run second-3) with routing violations
-left, and its whole sign-off run in every mode was still in DRC when this
-README was written; every miss it had reported is in `signoff/pending`.
+`chinook_acq` is routed to sealed GDS (run third-2) with 104 routing
+violations left, and its whole sign-off run in every mode ended `SIGNOFF FAIL`: 16 checks
+pass, and the rest are open items, or pending rows with nothing left under them,
+which were then removed;
+every miss is in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -30,21 +32,23 @@ README was written; every miss it had reported is in `signoff/pending`.
 | `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.399 / +0.109 ns | sign-off, run second-2 |
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run second-2 |
 | `fit_engine` static IR drop | 1.0% | 0.045% | sign-off, run second-2 |
-| `chinook_acq` timing, every mode | at least 0 | open: setup -8.28 ns (func, bist), -0.92 ns on `spi_miso` (shift); hold -0.62 ns; host link -0.17 ns | sign-off, run second-3 |
-| `chinook_acq` routing, LVS, antennas | no error | open: 1,385 routing violations, 9 LVS shorts, 108 antenna nets; DRC not finished | sign-off, run second-3 |
-| `chinook_acq` static IR drop | 2.0% | within the limit (the check passes) | sign-off, run second-3 |
-| flat timing, every mode | at least 0 | open: setup -8.34 ns, hold -0.51 ns | `flat_timing.sh`, run second-3 |
-| core utilisation at RTL freeze | 52% | 47.5% after routing; the passages set the core | `check_utilisation.py`, run second-3 |
-| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight on the final netlist | `check_chains.py`, `scan_shift.py`, run second-3 |
-| four-state, chip netlist | no unknown control output | passes on the final netlist | `four_state.py`, run second-3 |
-| die | portrait | 2,965 x 2,960 um (8.78 mm2), 5 um wider than tall | chip floorplan, run second-3 |
+| `chinook_acq` timing, every mode | at least 0 | open: setup -0.95 ns (func, bist: template row into engine 0), -1.27 ns on `spi_miso` (shift); hold -0.042 ns (shift); host link -0.147 ns | sign-off, run third-2 |
+| `chinook_acq` routing, LVS, antennas, DRC | no error | open: 104 routing violations and 11 shorts, 52 pad nets on TopMetal2, 93 antenna nets; 6 LVS shorts; DRC: fill density under the minimum and 13 metal width and space markers | sign-off, run third-2 |
+| `chinook_acq` static IR drop | 2.0% | within the limit (the check passes) | sign-off, run third-2 |
+| flat timing, every mode | at least 0 | open: setup -2.27 ns (a scan path the flat session does not cut), hold -0.07 ns | `flat_timing.sh`, run third-2 |
+| core utilisation at RTL freeze | 52% | 48.0% after routing; the passages set the core | `check_utilisation.py`, run third-2 |
+| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight on the final netlist | `check_chains.py`, `scan_shift.py`, run third-2 |
+| four-state, chip netlist | no unknown control output | passes on the final netlist | `four_state.py`, run third-2 |
+| die | portrait | 2,965 x 2,960 um (8.78 mm2), 5 um wider than tall | chip floorplan, run third-2 |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | 99.3% and 97.2%; 99.1% and 94.4% | `signoff --only coverage` |
 
 Bench, mutant and coverage figures come from `signoff run --only
 design,bench,mutants,coverage` on the commit that carries this README. The
 layout figures come from the runs in `runs/runs.rst`, described in
-`runs/first_pass.rst` and `runs/second_pass.rst`.
+`runs/first_pass.rst`, `runs/second_pass.rst` and `runs/third_pass.rst`. Run
+third-2 is the chip built from synthesis on commit `d44ef15`; its sign-off run
+read the flow's outputs of that commit.
 
 ## Status
 
@@ -53,16 +57,17 @@ section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches passing, the flow from synthesis to GDS at both levels
 (clock trees, routing, antenna repair, fill, seal ring, stream-out, hand-off
 views), the engine's whole sign-off run, the chip's floorplan routed globally
-without overflow, and the chip's scan shift, chain, four-state and
+without overflow, the chip's whole sign-off run in every mode with DRC and
+LVS (run third-2), and the chip's scan shift, chain, four-state and
 utilisation checks on its final netlist.
 
-Open: the chip's timing in every mode (nets that global routing took round
-the template stack, with no timing repair after the clock tree), its
-detailed-routing violations, LVS shorts, antennas and electrical limits, its
-DRC result, flat timing, the host link window, the utilisation that the
-routing passages hold under 52%, and the portrait die. `signoff/pending`
-lists every open item with its figure, and `runs/second_pass.rst` tells how
-each was found.
+Open: the chip's timing in every mode (the template row into engine 0,
+the SPI output in shift, one synchroniser's hold in shift, and the host link
+window), with no ECO on the extracted layout yet; its detailed-routing
+violations, LVS and DRC results, antennas, electrical limits and clock port
+skew; flat timing; the utilisation that the routing passages hold under 52%;
+and the portrait die. `signoff/pending` lists every open item with its figure,
+and `runs/third_pass.rst` tells how each was found.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells (18,309 without buffers and ties) and the
@@ -80,7 +85,7 @@ lines and 97.2% of branches at the chip, 99.1% and 94.4% in the engine, and CI c
 At freeze the core was 2,209 x 2,050 um, set for 52% utilisation, and the die 2,919 x 2,760 um,
 8.06 mm2 (run first-6). The second full pass widened the floorplan's routing passages, since
 the first could not be routed, and the die is now 2,965 x 2,960 um, 8.78 mm2, with a core of
-2,254.6 x 2,250 um that cells plus macros fill to 45.8% at placement (run second-3); the
+2,254.6 x 2,250 um that cells plus macros fill to 45.8% at placement (runs second-3 and third-2); the
 specification's Floorplan section derives it.
 
 RTL changes after freeze:

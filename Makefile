@@ -153,7 +153,7 @@ ifeq ($(LEVEL),chinook_acq)
 endif
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(if $(filter chinook_acq,$(LEVEL)),$(BUILD_ROOT)/fit_engine/final.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb $(if $(filter chinook_acq,$(LEVEL)),$(BUILD_ROOT)/fit_engine/final.gds $(FLOW)/fill.py)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
 	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(BUILD)/logs/gds_tech.log 2>&1
@@ -161,11 +161,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(if $(filter chinook_acq,$(LEVEL)),$(BUI
 	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD)/merged.gds \
 	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds_merge)
 ifeq ($(LEVEL),chinook_acq)
-	# The seal ring takes the die's outline, inside the 120 um between the pads and the edge.
+	# The seal ring takes the die's outline, inside the 120 um between the pads and the edge. The
+	# kit's sealring.py hands its width to the ring's Y size, so the die's height goes in as width.
 	die=($$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(BUILD)/final.def)); \
 	$(call run,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	    -rd width=$${die[0]} -rd height=$${die[1]} -rd input=$(BUILD)/merged.gds -rd output=$@ \
+	    -rd width=$${die[1]} -rd height=$${die[0]} -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
 	    -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py,gds_seal)
+	# Activ and GatPoly fill around the cells, Metal1 to Metal5 fill up to the macros and pads
+	$(call run,klayout -zz -rd input=$(BUILD)/sealed.gds -rd output=$@ -r $(FLOW)/fill.py,gds_fill)
 else
 	mv $(BUILD)/merged.gds $@
 endif

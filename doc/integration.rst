@@ -129,9 +129,9 @@ Pad types and board loads
 Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, each with its
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
 at the slow corner, and ``out_clk`` takes the same path as its data. The ±1.0 ns alignment is
-not met yet. After the clock tree the flow reads -0.65 ns at the slow corner, where a rising
-word meets a falling ``out_clk``: the pads' rise and fall delays differ, and the 5% OCV acts
-on paths that share nothing after the select buffer. The board traces of ``out_clk`` and the other east outputs should be
+not met yet. Sign-off read -0.15 ns at the slow corner in run third-2, where a rising word meets
+a falling ``out_clk``: the pads' rise and fall delays differ by about 0.7 ns, and the 5% OCV acts
+on the whole clock path, since the timer gives no credit for a path where the clock is data. The board traces of ``out_clk`` and the other east outputs should be
 matched in length so that the alignment holds at the FPGA too. ``irq`` uses
 sg13g2_IOPadOut16mA, whose delay tables reach 15 pF, so a 10 pF load lies well inside them.
 ``spi_miso`` uses the 30 mA pad, because in scan shift it leaves on the falling core_clk edge
@@ -210,11 +210,13 @@ specification. A scan test goes as follows:
 4. Capture with ``scan_en`` low for one ``core_clk`` cycle, then shift the result out.
 5. To leave scan, pull ``rst_n`` low, lower ``test_mode`` and start functional mode as above.
 
-Each chain starts with its falling-edge flops and then runs its rising-edge flops, and chains 0
-to 3 end in an engine's two chains. A lock-up latch sits only where a chain passes between
-clock trees whose flops capture on the same edge. A falling-edge flop at a chain's head takes
-the bit applied after a rising edge on the falling edge of the same cycle, so a chain's length
-in shift cycles can be one less than its flops. The tester's patterns use the lengths in
+Chains 0 to 3 start with one of an engine's two chains, so that the engines' scan inputs come
+straight from ``adc_data[3:0]`` as in the RTL. After that, each chain runs its falling-edge
+flops and then its rising-edge flops. A lock-up latch sits only where a chain passes between
+clock trees whose flops capture on the same edge, an engine's output counting as a tree of its
+own. A falling-edge flop at a chain's head, or right after an engine, takes its bit on the
+falling edge of the cycle in which it was applied, so a chain's length in shift cycles can be
+one less than its flops. The tester's patterns use the lengths in
 cycles, which ``scripts/scan_shift.py`` prints for each chain (846 to 848 in run first-6).
 
 Scan is meant for the tester. On a board, the ADC must not drive ``adc_data[7:0]`` while

@@ -228,6 +228,12 @@ so every flop is on a chain. Clock gates with a test enable (``clock_gate``, sg1
 sit on each engine's datapath, each macro wrapper and the BIST collars, and are open in test
 mode.
 
+Some clock pins take a tap of their own from the root of the core_clk tree instead of a leaf.
+The engines' clock pins do, since each engine's own tree adds about 1.6 ns. So do the template
+macros' clock gates, because a template row takes 5.5 ns to leave the macro and must still
+reach the engines within the cycle. An inverter that drives falling-edge flops moves to the root of its tree, with its flops
+behind buffers in groups of eight.
+
 ===== ========= ======= ======= =====================================================
 mode  test_mode scan_en BIST_EN timed
 ===== ========= ======= ======= =====================================================
@@ -266,9 +272,13 @@ mux before the launching edge has switched the select away. The testbench's link
 takes each word with the ``out_clk`` edge that it leaves with, in every run that reads the
 link, so a word that left on the wrong edge would fail the packet checks.
 
-The nineteen selects hang on one net of their own, driven by a buffer beside the host_clk pad.
-The tree builder and the repairs leave that net and the mux-to-pad nets alone, so the words and
-``out_clk`` differ only by the select net's wire and the pads' own spread.
+The nineteen selects hang on three leaf buffers, each taking the six or seven bits nearest to
+it along the east row, and the leaves hang on one buffer beside the host_clk pad. That keeps
+the selects' edges sharp and within the kit's fanout limit of 8. The host_clk flops sit behind
+a root buffer of their own beside the clock mux, so the mux drives only that buffer and the
+select buffer. The tree builder and the repairs leave the select nets and the mux-to-pad nets
+alone, so the words and ``out_clk`` differ only by the leaf buffers, the select wires and the
+pads' own spread.
 
 Floorplan
 ---------

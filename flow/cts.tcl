@@ -10,12 +10,22 @@ set select_buffer [[ord::get_db_block] findInst host_link_select_buffer]
 if {$select_buffer ne "NULL"} {
     [[$select_buffer findITerm A] getNet] setDoNotTouch 0
 }
+set host_clock_root [[ord::get_db_block] findInst host_clock_root]
+if {$host_clock_root ne "NULL"} {
+    [[$host_clock_root findITerm X] getNet] setDoNotTouch 0
+}
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight.
 estimate_parasitics -placement
 if {$select_buffer ne "NULL"} {
-    set_cts_config -skip_nets [[[$select_buffer findITerm X] getNet] getName]
+    set skip [list [[[$select_buffer findITerm X] getNet] getName]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match host_link_select_leaf_* [$inst getName]]} {
+            lappend skip [[[$inst findITerm X] getNet] getName]
+        }
+    }
+    set_cts_config -skip_nets $skip
 }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -55,6 +65,97 @@ foreach inst [[ord::get_db_block] getInsts] {
     $tap setLocation [$box xMin] [expr {[$box yMax] + 5000}]
     $tap setPlacementStatus PLACED
     puts "engine clock tap: [$inst getName] from [$net getName]"
+}
+
+# Early clock taps
+# The template macros' clock gates leave their leaf buffers for a tap of their own on the tree's
+# root net. A template macro's read data takes 5.5 ns to appear and then crosses to the engines,
+# whose tap is about 1.5 ns ahead of the leaves (run third-2: -0.95 ns with the gate on a leaf).
+# Taps for the test clock muxes' core_clk inputs, tried against the shift mode's port skew, put
+# the other domains' flops ahead of the core_clk flops in shift, and hold repair there then
+# added 672 delay cells, some on functional paths that lost 2.5 ns of setup (run fourth-1).
+if {[info exists early_clock_pins]} {
+    set block [ord::get_db_block]
+    set taps 0
+    foreach pattern $early_clock_pins {
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 0} {
+            error "early clock taps: $pattern names no pin"
+        }
+        foreach pin $pins {
+            set full_name [get_full_name $pin]
+            set split [string last / $full_name]
+            set inst [$block findInst [string range $full_name 0 [expr {$split - 1}]]]
+            set clock_pin [$inst findITerm [string range $full_name [expr {$split + 1}] end]]
+            set net [tree_root_net $clock_pin]
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_tap] early_clock_tap_$taps]
+            set tap_net [odb::dbNet_create $block early_clock_tap_$taps]
+            $tap_net setSigType CLOCK
+            $clock_pin disconnect
+            $clock_pin connect $tap_net
+            [$tap findITerm X] connect $tap_net
+            [$tap findITerm A] connect $net
+            lassign [$inst getLocation] x y
+            $tap setLocation $x $y
+            $tap setPlacementStatus PLACED
+            puts "early clock tap: [$inst getName]/[[$clock_pin getMTerm] getName] from [$net getName]"
+            incr taps
+        }
+    }
+}
+
+# Inverted clock nets
+# The tree builder stops at an inverter that drives falling-edge flops straight from a leaf,
+# and at u_adc_capture one drove 22 clock pins at 0.96 ns of slew, 1 ns after the rising-edge
+# flops of its port (run third-2). Such an inverter moves to the root net of its tree, and its
+# pins are split by place into groups, each behind a buffer.
+if {[info exists inverted_clock_buffer]} {
+    set block [ord::get_db_block]
+    set groups 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set clock_pins {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend clock_pins $iterm
+            }
+        }
+        if {[llength $clock_pins] <= $inverted_clock_group} continue
+        set input [$inst findITerm A]
+        set root [tree_root_net $input]
+        $input disconnect
+        $input connect $root
+        $inst swapMaster [[ord::get_db] findMaster $inverted_clock_inverter]
+        set keyed {}
+        foreach iterm $clock_pins {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend keyed [list $x $y $iterm]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        for {set first 0} {$first < [llength $keyed]} {incr first $inverted_clock_group} {
+            set members [lrange $keyed $first [expr {$first + $inverted_clock_group - 1}]]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $inverted_clock_buffer] inverted_clock_buffer_$groups]
+            set net [odb::dbNet_create $block inverted_clock_$groups]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$output getNet]
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr groups
+        }
+        puts "inverted clock: [$inst getName] moved to [$root getName], [llength $clock_pins] pins behind buffers"
+    }
 }
 
 # The host link select buffer goes back to the root of the host clock tree. The timer gives

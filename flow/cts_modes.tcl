@@ -15,8 +15,19 @@ estimate_parasitics -placement
 if {$mode eq "bist"} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,split
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# In shift the SPI's output flop launches on the falling edge, and its pad must settle before
+# the tester's strobe, so a level may repair setup in shift too.
+if {$mode eq "shift" && [info exists shift_setup_repair] && $shift_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
+}
+
+set margin $hold_margin
+if {$mode eq "shift" && [info exists shift_hold_margin]} {
+    set margin $shift_hold_margin
+}
+repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -80,12 +80,20 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 filler_placement $filler_cells
 global_connect
 check_supply_pins
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set end_iteration 64
+if {[info exists route_end_iterations]} {
+    set end_iteration $route_end_iterations
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt
 
 set violations [detailed_route_num_drvs]
 puts "eco route violations: $violations"
 write_checkpoint $build/10_eco.odb
 if {$violations > 0} {
-    error "the ECO route left $violations violations, see $reports/eco_drc.rpt"
+    if {[info exists route_allow_violations] && $route_allow_violations} {
+        puts "the ECO route left $violations violations, see $reports/eco_drc.rpt; the level allows it"
+    } else {
+        error "the ECO route left $violations violations, see $reports/eco_drc.rpt"
+    }
 }

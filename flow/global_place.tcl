@@ -102,20 +102,80 @@ if {[info exists pad_launch_ports]} {
     set select_net [odb::dbNet_create $block host_link_select]
     [$driver findITerm A] connect $host_clock_net
     [$driver findITerm X] connect $select_net
-    foreach iterm $select_pins {
-        $iterm disconnect
-        $iterm connect $select_net
-    }
     set pad [pad_of_port host_clk]
-    $driver setLocation [expr {[$core xMax] - 20000}] [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]
+    set x [expr {[$core xMax] - 20000}]
+    $driver setLocation $x [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]
     $driver setPlacementStatus PLACED
+
+    # The selects span the whole east row. From one buffer, the far bits' selects read 0.45 ns
+    # slower than out_clk's at placement, and the buffer broke the fanout limit of 8 (run third-2).
+    # They are split by place into groups, each behind a leaf buffer of its own.
+    set keyed {}
+    foreach iterm $select_pins {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        lappend keyed [list $pin_y $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $keyed] + $link_select_group - 1) / $link_select_group}]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $link_select_leaf] host_link_select_leaf_$group]
+        set leaf_net [odb::dbNet_create $block host_link_select_$group]
+        [$leaf findITerm A] connect $select_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum 0
+        foreach member $members {
+            lassign $member pin_y iterm
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr sum $pin_y
+        }
+        $leaf setLocation $x [expr {$sum / [llength $members]}]
+        $leaf setPlacementStatus PLACED
+        $leaf_net setDoNotTouch 1
+    }
     global_connect
     $select_net setDoNotTouch 1
-    # The host clock net is left unbuffered until the tree is built, which then takes it.
+    puts "host link select: [llength $select_pins] mux selects behind $groups leaf buffers"
+
+    # Host clock root
+    # Until the tree is built, the host clock net carries every host_clk flop, and the clock mux
+    # ahead of the select buffer read 2.2 ns at placement against 0.7 ns with the tree (run
+    # third-2). The link outputs take that delay as data, so the flops move behind a root buffer
+    # of their own beside the mux, where the tree builder starts.
+    foreach iterm [$host_clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $host_clock_root_buffer] host_clock_root]
+    set root_net [odb::dbNet_create $block host_clock_root]
+    $root_net setSigType CLOCK
+    foreach iterm [$host_clock_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+    [$root findITerm A] connect $host_clock_net
+    [$root findITerm X] connect $root_net
+    lassign [$mux getLocation] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    global_connect
+
+    # The host clock nets are left unbuffered until the tree is built, which then takes them.
     $host_clock_net setDoNotTouch 1
-    puts "host link select: [llength $select_pins] mux selects on [$select_net getName]"
+    $root_net setDoNotTouch 1
 }
 
+# Held by case analysis, the test_mode pad's net is left as one net by the repair, and it
+# reaches every test mux and clock gate on the die (6.4 ns of slew at sign-off, run third-2).
+# Its case analysis is lifted for this repair, so that the net gets buffers.
+if {[llength [get_ports -quiet test_mode]] > 0} {
+    unset_case_analysis [get_ports test_mode]
+}
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -60,7 +60,11 @@ estimate_parasitics -global_routing
 repair_design
 if {![info exists route_repair_timing] || $route_repair_timing} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
+    # Removing buffers joins nets whose global routes then lie in pieces (GRT-0267), so they
+    # are routed again at once.
+    global_route -start_incremental
     remove_rebuffer_chains
+    global_route -end_incremental {*}$congestion_flags
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 detailed_placement

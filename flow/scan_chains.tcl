@@ -50,6 +50,9 @@ proc connect_pin {inst pin net} {
 # clock gate, and whether the flop sees that clock inverted. A chain that passes from one tree
 # to another needs a lock-up latch.
 proc clock_source {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return [list [$inst getName] 0]
+    }
     set net [[$inst findITerm CLK] getNet]
     set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -117,7 +120,8 @@ proc lockup_latch {from_flop index} {
         set latch [odb::dbInst_create $block $master $name]
         connect_pin $latch RESET_B [tie_high_net]
     }
-    connect_pin $latch GATE_N [[$from_flop findITerm CLK] getNet]
+    set clock_pin [expr {[[$from_flop getMaster] isBlock] ? "clk" : "CLK"}]
+    connect_pin $latch GATE_N [[$from_flop findITerm $clock_pin] getNet]
     return $latch
 }
 
@@ -219,24 +223,27 @@ proc chain_sink {spec} {
     error "scan: nothing drives the pad of $name"
 }
 
-# A chain whose output pad takes an engine's scan output in the RTL runs through that engine,
-# and the chip's flops of the chain come ahead of the engine's matching scan input.
-proc engine_scan_input {sink} {
-    lassign $sink kind inst pin
-    if {$kind ne "pin"} {
-        return ""
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set net [unbuffered_net $net]
-    foreach iterm [$net getITerms] {
-        set engine [$iterm getInst]
-        set name [[$iterm getMTerm] getName]
-        if {[[$engine getMaster] isBlock] && [regexp {^scan_out(\[\d+\])$} $name -> bit]} {
-            return [list pin $engine scan_in$bit]
+# A chain whose input pad feeds an engine's scan input in the RTL starts with that engine, so
+# that the engine's inputs stay as the RTL has them. The chip's flops of the chain follow the
+# engine's matching scan output, behind a lock-up latch where the first of them captures on the
+# rising edge. Timing-driven placement may have put buffers behind the pad.
+proc engine_on_input {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {[[$cell getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} [[$iterm getMTerm] getName] -> bit]} {
+                    return [list $cell $bit]
+                }
+                if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                    lappend next [[$cell findITerm X] getNet]
+                }
+            }
         }
+        set nets $next
     }
     return ""
 }
@@ -267,16 +274,16 @@ proc needs_lockup {from_flop to_source} {
     return [expr {$from_root ne $to_root && $from_inverted == $to_inverted}]
 }
 
-# Links one chain from its input net through the flops to its sink, with a lock-up latch
-# wherever the clock tree changes and ahead of an engine.
-proc stitch_chain {flops input_net sink {latch_index 0}} {
+# Links one chain from its input net, or an engine's scan output, through the flops to its sink,
+# with a lock-up latch wherever the clock tree changes.
+proc stitch_chain {flops input_net sink {latch_index 0} {source_cell ""}} {
     set previous $input_net
-    set previous_flop ""
+    set previous_flop $source_cell
     foreach inst $flops {
         if {$previous_flop ne "" && [needs_lockup $previous_flop [clock_source $inst]]} {
             set latch [lockup_latch $previous_flop $latch_index]
             connect_pin $latch D $previous
-            place_beside $latch $previous_flop
+            place_beside $latch [expr {[[$previous_flop getMaster] isBlock] ? $inst : $previous_flop}]
             set previous [pin_net $latch Q]
             incr latch_index
         }
@@ -291,13 +298,6 @@ proc stitch_chain {flops input_net sink {latch_index 0}} {
             place_beside $buffer $previous_flop
         }
         return $latch_index
-    }
-    if {[[$target getMaster] isBlock] && $previous_flop ne "" && [needs_lockup $previous_flop [list [$target getName] 0]]} {
-        set latch [lockup_latch $previous_flop $latch_index]
-        connect_pin $latch D $previous
-        place_beside $latch $previous_flop
-        set previous [pin_net $latch Q]
-        incr latch_index
     }
     connect_pin $target $pin $previous
     return $latch_index
@@ -333,13 +333,15 @@ proc stitch_scan_chains {by_location} {
     foreach input $inputs output $outputs {
         set net [chain_input_net $input]
         set sink [chain_sink $output]
-        set engine [engine_scan_input $sink]
+        set engine [engine_on_input $net]
         if {$engine ne ""} {
+            lassign $engine engine_inst bit
             set length [engine_chain_length]
-            lappend ends [list $net $engine $length]
+            set engine_output [[$engine_inst findITerm scan_out$bit] getNet]
+            lappend ends [list $engine_output $sink $length $engine_inst]
         } else {
             set length 0
-            lappend ends [list $net $sink 0]
+            lappend ends [list $net $sink 0 ""]
         }
         incr fixed $length
     }
@@ -351,7 +353,7 @@ proc stitch_scan_chains {by_location} {
     set channel [open $::reports/scan_chains.rpt w]
     puts $channel [format "%-6s %10s %12s %8s  %s" chain "own flops" "engine flops" total "first ... last"]
     foreach end $ends {
-        lassign $end net sink length
+        lassign $end net sink length source_cell
         set boundary [expr {$boundary + max(0.0, $target - $length)}]
         if {$index == $chains - 1} {
             set stop [llength $ordered]
@@ -359,7 +361,7 @@ proc stitch_scan_chains {by_location} {
             set stop [expr {min([llength $ordered], max($start, int(round($boundary))))}]
         }
         set chain [avoid_synchroniser_end [lrange $ordered $start [expr {$stop - 1}]]]
-        set latches [stitch_chain $chain $net $sink $latches]
+        set latches [stitch_chain $chain $net $sink $latches $source_cell]
         set first [expr {[llength $chain] ? [[lindex $chain 0] getName] : "-"}]
         set last [expr {[llength $chain] ? [[lindex $chain end] getName] : "-"}]
         puts $channel [format "%-6d %10d %12d %8d  %s ... %s" $index [llength $chain] $length \

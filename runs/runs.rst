@@ -24,6 +24,10 @@ second-2     fit_engine     sign-off   +0.399    0.000   +0.109   0          0  
 second-3     chinook_acq    sign-off   -8.277    -109.8  -0.620   0          1,385  \-           second_pass.rst
 third-1      chinook_acq    GRT        -1.69     -127.7  -0.24    0          \-     \-           third_pass.rst
 third-2      chinook_acq    sign-off   -0.951    -2.70   -0.042   0          132    \-           third_pass.rst
+fourth-1     chinook_acq    GRT        -2.51     \-      \-       0          \-     \-           fourth_pass.rst
+fourth-2     chinook_acq    placement  -0.297    -12.93  \-       \-         \-     \-           fourth_pass.rst
+fourth-2     chinook_acq    GRT        -1.37     -84.57  -0.40    0          405    \-           fourth_pass.rst
+fourth-3     chinook_acq    DRT        \-        \-      \-       0          434    \-           fourth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -36,3 +40,8 @@ tree stage's own, and its overflow is global routing's at the end of the
 stage.
 third-1 is the trial v9r in ``third_pass.rst``, timed by the global routing stage on the
 global routes' parasitics.
+fourth-1 is timed on global routes made again from the stage's database, since the stage's own
+report (-7.81 ns) read routes that the removal of rebuffer chains had left in pieces. fourth-2's
+DRC is the detailed router's count after ten of its rounds, when the run was stopped, and
+fourth-3's after the last of its rounds; both had routing blockages over the SRAMs that the
+committed flow leaves out.

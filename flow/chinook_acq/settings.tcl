@@ -85,6 +85,9 @@ set place_density 0.60
 set propagated_clocks {adc_clk host_clk out_clk}
 set pad_launch_ports {out_data[*] out_valid out_frame out_clk}
 set link_select_buffer sg13g2_buf_16
+set link_select_leaf sg13g2_buf_8
+set link_select_group 7
+set host_clock_root_buffer sg13g2_buf_16
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -93,6 +96,17 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_margin 0.05
 set engine_clock_tap sg13g2_buf_16
+set early_clock_pins {
+    u_template.u_tpl_0.u_clock_gate.u_cell/CLK
+    u_template.u_tpl_1.u_clock_gate.u_cell/CLK
+}
+set early_clock_tap sg13g2_buf_8
+set inverted_clock_group 8
+set inverted_clock_buffer sg13g2_buf_8
+set inverted_clock_inverter sg13g2_inv_4
+# In shift, spi_miso missed the tester's strobe by 1.27 ns behind two small buffers (run
+# third-2).
+set shift_setup_repair 1
 # Sign-off extracts the slow corner with maximum RC, which reads about 0.3 ns worse on the
 # longest paths than the flow's placement and routing estimates.
 set setup_margin 0.2
@@ -111,14 +125,14 @@ set route_allow_congestion 1
 # -0.24 ns in about six minutes (run third-1).
 set route_repair_timing 1
 set antenna_diode sg13g2_antennanp
-# The second pass's detailed route began with 31,227 violations and left 1,385 after five
-# rounds, still falling by a tenth a round. The chip takes up to eight rounds, and the database
-# goes on with whatever violations are left, which sign-off then reports.
-set route_end_iterations 8
+# Eight rounds took the third pass's detailed route from 29,526 violations to 132, in 1 to 5
+# minutes a round at the end (run third-2). The chip takes up to sixteen, and the database goes
+# on with whatever violations are left, which sign-off then reports.
+set route_end_iterations 16
 set route_allow_violations 1
-# Antenna repair after the detailed route would cost the chip a second route; its antennas are
-# reported instead.
-set route_antenna_repair 0
+# Antenna repair after the detailed route costs a second, incremental route. Without it, 93 nets
+# broke the antenna rule at sign-off (run third-2).
+set route_antenna_repair 1
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO

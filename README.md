@@ -19,7 +19,12 @@ whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run second-2).
 violations left, and its whole sign-off run in every mode ended `SIGNOFF FAIL`: 16 checks
 pass, and the rest are open items, or pending rows with nothing left under them,
 which were then removed;
-every miss is in `signoff/pending` with its figure.
+every miss is in `signoff/pending` with its figure. The fourth pass
+(`runs/fourth_pass.rst`) has since changed the chip's flow, constraints and GDS
+stage against those misses; the committed flow reaches global routing with
+placed timing within the specification's bar, but it has not been routed to
+GDS or signed off as a whole, so the chip's sign-off figures below are still
+run third-2's.
 
 ## Targets and results
 
@@ -34,6 +39,8 @@ every miss is in `signoff/pending` with its figure.
 | `fit_engine` static IR drop | 1.0% | 0.045% | sign-off, run second-2 |
 | `chinook_acq` timing, every mode | at least 0 | open: setup -0.95 ns (func, bist: template row into engine 0), -1.27 ns on `spi_miso` (shift); hold -0.042 ns (shift); host link -0.147 ns | sign-off, run third-2 |
 | `chinook_acq` routing, LVS, antennas, DRC | no error | open: 104 routing violations and 11 shorts, 52 pad nets on TopMetal2, 93 antenna nets; 6 LVS shorts; DRC: fill density under the minimum and 13 metal width and space markers | sign-off, run third-2 |
+| placed setup, slow corner, every mode | at least -0.43 ns (5% of the period) | chip -0.297 ns (host link; run third-2 -0.905 ns), engine -0.171 ns | flow's per-mode check, runs fourth-2 and second-2 |
+| `chinook_acq` fill density, DRC | the deck's minimums | every density and coverage rule passes with the fill step; 13 routing width and space markers left | `signoff --only drc` on run third-2's GDS with the fill step |
 | `chinook_acq` static IR drop | 2.0% | within the limit (the check passes) | sign-off, run third-2 |
 | flat timing, every mode | at least 0 | open: setup -2.27 ns (a scan path the flat session does not cut), hold -0.07 ns | `flat_timing.sh`, run third-2 |
 | core utilisation at RTL freeze | 52% | 48.0% after routing; the passages set the core | `check_utilisation.py`, run third-2 |
@@ -46,9 +53,11 @@ every miss is in `signoff/pending` with its figure.
 Bench, mutant and coverage figures come from `signoff run --only
 design,bench,mutants,coverage` on the commit that carries this README. The
 layout figures come from the runs in `runs/runs.rst`, described in
-`runs/first_pass.rst`, `runs/second_pass.rst` and `runs/third_pass.rst`. Run
-third-2 is the chip built from synthesis on commit `d44ef15`; its sign-off run
-read the flow's outputs of that commit.
+`runs/first_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` and
+`runs/fourth_pass.rst`. Run third-2 is the chip built from synthesis on commit
+`d44ef15`; its sign-off run read the flow's outputs of that commit. Run
+fourth-2 is the chip of this commit's flow with routing blockages over the SRAMs
+added, which were then left out, up to detailed routing.
 
 ## Status
 
@@ -61,13 +70,18 @@ without overflow, the chip's whole sign-off run in every mode with DRC and
 LVS (run third-2), and the chip's scan shift, chain, four-state and
 utilisation checks on its final netlist.
 
-Open: the chip's timing in every mode (the template row into engine 0,
-the SPI output in shift, one synchroniser's hold in shift, and the host link
-window), with no ECO on the extracted layout yet; its detailed-routing
-violations, LVS and DRC results, antennas, electrical limits and clock port
-skew; flat timing; the utilisation that the routing passages hold under 52%;
-and the portrait die. `signoff/pending` lists every open item with its figure,
-and `runs/third_pass.rst` tells how each was found.
+Open: a routed, signed-off chip from the committed flow. Run third-2's misses
+each have a change in the flow, the constraints or the GDS stage
+(`runs/fourth_pass.rst`): an early clock tap for the template macros, buffered
+falling-edge clocks and `test_mode` net, setup repair in shift, the host link's
+root and leaf buffers, chains that start with the engines, the exceptions named
+by the `host_clk` port, bounds on the scan inputs, and an own fill step. Only the
+constraints and the fill were checked by sign-off, on run third-2's outputs. Still
+open with no change made: the host link window at sign-off, the shift mode's
+core_clk port skew, the detailed router's shorts over the band macros,
+antennas left by the route, the pad nets on TopMetal2 against the locked top
+layer, flat timing, the utilisation that the routing passages hold under 52%,
+and the portrait die. `signoff/pending` lists every open item with its figure.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells (18,309 without buffers and ties) and the

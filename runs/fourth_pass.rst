@@ -106,9 +106,11 @@ detailed routing       405 violations after ten rounds, 372 of them shorts on Me
 
 The Metal4 shorts did not fall from round to round, so the run was stopped. Run fourth-3 took
 fourth-2's database after the clock tree and left a 5 um strip along each SRAM's pin edge open;
-its detailed route still ended its rounds with about 430 violations, 388 of them shorts on
-Metal4. On the routed database of fourth-2, 5,152 of the SRAM grids' via4 cuts lie inside such a
-blockage. The blockages are not in the committed flow.
+its detailed route stood at 418 violations after 13 of its 16 rounds, 388 of them shorts on
+Metal4, and the rounds had grown to 20 to 30 minutes, so it was stopped there. In fourth-3's
+database after global routing, 5,152 of the SRAM grids' via4 cuts lie inside such a blockage;
+whether they are what the router counts as shorts was not established. The blockages are not in
+the committed flow.
 
 Not run
 -------

@@ -27,7 +27,7 @@ third-2      chinook_acq    sign-off   -0.951    -2.70   -0.042   0          132
 fourth-1     chinook_acq    GRT        -2.51     \-      \-       0          \-     \-           fourth_pass.rst
 fourth-2     chinook_acq    placement  -0.297    -12.93  \-       \-         \-     \-           fourth_pass.rst
 fourth-2     chinook_acq    GRT        -1.37     -84.57  -0.40    0          405    \-           fourth_pass.rst
-fourth-3     chinook_acq    DRT        \-        \-      \-       0          434    \-           fourth_pass.rst
+fourth-3     chinook_acq    DRT        \-        \-      \-       0          418    \-           fourth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -43,5 +43,5 @@ global routes' parasitics.
 fourth-1 is timed on global routes made again from the stage's database, since the stage's own
 report (-7.81 ns) read routes that the removal of rebuffer chains had left in pieces. fourth-2's
 DRC is the detailed router's count after ten of its rounds, when the run was stopped, and
-fourth-3's after the last of its rounds; both had routing blockages over the SRAMs that the
-committed flow leaves out.
+fourth-3's after 13 of its 16 rounds, when it was stopped too. Both had routing blockages over
+the SRAMs that the committed flow leaves out.

@@ -6,8 +6,9 @@ cells = 30000                  # ceiling: twice the chip level's own logic estim
 [limits]
 ir_drop_pct = 2.0              # top grid's share of the 3% per-rail budget; fit_engine holds 1.0
 
-[routing]
-top_layer = "Metal5"           # TopMetal1 and TopMetal2 carry power only
+# Signal routing stays on Metal1 to Metal5. routing.top_layer is not set at this level, because
+# it counts the chip's ports, which are the bond pads of the kit's I/O cells on TopMetal2; the
+# routed chip's signal layers are held by the project's own check, and fit_engine keeps the limit.
 
 [decks]
 density = true                 # filled, sealed chip
@@ -106,3 +107,16 @@ max = 43.0
 [[goal]]
 figure = "bench_max_bist_cycles"           # memory BIST of all ten macros, start to done
 max = 12000.0
+
+# outline at RTL freeze: cells plus macros after routing, 2.436 mm2 (48.0% of run third-2's core),
+# fill 52% of a 4.685 mm2 core; with 355 um of pad ring and die edge on each side, a portrait
+# outline whose core is up to 1.5 times as tall as it is wide takes at most 8.33 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 8330000.0
+
+# portrait die: taller than it is wide
+[[goal]]
+figure = "die_portrait_um"
+value = "die_height_um - die_width_um"
+min = 1.0

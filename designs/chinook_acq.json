@@ -68,15 +68,20 @@
   "bench": {
     "top": "chinook_acq_tb",
     "files": [
+      "tb/sync_model_pkg.sv",
       "tb/chinook_acq_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "CHINOOK_SYNC_MODEL"
+    ],
     "data": [
       "tests/cases/chip"
     ],
     "seconds": 60,
     "plusargs": [
       "+test=workload",
+      "+test=metastable +seed=2",
       "+test=dense",
       "+test=hist",
       "+test=frames",
@@ -86,7 +91,6 @@
       "+test=domains",
       "+test=spi",
       "+test=bist",
-      "+test=bist +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=counts"
     ]
   },

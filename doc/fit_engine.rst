@@ -114,6 +114,11 @@ The record is registered at the ``rec_*`` outputs at the end of E6 of the
 fourth iteration, so ``rec_valid`` is high exactly once per window, in the
 31st cycle after the window's E0 (E0 being cycle 0).
 
+The ``ion_*`` and ``rec_*`` data outputs are 0 from reset until the first
+ion or record, and hold the last ion or record while ``ion_valid`` or
+``rec_valid`` is low. The chip reads them only with their valid, so the
+engine testbench checks this rule in every cycle.
+
 Window start and template slots
 -------------------------------
 

@@ -60,9 +60,17 @@ from it (0, 1, 2 and so on, saturating at 2^24 - 1). Before the first marker
 after reset the timestamp is saturated, so those samples fall outside the
 histogram.
 
-The ADC path holds eight words. Words that arrive while it is full are lost
-and counted in ``FIFO_OVF``. At 200 MS/s and 117.5 MHz the core reads one
-word per cycle and the path never fills.
+The ADC path holds sixteen words. At 200 MS/s and 117.5 MHz the core reads
+one word per cycle and the path never fills, even when each of its pointer
+synchronisers settles a cycle late.
+
+Words enter the path in pairs, the rising edge's word and the falling edge's
+word of one ``adc_clk`` cycle, and a pair that finds the path full is lost
+whole. ``FIFO_OVF`` counts lost words, so it rises by 2 for each lost pair and
+stays even until it saturates. Timestamps count only the samples that reach
+the core, so each lost word takes 2 off every later timestamp up to the next
+marker. For example, 118 lost pairs read as ``FIFO_OVF`` = 236 and move the
+following windows 472 samples earlier.
 
 Signal processing
 -----------------
@@ -100,7 +108,10 @@ with one window every 16 core cycles with no drop. A window that is dropped
 produces no record and no ions.
 
 Fit. Each window gives up to four ions and one record, as the Fit engine
-section defines.
+section defines. At an engine's own ports the ``ion_*`` and ``rec_*`` data
+outputs are 0 from reset until the first ion or record, and keep the last ion
+or record while ``ion_valid`` or ``rec_valid`` is low. The chip reads them
+only with their valid, so the engine testbench is where this is checked.
 
 Histogram. An ion of count ``c`` and centroid ``u`` in a window of timestamp
 ``t`` lies at position ``x = 64*t + u`` in 1/64 sample. With
@@ -120,8 +131,11 @@ and A is active. With acquisition enabled every marker counts one
 extraction. The marker that would start extraction ``FRAME_LEN + 1`` of the
 frame ends the frame: the copies swap, the frame counter ``FRAME_COUNT``
 increments and the new idle copy is read out once every update tagged with
-it has been written. If the read-out of the previous frame has not finished
-at that marker, the swap waits for the first marker after it finishes and
+it has been written. Windows tagged with the new active copy never hold the
+read-out back, so with ``host_ready`` high its first packet leaves within
+3 us of the marker that swaps, even while windows keep arriving. If the
+read-out of the previous frame has not finished at that marker, the swap
+waits for the first marker after it finishes and
 ``FRAME_OVR`` increments once for each marker that passes. The marker that
 swaps starts extraction 1 of the new frame.
 
@@ -232,7 +246,7 @@ addr   name          type  reset      fields
 0x0E   TPL_WRITE     WO    \-         5:0 phase; writes TPL_ROW0..3 to that phase
 0x10   WIN_COUNT     CNT   0          windows accepted by an engine
 0x11   WIN_DROP      CNT   0          windows dropped at dispatch
-0x12   FIFO_OVF      CNT   0          ADC words lost
+0x12   FIFO_OVF      CNT   0          ADC words lost, 2 per lost pair
 0x13   REC_DROP      CNT   0          records dropped at the record FIFO
 0x14   HIST_DROP     CNT   0          nonzero shares above bin 2047
 0x15   FRAME_OVR     CNT   0          markers that found the read-out busy

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chinook.engine import fit_window, iterate, pack_record, phase_of, unpack_record
-from chinook.frontend import Frontend, pack_word
+from chinook.frontend import Frontend, drop_pairs, pack_word
 from chinook import Registers, run_chip
 from chinook.histogram import BIN_MAX, FrameControl, Histogram, split
 from chinook.link import frame_packets, record_words
@@ -129,6 +129,25 @@ def test_windows_never_overlap():
     for window in windows:
         assert len(window.samples) == 8
         assert window.last_word == (window.start + 7) // 2
+
+
+def test_lost_pairs():
+    # Four pulses after a marker, and three adc_clk cycles lost between the second and third
+    samples = [80] * 800
+    centres = [100.3, 250.7, 450.2, 650.6]
+    for centre in centres:
+        for s in range(int(centre) - 6, int(centre) + 8):
+            samples[s] += ION_AMPLITUDE * pulse(s - centre)
+    codes = [round(value) for value in samples]
+    words = [pack_word(codes[2 * i], codes[2 * i + 1], i == 20) for i in range(400)]
+    kept, fifo_ovf = drop_pairs(words, [80, 81, 90])
+    assert fifo_ovf == 6 and len(kept) == len(words) - fifo_ovf
+    before, _ = Frontend().process(words, 10)
+    after, _ = Frontend().process(kept, 10)
+    assert len(before) == len(after) == 4
+    shifts = [first.time - second.time for first, second in zip(before, after)]
+    assert shifts == [0, 0, 2 * fifo_ovf, 2 * fifo_ovf]
+    assert [window.samples for window in before] == [window.samples for window in after]
 
 
 def test_baseline_settles():

@@ -1,6 +1,6 @@
 // ADC word FIFO from adc_clk to core_clk.
-// The write side stores one pair of words per adc_clk cycle in four pair entries, so it holds
-// eight words. The read side loads one word per core cycle into its read register, the earlier
+// The write side stores one pair of words per adc_clk cycle in eight pair entries, so it holds
+// sixteen words. The read side loads one word per core cycle into its read register, the earlier
 // word of a pair first, and passes a pair entry back once both words are read. A pair that finds
 // the FIFO full is lost, and a Gray count of lost pairs crosses to the core for FIFO_OVF.
 module adc_fifo (
@@ -17,21 +17,21 @@ module adc_fifo (
   output logic        overflow_pulse
 );
 
-  function automatic logic [2:0] to_gray(logic [2:0] value);
+  function automatic logic [3:0] to_gray(logic [3:0] value);
     return value ^ (value >> 1);
   endfunction
 
   // Write pointer
-  logic [2:0] write_count;
-  logic [2:0] write_next;
-  logic [2:0] write_gray;
-  logic [2:0] read_gray_adc;
+  logic [3:0] write_count;
+  logic [3:0] write_next;
+  logic [3:0] write_gray;
+  logic [3:0] read_gray_adc;
   logic       full;
   logic       write;
 
-  assign full = (write_gray == {~read_gray_adc[2:1], read_gray_adc[0]});
+  assign full = (write_gray == {~read_gray_adc[3:2], read_gray_adc[1:0]});
   assign write = pair_valid & ~full;
-  assign write_next = write_count + 3'd1;
+  assign write_next = write_count + 4'd1;
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
@@ -44,15 +44,17 @@ module adc_fifo (
   end
 
   // Storage, one clock gate per entry
-  logic [3:0][41:0] storage;
+  // Eight entries cover the pointer round trip even when both synchronisers settle a cycle
+  // late. Four entries were enough only when neither did.
+  logic [7:0][41:0] storage;
 
-  for (genvar index = 0; index < 4; index++) begin : g_entry
+  for (genvar index = 0; index < 8; index++) begin : g_entry
     logic        entry_clk;
     logic [41:0] entry;
 
     clock_gate u_clock_gate (
       .clk        (adc_clk),
-      .enable     (write & (write_count[1:0] == 2'(index))),
+      .enable     (write & (write_count[2:0] == 3'(index))),
       .test_enable(test_mode),
       .gated_clk  (entry_clk)
     );
@@ -76,11 +78,11 @@ module adc_fifo (
   end
 
   // Pointer synchronisers
-  logic [2:0] read_gray;
-  logic [2:0] write_gray_core;
+  logic [3:0] read_gray;
+  logic [3:0] write_gray_core;
   logic [1:0] lost_gray_core;
 
-  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_pointer_sync
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
     sync_2ff u_read_sync (
       .clk  (adc_clk),
       .rst_n(adc_rst_n),
@@ -106,8 +108,8 @@ module adc_fifo (
   end
 
   // Read side
-  logic [2:0] read_count;
-  logic [2:0] read_next;
+  logic [3:0] read_count;
+  logic [3:0] read_next;
   logic       second;
   logic       empty;
   logic       take;
@@ -115,8 +117,8 @@ module adc_fifo (
 
   assign empty = (read_gray == write_gray_core);
   assign take = ~clear & ~empty;
-  assign read_next = read_count + 3'd1;
-  assign head = storage[read_count[1:0]];
+  assign read_next = read_count + 4'd1;
+  assign head = storage[read_count[2:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,4 +1,4 @@
-// Output pad, 30 mA for the host link and 16 mA for the slow outputs
+// Output pad, 30 mA, or 16 mA with STRONG cleared (irq)
 module io_out #(
   parameter bit STRONG = 1'b1
 ) (

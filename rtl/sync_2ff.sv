@@ -10,6 +10,27 @@ module sync_2ff #(
 
   logic stage_1;
 
+`ifdef CHINOOK_SYNC_MODEL
+  // Simulation only. A change of d may settle in stage_1 one cycle late, as after
+  // metastability, by the testbench's seeded choice. It is never late twice in a row.
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1 <= RESET_VALUE;
+      q       <= RESET_VALUE;
+      held    <= 1'b0;
+    end else begin
+      held <= 1'b0;
+      if (d != stage_1 && !held && sync_model_pkg::resolve_late()) begin
+        held <= 1'b1;
+      end else begin
+        stage_1 <= d;
+      end
+      q <= stage_1;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_1 <= RESET_VALUE;
@@ -19,5 +40,6 @@ module sync_2ff #(
       q       <= stage_1;
     end
   end
+`endif
 
 endmodule

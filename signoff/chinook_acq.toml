@@ -81,7 +81,7 @@ reason = "host_ready from the host, asynchronous, into a two-flop synchroniser i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_fifo.lost_gray", "u_adc_fifo.read_gray", "u_adc_fifo.write_count[2]", "u_adc_fifo.write_gray", "u_clock_reset.u_out_reset_sync.q", "u_frame_fifo.read_gray", "u_frame_fifo.write_count[3]", "u_frame_fifo.write_gray", "u_rec_fifo.read_count[4]", "u_rec_fifo.read_gray", "u_rec_fifo.write_count[4]", "u_rec_fifo.write_gray", "u_reg_file.ack_toggle", "u_reg_file.out_rst", "u_spi.cmd_toggle"]
+from = ["u_adc_fifo.lost_gray", "u_adc_fifo.read_gray", "u_adc_fifo.write_count[3]", "u_adc_fifo.write_gray", "u_clock_reset.u_out_reset_sync.q", "u_frame_fifo.read_gray", "u_frame_fifo.write_count[3]", "u_frame_fifo.write_gray", "u_rec_fifo.read_count[4]", "u_rec_fifo.read_gray", "u_rec_fifo.write_count[4]", "u_rec_fifo.write_gray", "u_reg_file.ack_toggle", "u_reg_file.out_rst", "u_spi.cmd_toggle"]
 reason = "Gray-coded FIFO pointers and their top bits, the SPI command and answer toggles, and resets released in one domain for another, each into a two-flop synchroniser"
 
 [[crossing]]

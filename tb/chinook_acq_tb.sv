@@ -424,6 +424,7 @@ module chinook_acq_tb;
   int          frame_gaps = 0;
   int          packets_received = 0;
   int          frame_errors_reported = 0;
+  realtime     frame_started_at = -1.0;
 
   task automatic receive_histogram_packet();
     bit first = packet[0][15];
@@ -434,6 +435,7 @@ module chinook_acq_tb;
 
     packets_received++;
     if (first) begin
+      frame_started_at = $realtime;
       if (frame_open) fail($sformatf("frame %0d restarted at packet %0d", frame_number, frame_next_packet));
       if (group != 0) fail($sformatf("first packet of a frame starts at bin %0d", group * 8));
       frame_open = 1'b1;
@@ -490,6 +492,7 @@ module chinook_acq_tb;
   localparam int NEIGHBOUR = 40;
   localparam realtime READOUT_MIN_NS = 42000.0;
   localparam realtime READOUT_MAX_NS = 53000.0;
+  localparam realtime READOUT_START_NS = 3000.0;
 
   bit          rows_loaded [64];
   int          trigger_threshold = 64;
@@ -507,6 +510,7 @@ module chinook_acq_tb;
   int          predict_ions = 0;
   int          predict_hist_drop = 0;
   int          predict_frame_ovr = 0;
+  int          predict_fifo_ovf = 0;
   logic [31:0] predict_bins [2][2048];
 
   task automatic predictor_reset();
@@ -521,6 +525,7 @@ module chinook_acq_tb;
     predict_ions = 0;
     predict_hist_drop = 0;
     predict_frame_ovr = 0;
+    predict_fifo_ovf = 0;
     trigger_threshold = 64;
     reciprocal = SIMPLE_RECIPROCAL;
     zero_templates = 1'b0;
@@ -782,7 +787,7 @@ module chinook_acq_tb;
   task automatic check_predicted_counters(int record_drops);
     expect_register(ADDR_WIN_COUNT, '1, predict_windows, "WIN_COUNT");
     expect_register(ADDR_WIN_DROP, '1, 0, "WIN_DROP");
-    expect_register(ADDR_FIFO_OVF, '1, 0, "FIFO_OVF");
+    expect_register(ADDR_FIFO_OVF, '1, predict_fifo_ovf, "FIFO_OVF");
     expect_register(ADDR_REC_DROP, '1, record_drops, "REC_DROP");
     expect_register(ADDR_HIST_DROP, '1, predict_hist_drop, "HIST_DROP");
     expect_register(ADDR_FRAME_OVR, '1, predict_frame_ovr, "FRAME_OVR");
@@ -1119,6 +1124,35 @@ module chinook_acq_tb;
     spi_write(ADDR_FRAME_OVR, 32'h0);
     expect_register(ADDR_FRAME_OVR, '1, 0, "FRAME_OVR after a clear");
     $display("frames: %0d frames, FRAME_OVR %0d, HIST_DROP %0d", frames_received, predict_frame_ovr, predict_hist_drop);
+    predict_frame_ovr = 0;
+
+    // Swaps in the middle of a steady train of windows, once to each copy. Windows tagged with
+    // the new active copy must not hold back the read-out of the idle one.
+    for (int swap = 0; swap < 2; swap++) begin
+      realtime swapped;
+      while (predict_extractions < predict_frame_len) begin
+        queue_marker();
+        queue_idle(40);
+      end
+      wait_adc_drained();
+      frame_started_at = -1.0;
+      queue_train(20, 15, 0);
+      swapped = adc_edge_time(adc_next_index());
+      queue_marker();
+      queue_train(120, 15, 0);
+      wait_adc_drained();
+      if (frame_started_at < 0.0) begin
+        fail($sformatf("no read-out started during the train after swap %0d", swap));
+      end else begin
+        $display("frames: first packet %0.0f ns after swap %0d", frame_started_at - swapped, swap);
+        if (frame_started_at - swapped > READOUT_START_NS)
+          fail($sformatf("first packet %0.0f ns after the marker that swapped", frame_started_at - swapped));
+      end
+      wait_frames(200);
+    end
+    wait_records(20);
+    check_records_complete();
+    check_predicted_counters(0);
     report_latency();
   endtask
 
@@ -1502,7 +1536,46 @@ module chinook_acq_tb;
     check_predicted_counters(0);
     $display("counts: LAT_MAX of single windows%s, %0d records, HIST_DROP %0d", single_latencies,
              records_received, predict_hist_drop);
+
+    check_fifo_overflow();
     report_latency();
+  endtask
+
+  // ADC words lost while core_clk runs at a third of its rate
+  // Timestamps count the samples that reach the core, so every lost word takes 2 off the
+  // timestamps after it. The records that follow then show how many words were lost.
+  task automatic check_fifo_overflow();
+    realtime nominal = core_period;
+    logic [31:0] lost;
+    logic [31:0] value;
+
+    queue_marker();
+    queue_idle(20);
+    queue_train(4, 30, 0);
+    wait_adc_drained();
+    wait_records(10);
+    check_records_complete();
+    expect_register(ADDR_FIFO_OVF, '1, 0, "FIFO_OVF before the slow core clock");
+    spi_write(ADDR_IRQ_STATUS, IRQ_DROP);
+
+    queue_idle(400);
+    core_period = 3.0 * nominal;
+    wait (adc_queue.size() == 0);
+    core_period = nominal;
+    #1000;
+    spi_read(ADDR_FIFO_OVF, lost);
+    if (lost == 0 || lost[0] !== 1'b0) fail($sformatf("FIFO_OVF %0d after a slow core clock, expected an even count above 0", lost));
+    predict_fifo_ovf = int'(lost);
+    predict_marker_sample += 2 * longint'(lost);
+    spi_read(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) fail("IRQ_STATUS.DROP not set after FIFO_OVF counted");
+
+    queue_train(4, 30, 0);
+    wait_adc_drained();
+    wait_records(10);
+    check_records_complete();
+    check_predicted_counters(0);
+    $display("counts: FIFO_OVF %0d words lost while core_clk ran at %0.2f ns", lost, 3.0 * nominal);
   endtask
 
   // Every register at its reset value
@@ -1727,6 +1800,19 @@ module chinook_acq_tb;
     report_latency();
   endtask
 
+  // Synchronisers that settle late
+  // Only the RTL carries the model. A netlist shows no change to it, and the run then checks the
+  // workload with every change settling on time.
+  task automatic report_late_sync();
+    if (sync_model_pkg::changes == 0) begin
+      $display("metastable: no synchroniser model in this design, every change settled on time");
+      return;
+    end
+    $display("metastable: %0d of %0d synchroniser input changes settled one cycle late",
+             sync_model_pkg::late, sync_model_pkg::changes);
+    if (sync_model_pkg::late == 0) fail("metastable: no change settled late");
+  endtask
+
   // Watchdog
   initial begin
     #(4.0e6);
@@ -1741,6 +1827,7 @@ module chinook_acq_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
+    if (test_name == "metastable" || $test$plusargs("late_sync")) sync_model_pkg::start(seed);
     predictor_reset();
 
     // Power-up reset at its minimum length. The chip runs from its random
@@ -1758,6 +1845,7 @@ module chinook_acq_tb;
 
     case (test_name)
       "workload": run_workload();
+      "metastable": run_workload();
       "dense":    run_dense();
       "hist":     run_hist();
       "frames":   run_frames();
@@ -1769,6 +1857,8 @@ module chinook_acq_tb;
       "counts":   run_counts();
       default:    fail({"unknown test ", test_name});
     endcase
+
+    if (sync_model_pkg::enable) report_late_sync();
 
     if (errors == 0) begin
       $display("BENCH PASS");

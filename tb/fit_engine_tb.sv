@@ -309,11 +309,20 @@ module fit_engine_tb;
     return found;
   endfunction
 
+  // Ion and record outputs as last seen, which they must keep while their valid is low
+  logic [49:0] ion_held = '0;
+  logic [54:0] rec_held = '0;
+
   task automatic check_cycle();
     bit busy_model;
 
     read_pending = 1'b0;
     if (!rst_n) begin
+      if ({ion_count, ion_centroid, ion_time, ion_copy} !== '0
+          || {rec_time, rec_ions, rec_centroid, rec_count, rec_copy, rec_edge, rec_sat} !== '0)
+        fail("ion or record outputs not 0 in reset");
+      ion_held = '0;
+      rec_held = '0;
       expected_ion.delete();
       expected_record.delete();
       expected_read.delete();
@@ -396,6 +405,14 @@ module fit_engine_tb;
       fail("rec_valid high out of schedule");
     end
     if (expected_read.exists(cycle)) expected_read.delete(cycle);
+
+    // Outputs between events
+    if (ion_valid !== 1'b1 && {ion_count, ion_centroid, ion_time, ion_copy} !== ion_held)
+      fail("ion outputs changed while ion_valid was low");
+    if (rec_valid !== 1'b1 && {rec_time, rec_ions, rec_centroid, rec_count, rec_copy, rec_edge, rec_sat} !== rec_held)
+      fail("record outputs changed while rec_valid was low");
+    ion_held = {ion_count, ion_centroid, ion_time, ion_copy};
+    rec_held = {rec_time, rec_ions, rec_centroid, rec_count, rec_copy, rec_edge, rec_sat};
 
     // Window offered in this cycle
     if (win_valid) begin

@@ -19,6 +19,17 @@ def pack_word(early, late, marker=False):
     return (int(marker) << 20) | ((late & 0x3FF) << 10) | (early & 0x3FF)
 
 
+def drop_pairs(words, lost_pairs):
+    """Remove the adc_clk cycles that found the ADC path full.
+
+    Word 2k is the rising edge's word and 2k + 1 the falling edge's, and a full path loses
+    both. Returns the words that reach the core and what FIFO_OVF adds, 2 for each lost pair.
+    """
+    lost = set(lost_pairs)
+    kept = [word for index, word in enumerate(words) if index // 2 not in lost]
+    return kept, 2 * len(lost)
+
+
 class Frontend:
     def __init__(self, bl_thresh=16, bl_shift=4, trig_thresh=64):
         self.bl_thresh = bl_thresh

@@ -131,3 +131,94 @@ Second review
        reset the port takes frames only once CS_N has been seen high.
      - Run ``spi`` (CS_N rising after a write makes no second write) and run
        ``resets`` (a frame cut by ``rst_n`` is ignored).
+
+Floorplan review
+----------------
+
+The closure pass's floorplan (the specification's Floorplan section) was given to a reviewer
+with only the requirements and that section. Where the table says "sign-off", the figure comes
+from the chip's sign-off run that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Copy B's read data has about 1.9 mm to ``hist_update`` above the stack, 6.86 ns of macro
+       access plus about 1.15 ns of wire, which misses 8.51 ns unless the read data is
+       registered beside the macros.
+     - high
+     - None needed in the layout: each copy registers its read data in its collar in the band
+       channel, and the histogram loop counts that stage. The worst path in the trial's global
+       routing is that collar's own 32-bit add in copy A (-0.53 ns at global routing).
+     - Sign-off setup in func at the slow corner, per band macro's output.
+   * - A content 0.9% above or below the estimate stops the floorplan stage, since the corridors
+       took whatever height the content left and the die area allows 8.33 mm2.
+     - high
+     - The corridors now have a set height of 95 um, and utilisation sets the core width over
+       the middle band row's 2,104.5 um, so a change in content moves the free ends beside the
+       bands.
+     - The floorplan stage's own print of width, height and die area; sign-off's
+       ``die_area_um2`` and ``die_portrait_um`` goals.
+   * - At the west pad row's height the die is landscape, so portrait needs a taller die than
+       the pad rows ask.
+     - high
+     - The die is made taller than the pad rows need and the west and east pads are spread
+       over its height. The west row is 2,160 um with the supply pads' fillers, which the
+       reviewer's 2,080 um left out.
+     - Sign-off's ``die_portrait_um`` goal and the pad sides in the floorplan check in CI.
+   * - Utilisation mixes the routed engines' cells with the chip's synthesised cells times a
+       growth factor, so the 52% is an estimate that may not match what is measured.
+     - medium
+     - The utilisation script measures the final databases: chip cells, spare cells, the
+       engines' own cells and the SRAMs over the chip's core.
+     - ``scripts/check_utilisation.py`` on the final databases.
+   * - The template row's 128 outputs drive about 785 um each through the stack's channel,
+       2.2 times the largest load in the macro's table, about 7.0 ns to the engines.
+     - medium
+     - None yet: each engine registers the row at its pins, and the row has 6.0 ns of budget
+       in the engine's port budgets.
+     - Sign-off setup in func on ``u_tpl_*`` A_DOUT to ``u_engine_*/tpl_row``, and its slew
+       and capacitance at the macro pins.
+   * - The passage counts are taken at one cut in each passage's middle and leave out the rails'
+       and straps' blockage, so a corridor's peak near the engines' pins may use three quarters of
+       its tracks.
+     - medium
+     - None yet. Global routing of the trial ended without overflow, which counts every track
+       that the grid leaves.
+     - Global routing overflow and the detailed router's violations in the corridors.
+   * - The band gap counts may leave out the macros' BIST ports, and the band channels and the
+       stack channel are not counted.
+     - medium
+     - None needed: the trial was placed with BIST and scan inserted, so the counts include the
+       BIST ports.
+     - Global routing overflow (0 in run fifth-1).
+   * - core_clk runs about 2.9 mm from its north pad to the farthest sinks, so OCV on its
+       unshared path costs 0.15 to 0.2 ns.
+     - medium
+     - None yet.
+     - Sign-off clock checks (port skew, slew) and hold in every mode.
+   * - The IR drop budget between the levels and the grid are not in the Floorplan section.
+     - medium
+     - The Power grid and IR drop section gives 2.0% to the chip and 1.0% to the engine.
+     - Sign-off's IR drop check at both levels.
+   * - The ADC window's ±2.5 ns needs the adc_clk pad near the middle of its row and the capture
+       flops at the pads, and 19 east outputs into 10 pF share two I/O supply pairs.
+     - low
+     - adc_clk sits in the middle of the ADC data pads. Simultaneous switching is not analysed.
+     - Sign-off timing of the ADC inputs; simultaneous switching is listed as not checked in the
+       integration notes.
+   * - The record path's legs and their registers are not in the Floorplan section.
+     - low
+     - The record path's cycles and registers are in the specification's Record latency
+       section.
+     - Bench ``record_latency_cycles`` and sign-off setup on the engines' ``rec_*`` ports.
+   * - The core height is not on the row grid, and the seal ring's 50 um is tighter than the
+       reference flow's.
+     - low
+     - The core height is now a whole number of rows. The seal ring is checked by sign-off DRC on
+       the final GDS.
+     - Sign-off DRC.

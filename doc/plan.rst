@@ -42,7 +42,7 @@ connections.
 unit                                      clock              function                                               cells (estimate)
 ========================================= ================== ====================================================== ================
 ``adc_capture``                           adc_clk            20 data bits and the marker on both edges              300
-``adc_fifo``                              adc_clk, core_clk  8 words, Gray pointers, overflow counted               500
+``adc_fifo``                              adc_clk, core_clk  16 words, Gray pointers, overflow counted              500
 ``baseline_restorer``                     core_clk           two samples per cycle, baseline tracked and subtracted 700
 ``pulse_detector``                        core_clk           8-sample windows, 24-bit timestamp from the marker     600
 ``window_dispatch``                       core_clk           window and copy bit into a free engine, else dropped   500
@@ -283,89 +283,114 @@ pads' own spread.
 Floorplan
 ---------
 
-The requirements ask for a portrait die, with its height set by the west pad row, the longer
-of the two rows that face the ADC and the host, and the core width by 52% utilisation of cells
-plus macros. Neither holds in the second pass. The first synthesis gave about 57,800 cells
-against the estimate of 33,400, and the first full pass showed that the macro channels, the
-band gaps and the corridors that the pad rows left room for could not be routed: global
-routing overflowed by about 18,000 where nets crossed the band macros, the template macros and
-engine 1 (run first-6). The channels were widened until global routing ended without overflow
-(run second-1), and the bands and the middle band now set the die's height, 200 um more than
-the pad rows need, while the middle band's row sets the core width, 206 um more than 52%
-utilisation asks. The die is 5 um wider than it is tall, and cells plus macros fill about 46%
-of the core at placement. Both items are listed as open.
+The die is portrait, and its core is as large as 52% utilisation of cells plus macros asks.
+The first synthesis gave about 57,800 cells against the estimate of 33,400, so the core that
+52% needs is about 4.7 mm2. At the west pad row's minimum height (2,760 um of die, a 2,050 um
+core) that core would be about 2,300 um wide, so the die is made taller than the pad rows
+need, and the west and east pads are spread over its height. The bands, the engines and the
+95 um corridors above and below the engines set the core height, utilisation then sets the
+core width, and the middle band row (engine, template stack, engine) is its least width. A
+change in content moves the free ends beside the bands and leaves the corridors alone. The
+floorplan stage derives these figures itself and prints them
+(``build/chinook_acq/logs/2_floorplan.log``), and it stops when the die would not be portrait.
 
 ====================== ============================================================== ============
 quantity               derivation                                                     value
 ====================== ============================================================== ============
-west pad row           26 pads x 80 um, a 10 um filler each side of the 4 supply pads 2,160 um
-height for the pads    row, two 180 um corners, 2 x 120 um to the die edge            2,760 um
-band                   2 macro rows of 219.77 um, 160 um channel, 20 um halo          619.5 um
-middle band            engine 810 um, 2 x 100 um corridors                            1,010 um
-core height            2 bands and the middle band                                    2,250 um
-die height             core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,960 um
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
-engine cells           2 x 0.265 mm2, from each routed engine's own cells             0.531 mm2
-chip cells             synthesised with scan flops, x 1.3 for tree and repair         0.559 mm2
-core width at 52%      (1.306 + 0.531 + 0.559) mm2 / 0.52 / 2,250 um                  2,048 um
-middle band row        100 + 490 + 120 + 784.5 + 120 + 490 + 150 um                   2,254.5 um
-core width             the larger, on the site grid                                   2,254.6 um
-die width              core, 2 x 55 um ring, 2 x 300 um of pad row and edge           2,965 um
-die area               2,965 x 2,960 um                                               8.78 mm2
-engine outline         routed engine, 66% of its core                                 490 x 810 um
+engine cells           2 x 0.271 mm2, from each routed engine's own cells             0.542 mm2
+chip cells             0.445 mm2 synthesised with scan flops, x 1.40                  0.624 mm2
+content                cells plus macros                                              2.472 mm2
+core area at 52%       2.472 mm2 / 0.52                                               4.754 mm2
+band                   2 macro rows of 219.77 um, 160 um channel, 20 um halo          619.5 um
+core height            2 bands, engine 810 um, 2 x 95 um corridors, on the row grid   2,241.5 um
+core width at 52%      4.754 mm2 / 2,241.5 um, on the site grid                       2,121.1 um
+middle band row        50 + 490 + 120 + 784.5 + 120 + 490 + 50 um, the least width    2,104.5 um
+die                    core, 2 x 40 um ring, 2 x 300 um of pad row and edge           2,802 x 2,922 um
+die area               within the specification's 8.33 mm2                            8.187 mm2
+west pad row           26 pads at 80 um, 10 um fillers beside its 4 supply pads       2,160 um
+pad spread             the row's 2,322 um less 2,160 um, over 27 gaps                 86 to 106 um pitch
+engine outline         routed engine, 71% of its core                                 490 x 810 um
 ====================== ============================================================== ============
 
-The factor of 1.3 on the chip's own cells covers the clock tree, hold and repair buffers, tie
-cells and antenna diodes that the stages after placement add. It was measured between
-synthesis and the clock tree in the first full pass (1.29, run first-6). The floorplan stage
-derives these figures itself and prints them (``build/chinook_acq/logs/2_floorplan.log``).
+The factor of 1.40 on the chip's own cells covers the clock tree, hold and repair buffers, tie
+cells, spare cells and antenna diodes that the stages after placement add. It was measured
+between synthesis and routing in run third-2 (0.430 to 0.599 mm2). The core ring takes 29 um
+beside the core (a 5 um offset and two 10 um rings 4 um apart), and 40 um of ring space leaves
+11 um to the pads. Each 5 um less of ring space takes about 0.06 mm2 off the die, and with 40 um
+the die stays within 8.33 mm2 up to about 2.51 mm2 of content. The 120 um between a pad row and
+the die edge holds the 70 um bond pad outside each pad cell and about 50 um for the seal ring
+with its 25 um edge box. The kit has no full-adder cell, so the engines' multipliers cost more
+area than the cell count suggests, and each engine is sized from its area at about 65% density.
+The regions below are in core coordinates (um), as the floorplan stage places them.
 
-The 120 um between a pad row and the die edge holds the 70 um bond pad outside each pad cell
-and about 50 um for the seal ring with its 25 um edge box. The east row has one pad fewer and
-takes 80 um more filler at its ends. The kit has no full-adder cell, so the engines'
-multipliers cost more area than the cell count suggests, and each engine is sized from its
-area at about 65% density. The regions below are in core coordinates (um), as the floorplan
-stage places them.
+=============== ========================================== ===============================================================
+region          place                                      contents
+=============== ========================================== ===============================================================
+south band pair y 0 to 600, x 317 to 1788                  copy B, MX row at y 0 to 220, 160 um channel, R0 row at 380 to 600
+middle band     y 620 to 1622                              corridors at 600 to 716 and 1526 to 1642 between the macro edges
+north band pair y 1642 to 2242                             copy A, MX row at 1642 to 1862, channel, R0 row at 2022 to 2242
+band gaps       x 1003 to 1102, in both bands              the middle band's way into each band's channel, kept free of cells
+west end        x 0 to 317 beside the bands, 0 to 50       ADC capture cluster and FIFO beside the bands, ADC routing
+                between them
+engine 0        x 50 to 540, y 716 to 1526                 R0, template pins east, other pins north
+template stack  x 660 to 1445, y 716 to 965                T1 (MX), 120 um channel at y 780 to 900, T0 (R0)
+engine 1        x 1565 to 2055, y 716 to 1526              MY, template pins west, other pins north
+above the stack x 540 to 1565, y 985 to 1526               the middle band's logic in one piece: dispatch, ``hist_update``, SPI,
+                                                           register file, BIST sequencer, template logic, beside the engines' pins
+east end        x 1788 to 2121 beside the bands, 2055 on   record and frame FIFOs, ``out_ddr`` with its flops at the pads
+                between them
+=============== ========================================== ===============================================================
 
-=============== ======================================= ==================================================================
-region          place                                   contents
-=============== ======================================= ==================================================================
-south band pair y 0 to 620, x 367 to 1838               copy B, MX row at y 0 to 220, 160 um channel, R0 row at 380 to 600
-middle band     y 620 to 1630                           100 um corridors at 620 to 720 and 1530 to 1630, engines between
-north band pair y 1630 to 2250                          copy A, MX row at 1650 to 1870, channel, R0 row at 2030 to 2250
-band gaps       x 1052 to 1153, in both bands            the middle band's way into each band's channel, kept free of cells
-west end        x 0 to 367, x 0 to 100 in the middle    ADC routing, capture cluster, FIFO to dispatch
-engine 0        x 100 to 590, y 720 to 1530             R0, template pins east, other pins north
-template stack  x 710 to 1495, y 720 to 969             T1 (MX), 120 um channel at y 784 to 904, T0 (R0)
-engine 1        x 1615 to 2105, y 720 to 1530           MY, template pins west, other pins north
-above the stack x 590 to 1615, y 989 to 1530            the middle band's logic in one piece: dispatch, ``hist_update``, SPI,
-                                                        register file, BIST sequencer, template logic, beside the engines' pins
-east end        x 1838 to 2255, x 2105 on in the middle FIFOs, ``out_ddr`` with flops at the pads
-=============== ======================================= ==================================================================
+A macro channel opens at its ends and at the band gap, since signals can't cross a macro north
+to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
+read-out and BIST collars. With the core 2,121 um wide, each band leaves 317 and 333 um free at
+its ends, so a channel now also opens onto the ADC logic in the west and the host logic in
+the east, and the middle band's row keeps only 50 um at its ends. The 100 um gap between the two
+macros of each row lies over the middle of the template stack. The north band's gap lies over
+the middle band's logic, so the nets between that logic and copy A's channel run straight
+through it; copy B's nets reach the south band's gap through the gaps beside the stack and the
+south corridor. The template stack stands against the engines' south edge, so that the middle
+band's logic lies in one piece above it, next to the engines' north pins. Level with the
+engines' middle, as in the second pass, the stack split that logic in two, and global routing
+took the nets between the halves round the stack, some of them 4 mm long (run second-3). The
+120 um gaps beside the stack keep its channel open for its clocks, SPI writes, BIST and the
+template rows to the engines, which the engines' full metal stack would otherwise seal. The
+global placer keeps out of the stack's channel and of the corridors, whose nets run east-west,
+while detailed placement may still put buffers there. core_clk enters at the north pad above
+the band gap, comes down through the north band's gaps to the middle band's logic, and reaches
+the south band through the gaps beside the template stack.
 
-The middle band row needs 100 + 490 + 120 + 784.5 + 120 + 490 = 2,104.5 um, and the 150 um
-that the east logic needs at least give the core width of 2,254.5 um.
+Passages
+~~~~~~~~
 
-A macro channel opens only at its ends and at the band gap, since signals can't cross a macro
-north to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
-read-out and BIST collars. The 100 um gap between the two macros of each row lies over the
-middle of the template stack. The north band's gap lies over the middle band's logic, so the
-nets between that logic and copy A's channel run straight through it; copy B's nets reach the
-south band's gap through the gaps beside the stack and the south corridor. The gap beside each
-macro row is kept free of cells. The template stack stands against the engines' south edge, so
-that the middle band's logic lies in one piece above it, next to the engines' north pins. Level
-with the engines' middle, as in the second pass, the stack split that logic in two, and global
-routing took the nets between the halves round the stack, some of them 4 mm long (run
-second-3). The 120 um gaps beside the stack keep its channel open for its clocks, SPI writes,
-BIST and the template rows to the engines, which the engines' full metal stack would otherwise
-seal. The global placer keeps out
-of the stack's channel and of the corridors, whose nets run east-west, while detailed
-placement may still put buffers there. core_clk enters at the north pad above the band gap,
-comes down through the north band's gaps to the middle band's logic, and reaches the south
-band through the gaps beside the template stack.
+Each passage is sized from the nets that cross it. The counts below come from the global
+routing guides of run fifth-1 (the trial of this floorplan), on a cut across the passage's
+middle. Tracks are the layer's tracks across the cut in the passage's direction, before the
+global router's layer adjustments (Metal2 0.3, Metal3 0.2, Metal4 0.1). Over the SRAMs only
+Metal5 is free, and the macro grid's 2 um straps at a 40 um pitch take about 7% of its tracks.
 
-Each of these widths was set from the first full pass's global routing (run first-6) and a
-trial of the second (run second-1):
+=========================== ========= ======== ====== ============================================
+passage                     width     crossing nets   guides against tracks
+=========================== ========= ======== ====== ============================================
+north corridor              110 um    east-west   261 Metal3 123 of 258, Metal5 133 of 258
+south corridor              110 um    east-west    26 Metal3 21 of 258, Metal5 8 of 258
+north band gap, inner row   100 um    north-south 195 Metal2 96 of 207, Metal4 99 of 207
+south band gap, inner row   100 um    north-south 183 Metal2 88 of 207, Metal4 95 of 207
+north band, west end        317 um    north-south   8 Metal2 7 of 660
+north band, east end        317 um    north-south  32 Metal2 25 of 659, Metal4 7 of 659
+south band, west end        317 um    north-south  23 Metal2 14 of 660, Metal4 9 of 660
+south band, east end        317 um    north-south  33 Metal2 32 of 659
+west stack gap              120 um    north-south 123 Metal2 61 of 250, Metal4 64 of 250
+east stack gap              120 um    north-south 147 Metal2 63 of 249, Metal4 85 of 249
+west of engine 0            50 um     north-south  17 Metal4 14 of 104
+east of engine 1            50 um     north-south  35 Metal2 28 of 104
+=========================== ========= ======== ====== ============================================
+
+The north corridor is the busiest passage, with windows for engine 1 and engine 0's ions and
+records running east-west over engine 0, and it uses about half of its Metal3 and Metal5
+tracks. Every other passage uses less than half of its tracks, and global routing ended without
+overflow. Each width was first set from the overflow of the first and second passes:
 
 ======================= ============ ============ =============================================================
 passage                 first pass   second pass  overflow in the first pass
@@ -395,9 +420,11 @@ Signal routing
 
 Signals route on Metal1 to Metal5, with Metal1, Metal3 and Metal5 horizontal at a 0.42 um
 pitch and Metal2 and Metal4 vertical at 0.48 um. The SRAMs block Metal1 to Metal4, so only
-Metal5 crosses them, without buffers, and the engines block every signal layer. A 100 um
-corridor holds about 470 horizontal tracks on Metal3 and Metal5, against the 230 nets or so
-that run east-west above engine 0 (windows for engine 1, engine 0's ions and records).
+Metal5 crosses them, without buffers, and the engines block every signal layer. The 95 um
+corridor above the engines holds about 450 horizontal tracks on Metal3 and Metal5, against the
+260 nets or so that run east-west above engine 0 (windows for engine 1, engine 0's ions and
+records). The project's check ``scripts/check_routed_layers.py`` holds every signal wire and
+via of the routed chip to Metal1 to Metal5, with the bond pads' own pins on TopMetal2 aside.
 
 Engine port budgets
 -------------------

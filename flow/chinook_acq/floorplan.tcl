@@ -49,23 +49,7 @@ lassign [size_of [dict get $histogram_macros a0]] band_width band_height
 lassign [size_of [dict get $template_macros 0]] stack_width stack_height
 lassign [size_of [dict get $engines 0]] engine_width engine_height
 
-# Core height
-# The bands and the middle band set a floor under the height that the west pad row gives.
-set west_pads 0
-set west_supplies 0
-foreach token $pad_rows(west) {
-    if {$token eq "|"} continue
-    incr west_pads
-    if {$token in {VDD VSS IOVDD IOVSS}} { incr west_supplies }
-}
-set west_row [expr {$west_pads * $pad_pitch + 2 * $west_supplies * $supply_filler}]
-set edge [expr {$io_offset + $pad_depth + $ring_space}]
-set band [expr {2 * $band_height + $band_channel + $macro_halo}]
-set middle [expr {$engine_height + 2 * $corridor}]
-set die_height [expr {max($west_row + 2 * ($io_offset + $pad_depth), ceil(2 * $band + $middle + 2 * $edge))}]
-set core_height [expr {$die_height - 2 * $edge}]
-
-# Core width
+# Content
 # Utilisation counts the cells with the engines' own cells and the SRAM macros. Scan flops
 # replace the plain ones later, so their area is counted now, and the chip's own cells grow by
 # the clock tree and repair buffers that later stages add. The engines' area is already final.
@@ -87,16 +71,40 @@ set channel [open $::env(ENGINE_VIEWS)/fit_engine_cell_area.txt]
 set engine_cells [string trim [read $channel]]
 close $channel
 set cell_area [expr {$cell_area * $cell_growth + [dict size $engines] * $engine_cells}]
-set utilisation_width [expr {($cell_area + $macro_area) / ($utilisation * $core_height)}]
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+# Core height and width
+# The bands, the engines and their corridors set the height, and utilisation then gives the
+# width, which must hold the middle band row. A change in content moves the free ends beside
+# the bands, while the corridors keep the width that their nets need.
+set band [expr {2 * $band_height + $band_channel + $macro_halo}]
+set core_height [expr {3.78 * ceil((2 * $band + $engine_height + 2 * $corridor) / 3.78)}]
 set stack_west [expr {$engine_west + $engine_width + $stack_gap}]
 set engine_1_west [expr {$stack_west + $stack_width + $stack_gap}]
 set middle_width [expr {$engine_1_west + $engine_width + $east_end_min}]
+set utilisation_width [expr {$core_area / $core_height}]
 set core_width [expr {0.48 * ceil(max($utilisation_width, $middle_width) / 0.48)}]
+set edge [expr {$io_offset + $pad_depth + $ring_space}]
 set die_width [expr {ceil($core_width + 2 * $edge)}]
-puts [format "floorplan: core %.1f x %.1f um (utilisation needs %.1f, middle band %.1f), die %.0f x %.0f um" \
-    $core_width $core_height $utilisation_width $middle_width $die_width $die_height]
-if {$die_width > $die_height} {
-    puts "floorplan: note that the die is wider than it is tall"
+set die_height [expr {ceil($core_height + 2 * $edge)}]
+puts [format "floorplan: content %.3f mm2, core %.1f x %.1f um (utilisation needs %.1f, middle band %.1f), die %.0f x %.0f um (%.3f mm2)" \
+    [expr {($cell_area + $macro_area) / 1.0e6}] $core_width $core_height $utilisation_width $middle_width \
+    $die_width $die_height [expr {$die_width * $die_height / 1.0e6}]]
+if {$die_width >= $die_height} {
+    error "floorplan: the die is not portrait"
+}
+
+# The west pad row must fit the die's height.
+set west_pads 0
+set west_supplies 0
+foreach token $pad_rows(west) {
+    if {$token eq "|"} continue
+    incr west_pads
+    if {$token in {VDD VSS IOVDD IOVSS}} { incr west_supplies }
+}
+set west_row [expr {$west_pads * $pad_pitch + 2 * $west_supplies * $supply_filler}]
+if {$west_row + 2 * ($io_offset + $pad_depth) > $die_height} {
+    error "floorplan: the west pad row needs more than the die's height"
 }
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

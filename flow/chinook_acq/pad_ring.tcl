@@ -46,9 +46,9 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
     -corner_site sg13g2_cornerSite -offset $io_offset
 
-# Pad locations along a row: pads abut at the pad pitch, each supply pad has a filler on
-# either side, and each bar adds its spare length.
-proc row_locations {entries start bar_lengths} {
+# Pad locations along a row: pads follow at the pad pitch plus the row's gap, each supply pad
+# has a filler on either side, and each bar adds its spare length.
+proc row_locations {entries start bar_lengths {gap 0}} {
     upvar #0 pad_pitch pitch supply_filler filler
     set cursor $start
     set bar_index 0
@@ -60,10 +60,10 @@ proc row_locations {entries start bar_lengths} {
             incr bar_index
         } elseif {$kind eq "supply"} {
             lappend locations $name [expr {$cursor + $filler}] $port
-            set cursor [expr {$cursor + $pitch + 2 * $filler}]
+            set cursor [expr {$cursor + $pitch + 2 * $filler + $gap}]
         } else {
             lappend locations $name $cursor $port
-            set cursor [expr {$cursor + $pitch}]
+            set cursor [expr {$cursor + $pitch + $gap}]
         }
     }
     return $locations
@@ -110,7 +110,15 @@ foreach side {west east north south} {
         error "pad ring: the $side row is [expr {-$spare}] um too short"
     }
 
-    if {$bars == 0} {
+    # A spread row shares its spare length out evenly between its pads, so that the pads cover
+    # the whole side.
+    set gap 0
+    if {$side in $spread_rows} {
+        set pads [llength [lsearch -all -inline -not -exact $pad_rows($side) |]]
+        set gap [expr {$spare / ($pads + 1)}]
+        set start [expr {$start + ($spare - $gap * ($pads - 1)) / 2}]
+        set bar_lengths [lrepeat $bars 0]
+    } elseif {$bars == 0} {
         set start [expr {$start + $spare / 2}]
         set bar_lengths {}
     } else {
@@ -134,7 +142,7 @@ foreach side {west east north south} {
         lset bar_lengths end $last
     }
 
-    foreach {name location port} [row_locations $entries $start $bar_lengths] {
+    foreach {name location port} [row_locations $entries $start $bar_lengths $gap] {
         place_pad -row IO_[string toupper $side] -location $location $name
         lappend placed $name
     }

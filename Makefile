@@ -51,7 +51,8 @@ YOSYS := yosys
 # Tools write a log beside each checkpoint; a failed stage leaves no checkpoint.
 run = mkdir -p $(BUILD)/logs && $(1) 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route eco final gds views handoff place-all all signoff clean FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco final gds views handoff handoff-views \
+    handoff-level gate-runs place-all all signoff clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -83,7 +84,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/abc.script $(SE
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOORPLAN_SCRIPTS) $(SDC_FUNC) $(LEVEL_VIEWS),$(THREADS)))
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/scan.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC) $(LEVEL_VIEWS),$(THREADS)))
 $(eval $(call stamp,pdn,$(BUILD)/3_scan.odb $(COMMON) $(FLOW)/$(LEVEL)/pdn.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_chains.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_chains.tcl $(FLOW)/spare_cells.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
@@ -177,19 +178,56 @@ all:
 	$(MAKE) LEVEL=fit_engine gds views
 	$(MAKE) LEVEL=chinook_acq gds
 
-# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin map
+# Hand-off views
+# Both levels are built to GDS first. The SPEF of each corner is sign-off's own extraction, so
+# signoff must have run on the final databases, and the views stop if it has not.
+SIGNOFF_ROOT ?= $(BUILD_ROOT)/signoff
 HANDOFF := $(BUILD_ROOT)/handoff/$(LEVEL)
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
+EXTRACTION := $(SIGNOFF_ROOT)/$(LEVEL)/parasitics
+CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+MODES := $(patsubst constraints/$(LEVEL).%.sdc,%,$(SDC_MODES))
+
+handoff: all
+	$(MAKE) handoff-views
+
+handoff-views:
+	$(MAKE) LEVEL=fit_engine handoff-level
+	$(MAKE) LEVEL=chinook_acq handoff-level
+	@ls -l $(BUILD_ROOT)/handoff/*
+
+handoff-level:
+	@for file in $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.odb; do \
+	    test -f $$file || { echo "handoff: $$file is missing, build $(LEVEL) to GDS first"; exit 1; }; \
+	done
+	@for pair in $(CORNERS); do \
+	    test -f $(EXTRACTION)/$${pair#*:}.spef || \
+	        { echo "handoff: $(EXTRACTION)/$${pair#*:}.spef is missing, run signoff on the final $(LEVEL) first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD)/final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(SDC_MODES) $(HANDOFF)/
-	for view in lef pins slow typ fast; do \
-	    corner=$$view; [ $$view = lef -o $$view = pins ] && corner=slow; \
-	    $(call run,VIEW=$$view CORNER=$$corner HANDOFF=$(HANDOFF) $(OPENROAD) $(FLOW)/handoff.tcl,handoff_$$view); \
+	for pair in $(CORNERS); do cp $(EXTRACTION)/$${pair#*:}.spef $(HANDOFF)/$(LEVEL)_$${pair%%:*}.spef; done
+	for mode in $(MODES); do \
+	    $(call run,VIEW=sdc MODE=$$mode CORNER=slow SDC=constraints/$(LEVEL).$$mode.sdc SPEF=$(EXTRACTION)/slow_1p08V_125C.spef \
+	        HANDOFF=$(HANDOFF) $(OPENROAD) $(FLOW)/handoff.tcl,handoff_sdc_$$mode); \
 	done
-	@ls $(HANDOFF)
+ifeq ($(LEVEL),fit_engine)
+	$(call run,VIEW=lef HANDOFF=$(HANDOFF) $(OPENROAD) $(FLOW)/handoff.tcl,handoff_lef)
+	for pair in $(CORNERS); do \
+	    $(call run,VIEW=lib CORNER=$${pair%%:*} SPEF=$(EXTRACTION)/$${pair#*:}.spef HANDOFF=$(HANDOFF) \
+	        $(OPENROAD) $(FLOW)/handoff.tcl,handoff_lib_$${pair%%:*}); \
+	done
+endif
+	python3 scripts/pin_map.py --db $(BUILD)/final.odb --csv $(HANDOFF)/$(LEVEL)_pins.csv
+
+# Gate-level runs on the final netlists, each writing a summary under build/gate
+GATE_RECORD ?=
+gate-runs:
+	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/bist_gate.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/scan_shift.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/workload_gate.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/four_state.py --netlist $(GATE_RECORD)
 
 # Both levels to GDS, sign-off on each and the project's own checks
 signoff:

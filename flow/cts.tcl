@@ -15,6 +15,23 @@ if {$host_clock_root ne "NULL"} {
     [[$host_clock_root findITerm X] getNet] setDoNotTouch 0
 }
 
+# Spare flops
+# A level may take its spare flops off the clock while the tree is built, since the tree
+# builder otherwise reaches out to every spare cluster across the die. Each then joins the
+# nearest leaf of its tree that has room under the fanout limit.
+set spare_flops {}
+if {[info exists spare_clock_after_tree] && $spare_clock_after_tree} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        lappend spare_flops [list $inst [$net getName]]
+        $clock_pin disconnect
+    }
+    puts "spare flops off the clock: [llength $spare_flops]"
+}
+
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight.
 estimate_parasitics -placement
@@ -31,6 +48,29 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Spare flops back on the nearest leaf with room
+foreach entry $spare_flops {
+    lassign $entry inst tree
+    set location [$inst getLocation]
+    set best ""
+    set best_distance 0
+    foreach leaf [[ord::get_db_block] getInsts] {
+        if {![string match "clkbuf_leaf_*_$tree*" [$leaf getName]]} continue
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {[llength [$leaf_net getITerms]] > 8} continue
+        set leaf_location [$leaf getLocation]
+        set distance [expr {abs([lindex $leaf_location 0] - [lindex $location 0]) + abs([lindex $leaf_location 1] - [lindex $location 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $tree has room for spare flop [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+}
 
 # Engine clock taps
 # The engines' own trees take about 1.6 ns, which the tree builder does not take from the

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/scan_chains.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 load_checkpoint $build/4_pdn.odb
 apply_dont_use
 propagate_interface_clocks
@@ -169,6 +170,9 @@ if {[info exists pad_launch_ports]} {
     $host_clock_net setDoNotTouch 1
     $root_net setDoNotTouch 1
 }
+
+# Spare cells, after the chains are stitched so that no chain takes a spare flop
+place_spare_cells
 
 # Held by case analysis, the test_mode pad's net is left as one net by the repair, and it
 # reaches every test mux and clock gate on the die (6.4 ns of slew at sign-off, run third-2).

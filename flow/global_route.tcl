@@ -67,10 +67,26 @@ if {![info exists route_repair_timing] || $route_repair_timing} {
     global_route -end_incremental {*}$congestion_flags
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
-detailed_placement
-check_placement -verbose
+
+# Legalization
+# Legalizing the repair's buffers moved some of them up to 250 um, across a band macro. It runs
+# inside the incremental window so that their nets are routed again. A move made outside it
+# leaves the guides at the old pin, and the detailed router then runs the net over the macro.
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental {*}$congestion_flags -congestion_report_file $reports/congestion_repair.rpt
+
+# Sizing on the legalized routes
+# Nets whose buffers moved now take the longer way round, so a level may size again on their
+# new routes, without new buffers that legalization would move once more.
+if {[info exists route_resize_legalized] && $route_resize_legalized} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -max_passes 2 -sequence sizeup,swap
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_flags
+}
+check_placement -verbose
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

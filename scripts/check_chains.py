@@ -294,12 +294,14 @@ class Level:
         self.name = name
         self.chains = []
         self.flops = []
+        self.spares = []
         self.off_chain = []
 
 
 def check_level(block, name, engine, stage, faults):
     level = Level(name)
-    level.flops = [inst for inst in block.getInsts() if FLOP.match(master_name(inst))]
+    flops = [inst for inst in block.getInsts() if FLOP.match(master_name(inst))]
+    level.flops = [inst for inst in flops if not plain(inst.getName()).startswith("spare_")]
     if not level.flops:
         raise CannotRun(f"{name}: the database holds no flip-flop")
 
@@ -319,6 +321,16 @@ def check_level(block, name, engine, stage, faults):
             chain = Chain(name, index, f"adc_data[{index}]", f"out_data[{index}]", pin_net(start_pad, "p2c"))
             trace(chain, pin_net(end_pad, "c2p"), faults)
             level.chains.append(chain)
+
+    # Spare flops stay off the chains, with their data and scan inputs held by tie cells.
+    level.spares = [inst for inst in flops if plain(inst.getName()).startswith("spare_")]
+    for inst in level.spares:
+        for pin in ("D", "SCD", "SCE"):
+            net = pin_net(inst, pin)
+            source = driver(net) if net is not None else None
+            if source is None or not hasattr(source, "getInst") or not master_name(source.getInst()).startswith("sg13g2_tie"):
+                faults.append(f"{name}: spare flop {plain(inst.getName())} has {pin} not on a tie cell")
+                break
 
     wrong = [plain(inst.getName()) for inst in level.flops
              if SCAN_FLOP.match(master_name(inst)) and source_name(pin_net(inst, "SCE")) != "scan_en"]
@@ -375,7 +387,8 @@ def report(level):
     lengths = [chain.flops for chain in level.chains]
     spread = "a chain is empty" if level.spread is None else f"the longest {100 * level.spread:.1f}% over the shortest"
     print(f"{level.name}: {len(level.flops) - len(level.off_chain)} of {len(level.flops)} flip-flops on a chain, "
-          f"chains of {min(lengths)} to {max(lengths)} flops, {spread} (limit {100 * BALANCE_LIMIT:.0f}%)")
+          f"chains of {min(lengths)} to {max(lengths)} flops, {spread} (limit {100 * BALANCE_LIMIT:.0f}%), "
+          f"{len(level.spares)} spare flops off the chains")
 
 
 def check(chip, engine, stage):

@@ -15,6 +15,7 @@ ENGINE_DB = "build/fit_engine/final.odb"
 TARGET_PCT = 52.0
 SRAM_MASTERS = {"RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"}
 ENGINE_MASTER = "fit_engine"
+SPARE_PREFIX = "spare_"
 
 
 class CannotRun(Exception):
@@ -38,7 +39,7 @@ def area_um2(master, units):
 def sort_cells(block, level):
     """Areas by kind. Every master must be a known kind, so a new one stops the check."""
     units = block.getDbUnitsPerMicron()
-    kinds = {kind: Tally() for kind in ("cells", "fill", "sram", "engine", "pad ring")}
+    kinds = {kind: Tally() for kind in ("cells", "fill", "sram", "engine", "pad ring", "spare", "spare tie")}
     engine_outline = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -59,6 +60,9 @@ def sort_cells(block, level):
         elif master.isCore():
             # Decap cells share the kit's CORE SPACER class with fill cells.
             kinds["fill" if master.isFiller() else "cells"].add(area)
+            # Spare cells and their ties count with the cells, and are also tallied apart.
+            if inst.getName().startswith(SPARE_PREFIX) and not master.isFiller():
+                kinds["spare tie" if name.startswith("sg13g2_tie") else "spare"].add(area)
         else:
             raise CannotRun(f"{level}: {inst.getName()} of master {name} has class {master.getType()}, which is not sorted")
     return kinds, engine_outline
@@ -91,6 +95,10 @@ def utilisation(chip, engine):
         f"SRAM macros               {chip_kinds['sram'].count} macros, {chip_kinds['sram'].area / 1e6:.4f} mm2",
         f"fit_engine cells          {engines} x {engine_kinds['cells'].count} cells, {engines} x {engine_cells / 1e6:.4f} mm2 "
         f"(outline {engine_outline / 1e6:.4f} mm2 each, not counted)",
+        f"spare cells (counted)     {chip_kinds['spare'].count} and {chip_kinds['spare tie'].count} ties in the chip "
+        f"({(chip_kinds['spare'].area + chip_kinds['spare tie'].area) / 1e6:.4f} mm2), "
+        f"{engine_kinds['spare'].count} and {engine_kinds['spare tie'].count} ties in each engine "
+        f"({(engine_kinds['spare'].area + engine_kinds['spare tie'].area) / 1e6:.4f} mm2)",
         f"not counted               fill and decap cells, {chip_kinds['fill'].count} in the chip "
         f"({chip_kinds['fill'].area / 1e6:.4f} mm2) and {engine_kinds['fill'].count} in each engine "
         f"({engine_kinds['fill'].area / 1e6:.4f} mm2)",

@@ -11,11 +11,15 @@ set io_offset 120
 set pad_depth 180
 set pad_pitch 80
 set supply_filler 10
-set ring_space 55
+# The die is taller than the west and east rows need, so their pads are spread over it.
+set spread_rows {west east}
+# The core ring takes 29 um beside the core (5 um offset, two 10 um rings 4 um apart). 40 um
+# leaves 11 um to the pads' core side, and each 5 um less takes about 0.06 mm2 off the die.
+set ring_space 40
 set utilisation 0.52
-# Clock tree, hold and repair buffers and antenna diodes added 29% to the chip's own cell area
-# between synthesis and the clock tree in the first full pass (run first-6).
-set cell_growth 1.3
+# Clock tree, hold and repair buffers and antenna diodes took the chip's own cells from 0.430
+# mm2 after synthesis, with scan flops, to 0.599 mm2 after routing (run third-2).
+set cell_growth 1.40
 set macro_halo 20
 # Each band's channel holds the copy's update, read-out and BIST collars. At 120 um its mouths
 # at the band gap overflowed in global routing, and nets crossed the macros; 160 um routed.
@@ -25,9 +29,12 @@ set band_channel 160
 # crossed the north band's inner row over the macros.
 set band_gap 100
 # The corridors above and below the engines carry the middle band's east-west nets and the
-# engines' north pins. At 40 um, global routing took about 3,000 overflows through the engines.
-set corridor 100
-set engine_west 100
+# engines' north pins, about 260 nets over the north one (run fifth-1). At 40 um, global routing
+# took about 3,000 overflows through the engines, and at 100 um none.
+set corridor 95
+# The middle band row sets the least core width, so its ends are kept short. The ADC and host
+# logic sits beside the bands, which leave about 300 um at each end of the core.
+set engine_west 50
 # The gaps beside the template stack are the middle band's only north-south passages between
 # the engines. At 80 um, nets crossed the template macros.
 set stack_gap 120
@@ -38,7 +45,7 @@ set stack_channel 120
 # it, beside the engines' north pins: 5.0 against 5.8 m of wire and no overflow after 1.5
 # minutes of global routing, where the stack against the north edge gave 5.8 m (run third-1).
 set stack_place south
-set east_end_min 150
+set east_end_min 50
 
 # pad ring
 # West and east rows are listed from south to north, north and south rows from west to east.
@@ -88,6 +95,12 @@ set link_select_buffer sg13g2_buf_16
 set link_select_leaf sg13g2_buf_8
 set link_select_group 7
 set host_clock_root_buffer sg13g2_buf_16
+# Spare cells for metal-only changes, about 1% of the cells, in clusters spread over the rows
+set spare_fraction 0.01
+set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_tie_fanout 8
+set spare_clock u_engine_0/clk
+set spare_clock_after_tree 1
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -124,6 +137,9 @@ set route_allow_congestion 1
 # setup and hold repair on its routes take the stage from -3.43 to -1.69 ns and from -0.98 to
 # -0.24 ns in about six minutes (run third-1).
 set route_repair_timing 1
+# Legalizing the repair's buffers moves some of them across a band macro, and their nets then
+# take the long way round, so the chip sizes once more on the legalized routes.
+set route_resize_legalized 1
 set antenna_diode sg13g2_antennanp
 # Eight rounds took the third pass's detailed route from 29,526 violations to 132, in 1 to 5
 # minutes a round at the end (run third-2). The chip takes up to sixteen, and the database goes
@@ -136,7 +152,6 @@ set route_antenna_repair 1
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The ECO's reroute would take every violation that detailed routing left on the chip again, so
-# the chip's routed database goes to the final stage as it is and its timing is reported there.
-set eco_enabled 0
+# Sizing and hold repair on the extracted layout, with the touched nets routed again.
+set eco_enabled 1
 set eco_setup_margin 0.2

@@ -24,6 +24,12 @@ set scan_row_height 37.8
 
 # placement
 set place_density 0.70
+# One cluster of spare cells, repeated over the core for about 1% of the cells. Liberty's
+# fanout limit of 8 also binds the tie cells.
+set spare_fraction 0.01
+set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_tie_fanout 8
+set spare_clock clk
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -10,101 +10,108 @@ What the pins do and their timing are defined in the interface specification.
 Pin map
 -------
 
-The die is 2,965 um wide and 2,960 um tall (the specification's Floorplan section). Pads sit at an 80 um pitch, each with a 70 um by
-70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The
-west and east sides are listed from south to north, and the north and south sides from west to
-east. The placed coordinates of every pad are in the pin map of the hand-off.
+The die is 2,965 um wide and 2,960 um tall. Pads sit at an 80 um pitch, each with a
+70 um by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The west and
+east sides are read from south to north, and the north and south sides from west to east. A signal pad
+takes its output stage from IOVDD and IOVSS and its core side from VDD and VSS. In scan, ``adc_data[7:0]``
+carry the chains' inputs and ``out_data[7:0]`` their outputs. The hand-off pin map
+(``chinook_acq_pins.csv``) also gives the instance and the centre of every pad.
 
-West side, 26 pads, facing the ADC:
+The table below is generated from the final database by ``scripts/pin_map.py --doc``.
 
-======== ==================================== ================= ===================================================
-order    pad                                  cell              function
-======== ==================================== ================= ===================================================
-1        ``adc_marker``                       sg13g2_IOPadIn    extraction marker
-2 to 5   ``adc_data[0]`` to ``adc_data[3]``   sg13g2_IOPadIn    earlier sample, scan in of chains 0 to 3
-6        IOVDD                                sg13g2_IOPadIOVdd 3.3 V I/O supply
-7        IOVSS                                sg13g2_IOPadIOVss I/O ground
-8 to 13  ``adc_data[4]`` to ``adc_data[9]``   sg13g2_IOPadIn    earlier sample, scan in of chains 4 to 7 on 8 to 11
-14       ``adc_clk``                          sg13g2_IOPadIn    ADC clock, 50 MHz, both edges
-15 to 20 ``adc_data[10]`` to ``adc_data[15]`` sg13g2_IOPadIn    later sample
-21       IOVSS                                sg13g2_IOPadIOVss I/O ground
-22       IOVDD                                sg13g2_IOPadIOVdd 3.3 V I/O supply
-23 to 26 ``adc_data[16]`` to ``adc_data[19]`` sg13g2_IOPadIn    later sample
-======== ==================================== ================= ===================================================
+===== ===== ================ =================== ========= ===== ==========
+side  order signal           cell                direction drive supply
+===== ===== ================ =================== ========= ===== ==========
+west  1     ``adc_marker``   sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  2     ``adc_data[0]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  3     ``adc_data[1]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  4     ``adc_data[2]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  5     ``adc_data[3]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  6     IOVDD            sg13g2_IOPadIOVdd   supply    -     IOVDD
+west  7     IOVSS            sg13g2_IOPadIOVss   supply    -     IOVSS
+west  8     ``adc_data[4]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  9     ``adc_data[5]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  10    ``adc_data[6]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  11    ``adc_data[7]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  12    ``adc_data[8]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  13    ``adc_data[9]``  sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  14    ``adc_clk``      sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  15    ``adc_data[10]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  16    ``adc_data[11]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  17    ``adc_data[12]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  18    ``adc_data[13]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  19    ``adc_data[14]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  20    ``adc_data[15]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  21    IOVSS            sg13g2_IOPadIOVss   supply    -     IOVSS
+west  22    IOVDD            sg13g2_IOPadIOVdd   supply    -     IOVDD
+west  23    ``adc_data[16]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  24    ``adc_data[17]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  25    ``adc_data[18]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+west  26    ``adc_data[19]`` sg13g2_IOPadIn      input     -     IOVDD, VDD
+east  1     ``host_ready``   sg13g2_IOPadIn      input     -     IOVDD, VDD
+east  2     ``out_data[0]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  3     ``out_data[1]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  4     ``out_data[2]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  5     IOVDD            sg13g2_IOPadIOVdd   supply    -     IOVDD
+east  6     IOVSS            sg13g2_IOPadIOVss   supply    -     IOVSS
+east  7     ``out_data[3]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  8     ``out_data[4]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  9     ``out_data[5]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  10    ``out_data[6]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  11    ``out_data[7]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  12    ``host_clk``     sg13g2_IOPadIn      input     -     IOVDD, VDD
+east  13    ``out_clk``      sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  14    ``out_valid``    sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  15    ``out_data[8]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  16    ``out_data[9]``  sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  17    ``out_data[10]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  18    ``out_data[11]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  19    ``out_data[12]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  20    IOVSS            sg13g2_IOPadIOVss   supply    -     IOVSS
+east  21    IOVDD            sg13g2_IOPadIOVdd   supply    -     IOVDD
+east  22    ``out_data[13]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  23    ``out_data[14]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  24    ``out_data[15]`` sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+east  25    ``out_frame``    sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+north 1     VDD              sg13g2_IOPadVdd     supply    -     VDD
+north 2     VSS              sg13g2_IOPadVss     supply    -     VSS
+north 3     ``rst_n``        sg13g2_IOPadIn      input     -     IOVDD, VDD
+north 4     ``test_mode``    sg13g2_IOPadIn      input     -     IOVDD, VDD
+north 5     ``core_clk``     sg13g2_IOPadIn      input     -     IOVDD, VDD
+north 6     VDD              sg13g2_IOPadVdd     supply    -     VDD
+north 7     VSS              sg13g2_IOPadVss     supply    -     VSS
+north 8     ``scan_en``      sg13g2_IOPadIn      input     -     IOVDD, VDD
+north 9     ``irq``          sg13g2_IOPadOut16mA output    16 mA IOVDD, VDD
+north 10    VDD              sg13g2_IOPadVdd     supply    -     VDD
+north 11    VSS              sg13g2_IOPadVss     supply    -     VSS
+south 1     VDD              sg13g2_IOPadVdd     supply    -     VDD
+south 2     VSS              sg13g2_IOPadVss     supply    -     VSS
+south 3     ``spi_cs_n``     sg13g2_IOPadIn      input     -     IOVDD, VDD
+south 4     ``spi_sclk``     sg13g2_IOPadIn      input     -     IOVDD, VDD
+south 5     VDD              sg13g2_IOPadVdd     supply    -     VDD
+south 6     VSS              sg13g2_IOPadVss     supply    -     VSS
+south 7     ``spi_mosi``     sg13g2_IOPadIn      input     -     IOVDD, VDD
+south 8     ``spi_miso``     sg13g2_IOPadOut30mA output    30 mA IOVDD, VDD
+south 9     VDD              sg13g2_IOPadVdd     supply    -     VDD
+south 10    VSS              sg13g2_IOPadVss     supply    -     VSS
+===== ===== ================ =================== ========= ===== ==========
 
-East side, 25 pads, facing the host:
+===== =========== =========== =====
+side  signal pads supply pads total
+===== =========== =========== =====
+west  22          4           26
+east  21          4           25
+north 5           6           11
+south 4           6           10
+chip  52          20          72
+===== =========== =========== =====
 
-======== ==================================== =================== ====================================
-order    pad                                  cell                function
-======== ==================================== =================== ====================================
-1        ``host_ready``                       sg13g2_IOPadIn      host can take words
-2 to 4   ``out_data[0]`` to ``out_data[2]``   sg13g2_IOPadOut30mA link word, scan out of chains 0 to 2
-5        IOVDD                                sg13g2_IOPadIOVdd   3.3 V I/O supply
-6        IOVSS                                sg13g2_IOPadIOVss   I/O ground
-7 to 11  ``out_data[3]`` to ``out_data[7]``   sg13g2_IOPadOut30mA link word, scan out of chains 3 to 7
-12       ``host_clk``                         sg13g2_IOPadIn      host clock, 50 MHz
-13       ``out_clk``                          sg13g2_IOPadOut30mA forwarded host clock
-14       ``out_valid``                        sg13g2_IOPadOut30mA the word is a transfer
-15 to 19 ``out_data[8]`` to ``out_data[12]``  sg13g2_IOPadOut30mA link word
-20       IOVSS                                sg13g2_IOPadIOVss   I/O ground
-21       IOVDD                                sg13g2_IOPadIOVdd   3.3 V I/O supply
-22 to 24 ``out_data[13]`` to ``out_data[15]`` sg13g2_IOPadOut30mA link word
-25       ``out_frame``                        sg13g2_IOPadOut30mA first word of a histogram packet
-======== ==================================== =================== ====================================
-
-``adc_clk`` has ten ADC data pads on each side and ``out_clk`` eight output data pads on each
-side. ``host_clk`` sits next to ``out_clk`` so that the hand-balanced host_clk tree to the
-launch flops at the east pads starts from the middle of the side. The east row is one pad
-shorter than the west row and takes the extra 80 um as filler at its ends.
-
-North side, 11 pads:
-
-===== ============= =================== ===========================================
-order pad           cell                function
-===== ============= =================== ===========================================
-1     VDD           sg13g2_IOPadVdd     1.2 V core supply
-2     VSS           sg13g2_IOPadVss     core ground
-3     ``rst_n``     sg13g2_IOPadIn      chip reset, active low
-4     ``test_mode`` sg13g2_IOPadIn      1 selects scan and test clocking
-5     ``core_clk``  sg13g2_IOPadIn      core clock, 117.5 MHz, 25 MHz in scan shift
-6     VDD           sg13g2_IOPadVdd     1.2 V core supply
-7     VSS           sg13g2_IOPadVss     core ground
-8     ``scan_en``   sg13g2_IOPadIn      scan shift enable
-9     ``irq``       sg13g2_IOPadOut16mA interrupt, level, active high
-10    VDD           sg13g2_IOPadVdd     1.2 V core supply
-11    VSS           sg13g2_IOPadVss     core ground
-===== ============= =================== ===========================================
-
-South side, 10 pads:
-
-===== ============ =================== ===========================
-order pad          cell                function
-===== ============ =================== ===========================
-1     VDD          sg13g2_IOPadVdd     1.2 V core supply
-2     VSS          sg13g2_IOPadVss     core ground
-3     ``spi_cs_n`` sg13g2_IOPadIn      SPI chip select, active low
-4     ``spi_sclk`` sg13g2_IOPadIn      SPI clock, up to 10 MHz
-5     VDD          sg13g2_IOPadVdd     1.2 V core supply
-6     VSS          sg13g2_IOPadVss     core ground
-7     ``spi_mosi`` sg13g2_IOPadIn      SPI data in
-8     ``spi_miso`` sg13g2_IOPadOut30mA SPI data out
-9     VDD          sg13g2_IOPadVdd     1.2 V core supply
-10    VSS          sg13g2_IOPadVss     core ground
-===== ============ =================== ===========================
-
-On the north and south sides the supply pairs are placed near the two ends and the middle of
-the side. ``core_clk`` sits just west of the middle pair, above the gap between the two macros
+``adc_clk`` sits in the middle of the ADC data pads and ``out_clk`` in the middle of the output data pads,
+with ``host_clk`` beside it, so that the hand-balanced host_clk tree to the launch flops at the east pads
+starts from the middle of the side. The east row is one pad shorter than the west row and takes the extra
+80 um as filler at its ends. On the north and south sides the supply pairs sit near the two ends and the
+middle of the side. ``core_clk`` sits just west of the middle pair, above the gap between the two macros
 of the north band, and the SPI pads sit on either side of the middle pair of the south side.
-
-===== =========== ==================== =====
-side  signal pads supply pads          total
-===== =========== ==================== =====
-west  22          4 (2 IOVDD, 2 IOVSS) 26
-east  21          4 (2 IOVDD, 2 IOVSS) 25
-north 5           6 (3 VDD, 3 VSS)     11
-south 4           6 (3 VDD, 3 VSS)     10
-chip  52          20                   72
-===== =========== ==================== =====
 
 Supplies
 --------
@@ -224,23 +231,75 @@ Scan is meant for the tester. On a board, the ADC must not drive ``adc_data[7:0]
 ``out_clk``, ``out_valid`` and ``out_frame`` carry no defined value in test mode. The SRAM
 macros are not on the chains and are covered by BIST.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes. They are added right after global
+placement, once the scan chains are stitched, and the detailed placer legalises them with the
+rest of the logic. A cluster of six spares and two tie cells is repeated on a grid over the core
+rows, clear of the macros, their 20 um halos, the placement blockages and the pad ring. The
+number of clusters is 1% of the level's standard cells divided by six, so there are about as
+many spares as 1% of the cells.
+
+================ =========== ============================================================
+cell             per cluster connections
+================ =========== ============================================================
+sg13g2_inv_2     2           input tied low, output open, dont_touch
+sg13g2_nand2_2   1           inputs tied low, output open, dont_touch
+sg13g2_nor2_2    1           inputs tied low, output open, dont_touch
+sg13g2_mux2_1    1           inputs tied low, output open, dont_touch
+sg13g2_sdfrbpq_1 1           D, SCD, SCE and RESET_B tied low, CLK on the level's clock
+sg13g2_tielo     2           each drives at most 8 spare inputs (Liberty's fanout limit)
+================ =========== ============================================================
+
+======================= ======== ====== ==========
+level                   clusters spares tie cells
+======================= ======== ====== ==========
+fit_engine (each)       35       210    70
+chinook_acq             46       276    92
+======================= ======== ====== ==========
+
+The engine's figures come from its flow run through detailed placement, where the spares added
+4,636 um2 (1.3 points of the engine's utilisation) and the placed setup slack at the slow corner
+went from -0.171 to -0.172 ns. The chip's figures come from the same procedure run on the chip's
+global placement database, and the chip flow does not place them yet.
+
+Every spare is named ``spare_C_N``, where C is the cluster and N the cell's place in the cluster
+(0 and 1 are the inverters, 5 the flop). The cluster's tie cells are ``spare_C_tie_T`` and
+drive the nets ``spare_C_low_T``. The spare flops are held in reset, so their output stays at 0.
+Their clock pin is on the level's clock (``clk`` in the engine, the engines' clock net at the
+chip), because a tied clock pin reads as an unclocked register and stops the flow's constraint
+check. They are therefore leaves of the clock tree, and they are the only flops on no scan
+chain. They are not marked dont_touch, since the clock tree builder stops on a dont_touch
+flop (ODB-0370).
+
+A metal-only change takes the nearest spare of the right kind to the logic that it mends. The
+ECO script clears the spare's dont_touch, disconnects the inputs that it needs from the
+``spare_C_low_T`` net, connects them and the output to the logic, and routes only the nets that
+changed, with an incremental global route followed by a detailed route. A spare flop also
+needs its RESET_B moved to the level's reset, and its SCE to ``scan_en`` if it is to join a
+chain. The cells do not move, so the base layers stay as they are and only metal and via
+masks change. A tie cell left without a load can stay where it is.
+
 Hand-off views
 --------------
 
-``make handoff LEVEL=chinook_acq`` and ``make handoff LEVEL=fit_engine`` build the views of
-each level from its final routed database and place them under ``build/handoff/LEVEL/``. None
-of them is committed to the repository. The README states whether the design has passed
-sign-off. The timing views are written one corner per session, without a driving cell on the
-inputs, so that each corner's view carries its own clock-to-output.
+``make handoff`` builds both levels to GDS and then writes the views of each from its final
+routed database under ``build/handoff/LEVEL/`` (``make handoff-views`` writes them from a build
+that exists). The SPEF of each corner is the sign-off run's own extraction, so the views stop
+when sign-off has not run on the final databases. None of the views is committed to the
+repository, and the README states whether the design has passed sign-off. The engine's timing
+views are written one corner per session, each with its own corner's SPEF and without a driving
+cell on the inputs, so that each view carries its own clock-to-output.
 
-======= ========================================================== ===============================================
-view    files (for the chip; the engine's alike)                   contents
-======= ========================================================== ===============================================
-GDS     ``chinook_acq.gds``                                        whole die, with seal ring and metal fill
-LEF     ``chinook_acq.lef``                                        outline, pins and obstructions
-Liberty ``chinook_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``      timing model at the pins at each corner
-netlist ``chinook_acq.v``                                          final netlist, the engines as their own module
-SPEF    ``chinook_acq.spef``                                       parasitics at nominal RC, the flow's extraction
-SDC     ``chinook_acq.func.sdc``, ``.shift.sdc``, ``.bist.sdc``    constraints of each mode
-pin map ``chinook_acq_pins.csv``                                   pad name, cell, side, centre and port
-======= ========================================================== ===============================================
+======= ============================================================ ================================================
+view    files                                                        contents
+======= ============================================================ ================================================
+GDS     ``chinook_acq.gds``, ``fit_engine.gds``                      the die with seal ring and fill, and the engine
+netlist ``chinook_acq.v``, ``fit_engine.v``                          final netlists, the engines as their own module
+SPEF    ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``           sign-off's extraction at each corner
+SDC     ``LEVEL.func.sdc``, ``.shift.sdc``, ``.bist.sdc`` (chip)     each mode's constraints, written by the timer
+LEF     ``fit_engine.lef``                                           the engine's outline, pins and obstructions
+Liberty ``fit_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``         the engine's timing at its pins at each corner
+pin map ``LEVEL_pins.csv``                                           pad, side, order, signal, direction, drive, supply
+======= ============================================================ ================================================

@@ -12,6 +12,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gate_sim import command_text, write_summary  # noqa: E402
 from scan_shift import NetlistError, read_netlist, without_name_clashes  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -111,19 +112,23 @@ def simulate(design_files, work):
     return outputs, identifier
 
 
-def report(outputs, identifier):
-    print(f"{'output':<10} {'value':<17} {'samples':>7} {'unknown':>7} {'first (ns)':>10}  result")
+def report(outputs, identifier, lines=None):
+    lines = [] if lines is None else lines
+    first_line = len(lines)
+    lines.append(f"{'output':<10} {'value':<17} {'samples':>7} {'unknown':>7} {'first (ns)':>10}  result")
     passed = True
     for name in OUTPUTS:
         value, samples, unknown, first = outputs[name]
         good = unknown == 0 and samples > 0 and not re.search(r"[xXzZ]", value)
         passed &= good
         first_text = "-" if first < 0 else f"{first:.1f}"
-        print(f"{name:<10} {value:<17} {samples:>7} {unknown:>7} {first_text:>10}  {'PASS' if good else 'FAIL'}")
+        lines.append(f"{name:<10} {value:<17} {samples:>7} {unknown:>7} {first_text:>10}  {'PASS' if good else 'FAIL'}")
     read, expected = identifier
     good = read.lower() == expected.lower()
     passed &= good
-    print(f"{'SPI ID':<10} {read:<17} {'':>7} {'':>7} {'':>10}  {'PASS' if good else 'FAIL'} (expected {expected})")
+    lines.append(f"{'SPI ID':<10} {read:<17} {'':>7} {'':>7} {'':>10}  {'PASS' if good else 'FAIL'} (expected {expected})")
+    for line in lines[first_line:]:
+        print(line)
     return passed
 
 
@@ -152,14 +157,18 @@ def self_test(work):
 
 
 def main():
+    os.chdir(ROOT)
+    build_root = Path(os.environ.get("BUILD_ROOT", "build"))
     parser = argparse.ArgumentParser(description="Four-state power-up simulation of chinook_acq.")
     parser.add_argument("--netlist", action="store_true", help="simulate the netlists instead of the RTL")
-    parser.add_argument("--chip", type=Path, default=Path("build/chinook_acq/final.v"), help="chinook_acq netlist")
-    parser.add_argument("--engine", type=Path, default=Path("build/fit_engine/final.v"), help="fit_engine netlist")
-    parser.add_argument("--work", type=Path, default=Path("build/gate/four_state"))
+    parser.add_argument("--chip", type=Path, default=build_root / "chinook_acq" / "final.v", help="chinook_acq netlist")
+    parser.add_argument("--engine", type=Path, default=build_root / "fit_engine" / "final.v", help="fit_engine netlist")
+    parser.add_argument("--work", type=Path, default=build_root / "gate" / "four_state")
+    parser.add_argument("--record", action="store_true", help="copy the summary to runs/handoff/")
     parser.add_argument("--self-test", action="store_true", help="remove a reset from a copy of the RTL and expect a failure")
     arguments = parser.parse_args()
-    os.chdir(ROOT)
+    command_line = command_text("scripts/four_state.py", sys.argv[1:])
+    lines = []
 
     started = time.time()
     try:
@@ -173,17 +182,25 @@ def main():
             for path in (arguments.chip, arguments.engine):
                 modules, text = read_netlist(path)
                 files.append(without_name_clashes(path, modules, text, work / "netlists"))
-            print(f"four-state: netlists {arguments.chip} and {arguments.engine}")
-            passed = report(*simulate(files, work))
+            lines.append(f"netlists: {arguments.chip} {arguments.engine}")
+            print(lines[-1])
+            passed = report(*simulate(files, work), lines)
             name = "four-state"
         else:
-            print("four-state: RTL of designs/chinook_acq.json")
-            passed = report(*simulate(rtl_files(), arguments.work / "rtl"))
+            lines.append("RTL of designs/chinook_acq.json")
+            print(lines[-1])
+            passed = report(*simulate(rtl_files(), arguments.work / "rtl"), lines)
             name = "four-state"
     except NetlistError as error:
         print(f"four-state FAIL: {error}")
         return 1
-    print(f"{name} {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
+    result = f"{name} {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s"
+    print(result)
+    if not arguments.self_test:
+        title = "Four-state power-up of the final netlists" if arguments.netlist else "Four-state power-up of the RTL"
+        summary = "four_state_summary.txt" if arguments.netlist else "four_state_rtl_summary.txt"
+        write_summary(arguments.work / summary, [title, "", *lines, "", result, f"command: {command_line}"],
+                      arguments.record)
     return 0 if passed else 1
 
 

@@ -742,6 +742,9 @@ class Chain:
         self.measured = None
         self.checked = 0
         self.errors = 0
+        self.capture_checked = 0
+        self.capture_errors = 0
+        self.captured = 0
         self.problem = None
 
     @property
@@ -755,7 +758,8 @@ class Chain:
     @property
     def passed(self):
         return self.problem is None and self.expected is not None and self.measured == self.expected \
-            and self.errors == 0 and self.checked > 0
+            and self.errors == 0 and self.checked > 0 and self.capture_errors == 0 and self.capture_checked > 0 \
+            and self.captured > 0
 
 
 def check_level(level, netlists, work, seed):
@@ -808,9 +812,11 @@ def check_level(level, netlists, work, seed):
             chain.problem = chain.problem or "not simulated, since a chain could not be traced"
         return chains
 
-    # Pattern long enough to fill the longest chain and flush it out again
+    # Pattern long enough to fill the longest chain and flush it out again, three times over, so
+    # that the capture run has a full chain of known bits on either side of its capture cycle
     longest = max(chain.expected for chain in chains)
-    cycles = 2 * longest + 16
+    cycles = 3 * longest + 32
+    capture = longest + 16
     generator = random.Random(seed)
     pattern = [[generator.randint(0, 1) for _ in chains] for _ in range(cycles)]
     pattern_file = work / "pattern.txt"
@@ -833,16 +839,42 @@ def check_level(level, netlists, work, seed):
     run(command, "verilator", BUILD_SECONDS)
     built = time.time() - started
     started = time.time()
-    output = run([str(build / "scan_shift"), f"+patterns={pattern_file}"], "simulation", RUN_SECONDS)
-    (work / "simulation.log").write_text(output)
-    print(f"{level}: built in {built:.0f} s, {cycles} shift cycles simulated in {time.time() - started:.0f} s")
+    shifted = simulate(build, pattern_file, [], work / "simulation.log", len(chains), cycles)
+    captured = simulate(build, pattern_file, [f"+capture={capture}"], work / "capture.log", len(chains), cycles)
+    print(f"{level}: built in {built:.0f} s, {cycles} shift cycles simulated twice in {time.time() - started:.0f} s")
 
     # Samples against the pattern
+    for index, chain in enumerate(chains):
+        sent = "".join(str(row[index]) for row in pattern)
+        seen = shifted[index]
+        length = chain.expected
+        chain.measured = next((delay for delay in range(cycles - 64) if seen[delay:] == sent[:cycles - delay]), None)
+        chain.checked = cycles - length
+        chain.errors = sum(1 for cycle in range(length, cycles) if seen[cycle] != sent[cycle - length])
+
+        # The bits that left before the capture cycle and those applied after it come out as
+        # shifted. The chain's contents at the capture edge come out in between, and a capture
+        # that took nothing would show the shifted pattern there too. One cycle either side is
+        # left out, where a falling-edge flop at the end of a chain makes the window half a cycle
+        # wider.
+        seen = captured[index]
+        known = [cycle for cycle in range(length, cycles) if cycle < capture or cycle > capture + length + 1]
+        chain.capture_errors = sum(1 for cycle in known if seen[cycle] != sent[cycle - length])
+        chain.capture_checked = len(known)
+        window = range(capture + 1, capture + length + 1)
+        chain.captured = sum(1 for cycle in window if seen[cycle] != sent[cycle - length])
+    return chains
+
+
+def simulate(build, pattern_file, extra, log, width, cycles):
+    """Runs the built bench and returns the samples of each chain as a string of bits."""
+    output = run([str(build / "scan_shift"), f"+patterns={pattern_file}", *extra], "simulation", RUN_SECONDS)
+    log.write_text(output)
     samples = {}
     done = False
     for line in output.splitlines():
         match = re.fullmatch(r"SAMPLE (\d+) ([01]+)", line.strip())
-        if match and len(match.group(2)) == len(chains):
+        if match and len(match.group(2)) == width:
             samples[int(match.group(1))] = match.group(2)[::-1]
         elif line.strip() == "SHIFT DONE":
             done = True
@@ -850,27 +882,43 @@ def check_level(level, netlists, work, seed):
             raise NetlistError(f"simulation printed a line that is not understood: {line.strip()}")
     if not done or sorted(samples) != list(range(cycles)):
         raise NetlistError(f"simulation gave {len(samples)} of {cycles} samples{'' if done else ' and did not finish'}")
-    for index, chain in enumerate(chains):
-        sent = "".join(str(row[index]) for row in pattern)
-        seen = "".join(samples[cycle][index] for cycle in range(cycles))
-        chain.measured = next((delay for delay in range(cycles - 64) if seen[delay:] == sent[:cycles - delay]), None)
-        chain.checked = cycles - chain.expected
-        chain.errors = sum(1 for cycle in range(chain.expected, cycles) if seen[cycle] != sent[cycle - chain.expected])
-    return chains
+    return ["".join(samples[cycle][index] for cycle in range(cycles)) for index in range(width)]
 
 
-def report(level, chains):
-    print(f"{'chain':<8} {'flops':>6} {'latches':>7} {'expected':>8} {'measured':>8} {'checked':>7} {'errors':>6}  result")
+# Chinook-ACQ interface, section Test modes: the chip's chains are balanced within 10%. They are
+# counted in flops, the engines' flops included.
+BALANCE_LIMIT = 0.10
+
+
+def report(level, chains, lines=None):
+    lines = [] if lines is None else lines
+    first = len(lines)
+    header = (f"{'chain':<8} {'flops':>6} {'latches':>7} {'expected':>8} {'measured':>8} {'checked':>7} {'errors':>6} "
+              f"{'captured':>8} {'after':>6} {'errors':>6}  result")
+    lines.append(header)
     for chain in chains:
         measured = "-" if chain.measured is None else chain.measured
         expected = "-" if chain.expected is None else chain.expected
         result = "PASS" if chain.passed else "FAIL"
-        print(f"{chain.name:<8} {chain.flops:>6} {chain.latches:>7} {expected:>8} {measured:>8} "
-              f"{chain.checked:>7} {chain.errors:>6}  {result}")
+        lines.append(f"{chain.name:<8} {chain.flops:>6} {chain.latches:>7} {expected:>8} {measured:>8} "
+                     f"{chain.checked:>7} {chain.errors:>6} {chain.captured:>8} {chain.capture_checked:>6} "
+                     f"{chain.capture_errors:>6}  {result}")
         if chain.problem:
-            print(f"  {chain.problem}")
+            lines.append(f"  {chain.problem}")
     passed = all(chain.passed for chain in chains)
-    print(f"{level}: scan shift {'PASS' if passed else 'FAIL'}")
+    flops = [chain.flops for chain in chains]
+    if level == "chinook_acq" and min(flops) > 0:
+        balance = (max(flops) - min(flops)) / min(flops)
+        balanced = balance <= BALANCE_LIMIT
+        passed &= balanced
+        lines.append(f"balance: {min(flops)} to {max(flops)} flops, {100 * balance:.1f}% against "
+                     f"{100 * BALANCE_LIMIT:.0f}%, {'PASS' if balanced else 'FAIL'}")
+    elif level == "chinook_acq":
+        passed = False
+        lines.append("balance: a chain has no flops, FAIL")
+    lines.append(f"{level}: scan shift {'PASS' if passed else 'FAIL'}")
+    for line in lines[first:]:
+        print(line)
     return passed
 
 
@@ -890,11 +938,13 @@ def pin_span(text, instance, pin):
     return instance.start + match.end(), instance.start + position
 
 
-def broken_copies(netlist_path, level, work, seed):
-    """Two copies of the netlist, each with one chain broken in the middle."""
+def broken_copies(netlists, level, work, seed):
+    """Two copies of the level's netlist, each with its first chain broken in the middle. Further
+    netlists (the engine under the chip) are read as they are."""
+    netlist_path = netlists[0]
     modules, text = read_netlist(netlist_path)
     instances = {instance.name: instance for instance in modules[level].instances}
-    good = check_level(level, [netlist_path], work / "good", seed)
+    good = check_level(level, netlists, work / "good", seed)
     chain = good[0]
     flops = [path for kind, path, _ in chain.elements if kind == "flop" and path in instances]
     if not report(level, good) or len(flops) < 8:
@@ -916,51 +966,63 @@ def broken_copies(netlist_path, level, work, seed):
         path = work / f"broken_{index}" / netlist_path.name
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(copy)
-        yield catcher, change, path
+        yield catcher, change, [path, *netlists[1:]]
 
 
-def self_test(netlist_path, level, work, seed):
+def self_test(netlists, level, work, seed, lines):
     detected = 0
     copies = 0
-    for catcher, change, path in broken_copies(netlist_path, level, work, seed):
+    for catcher, change, broken in broken_copies(netlists, level, work, seed):
         copies += 1
-        print(f"self-test: {change}")
-        chains = check_level(level, [path], path.parent, seed)
-        report(level, chains)
+        lines.append(f"self-test: {change}")
+        print(lines[-1])
+        chains = check_level(level, broken, broken[0].parent, seed)
+        report(level, chains, lines)
         if catcher == "trace":
             caught = any(chain.problem for chain in chains)
         else:
             caught = not any(chain.problem for chain in chains) and any(chain.errors for chain in chains)
-        print(f"self-test: the {catcher} {'caught' if caught else 'did not catch'} it")
+        lines.append(f"self-test: the {catcher} {'caught' if caught else 'did not catch'} it")
+        print(lines[-1])
         detected += caught
     passed = copies == 2 and detected == copies
-    print(f"self-test {'PASS' if passed else 'FAIL'}: {detected} of {copies} broken netlists failed")
+    lines.append(f"self-test {'PASS' if passed else 'FAIL'}: {detected} of {copies} broken netlists failed")
+    print(lines[-1])
     return passed
 
 
 def main():
+    global THREADS
+    build_root = Path(os.environ.get("BUILD_ROOT", "build"))
     parser = argparse.ArgumentParser(description="Scan shift simulation of the final netlists.")
     parser.add_argument("--level", choices=["fit_engine", "chinook_acq", "all"], default="all")
-    parser.add_argument("--engine", type=Path, default=Path("build/fit_engine/final.v"), help="fit_engine netlist")
-    parser.add_argument("--chip", type=Path, default=Path("build/chinook_acq/final.v"), help="chinook_acq netlist")
-    parser.add_argument("--work", type=Path, default=Path("build/gate/scan_shift"))
+    parser.add_argument("--engine", type=Path, default=build_root / "fit_engine" / "final.v", help="fit_engine netlist")
+    parser.add_argument("--chip", type=Path, default=build_root / "chinook_acq" / "final.v", help="chinook_acq netlist")
+    parser.add_argument("--work", type=Path, default=build_root / "gate" / "scan_shift")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--self-test", action="store_true", help="break a chain of the engine netlist and expect a failure")
+    parser.add_argument("--threads", type=int, default=THREADS)
+    parser.add_argument("--record", action="store_true", help="copy the summary to runs/handoff/")
+    parser.add_argument("--self-test", action="store_true",
+                        help="break chain 0 of the level's netlist in two ways and expect both caught")
     arguments = parser.parse_args()
+    from gate_sim import command_text, write_summary
+    command_line = command_text("scripts/scan_shift.py", sys.argv[1:])
     os.chdir(ROOT)
+    THREADS = arguments.threads
     for tool in (VERILATOR, YOSYS):
         if shutil.which(tool) is None:
             print(f"scan shift FAIL: {tool} is not on PATH")
             return 1
 
     started = time.time()
+    lines = []
     try:
         if arguments.self_test:
-            level = "fit_engine" if arguments.level == "all" else arguments.level
-            path = arguments.engine if level == "fit_engine" else arguments.chip
-            if level == "chinook_acq":
-                raise NetlistError("the self-test breaks the engine netlist alone; use --level fit_engine")
-            passed = self_test(path, level, arguments.work / "self_test", arguments.seed)
+            levels = ["fit_engine", "chinook_acq"] if arguments.level == "all" else [arguments.level]
+            passed = True
+            for level in levels:
+                netlists = [arguments.engine] if level == "fit_engine" else [arguments.chip, arguments.engine]
+                passed &= self_test(netlists, level, arguments.work / "self_test" / level, arguments.seed, lines)
         else:
             levels = ["fit_engine", "chinook_acq"] if arguments.level == "all" else [arguments.level]
             passed = True
@@ -970,12 +1032,21 @@ def main():
                     if not path.is_file():
                         raise NetlistError(f"{path}: no such netlist")
                 chains = check_level(level, netlists, arguments.work / level, arguments.seed)
-                passed &= report(level, chains)
+                lines.append(f"{level}: {', '.join(map(str, netlists))}")
+                passed &= report(level, chains, lines)
+                lines.append("")
     except NetlistError as error:
         print(f"scan shift FAIL: {error}")
-        return 1
+        lines.append(f"scan shift FAIL: {error}")
+        passed = False
     name = "scan shift self-test" if arguments.self_test else "scan shift"
-    print(f"{name} {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
+    result = f"{name} {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s"
+    print(result)
+
+    summary = "scan_self_test_summary.txt" if arguments.self_test else "scan_summary.txt"
+    title = "Scan shift self-test on broken copies of the final netlists" if arguments.self_test else \
+        "Scan shift and one capture cycle on the final netlists"
+    write_summary(arguments.work / summary, [title, "", *lines, result, f"command: {command_line}"], arguments.record)
     return 0 if passed else 1
 
 

@@ -38,17 +38,24 @@ step chip-signoff "$out/chinook_acq/report.json" verdict signoff/chinook_acq.tom
 
 # Project checks on the final layouts
 step scan-shift "build/gate/scan_shift" python3 scripts/scan_shift.py --level all
+step bist-gate "build/gate/bist" python3 scripts/bist_gate.py --threads "$threads"
+step workload-gate "build/gate/workload" python3 scripts/workload_gate.py --threads "$threads"
 step four-state "build/gate/four_state" python3 scripts/four_state.py --netlist
 step flat-timing "build/flat/reports" scripts/flat_timing.sh
 step utilisation "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py
 step chains "build/chinook_acq/final.odb" python3 scripts/check_chains.py
+step route-layers "build/chinook_acq/final.odb" python3 scripts/check_routed_layers.py
 
 # Each project check on a bad input
 step scan-shift-self-test "build/gate/scan_shift" python3 scripts/scan_shift.py --self-test
+step bist-gate-self-test "build/gate/bist" python3 scripts/bist_gate.py --self-test
+step workload-self-test "build/gate/workload" python3 scripts/workload_gate.py --self-test
+step pin-map-self-test "build/chinook_acq/final.odb" python3 scripts/pin_map.py --self-test
 step four-state-self-test "build/gate/four_state" python3 scripts/four_state.py --self-test
 step flat-timing-self-test "build/flat/reports" scripts/flat_timing.sh --self-test
 step utilisation-self-test "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py --self-test
 step chains-self-test "build/chinook_acq/final.odb" python3 scripts/check_chains.py --self-test
+step route-layers-self-test "build/chinook_acq/final.odb" python3 scripts/check_routed_layers.py --self-test
 
 echo
 printf '%-22s %-6s %7s  %s\n' step result time "figures from"

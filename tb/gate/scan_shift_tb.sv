@@ -18,6 +18,8 @@ module scan_shift_tb;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b1;
+  int                capture = -1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] pattern[CYCLES];
@@ -41,7 +43,7 @@ module scan_shift_tb;
     .core_clk  (clk),
     .rst_n     (rst_n),
     .test_mode (1'b1),
-    .scan_en   (1'b1),
+    .scan_en   (scan_en),
     .irq       (),
     .spi_sclk  (1'b0),
     .spi_cs_n  (1'b1),
@@ -55,7 +57,7 @@ module scan_shift_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (1'b1),
-    .scan_en   (1'b1),
+    .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out),
     .tpl_slot  (1'b0),
@@ -74,6 +76,7 @@ module scan_shift_tb;
       $finish;
     end
     $readmemb(pattern_file, pattern);
+    void'($value$plusargs("capture=%d", capture));
 
     // Test mode is up from the start, so rst_n reaches every flop directly
     repeat (3) @(posedge clk);
@@ -81,7 +84,10 @@ module scan_shift_tb;
     repeat (2) @(posedge clk);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      // With +capture=N, scan_en is low through cycle N, so the falling edge inside it and the
+      // rising edge that ends it capture, and the bit applied in that cycle is lost.
       #(APPLY) scan_in = pattern[cycle];
+      scan_en = cycle != capture;
       #(STROBE - APPLY) $display("SAMPLE %0d %b", cycle, scan_out);
       @(posedge clk);
     end

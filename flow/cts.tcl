@@ -44,9 +44,16 @@ if {$select_buffer ne "NULL"} {
     }
     set_cts_config -skip_nets $skip
 }
+# Clock gates and macros form a tree of their own, which by default clusters them over the whole
+# die. A level may cluster them as tightly as the registers.
+set macro_clustering {}
+if {[info exists cts_macro_cluster_diameter]} {
+    set macro_clustering [list -macro_clustering_size $cts_macro_cluster_size \
+        -macro_clustering_max_diameter $cts_macro_cluster_diameter]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+    {*}$macro_clustering -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Spare flops back on the nearest leaf with room

@@ -51,6 +51,30 @@ if {[info exists pad_launch_ports]} {
     }
 }
 
+# Clock gates at their registers
+# The placer leaves a clock gate beside its enable logic, which for a histogram copy is a band
+# channel away from its 400 flops, and the gated tree then crosses the band's macro row many
+# times through its gap. A level may move each large gate to the middle of its flops, where
+# legalisation finds it a place, so that the gated tree stays in the channel.
+if {[info exists clock_gate_min_sinks]} {
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+        set sinks 0
+        set x 0.0
+        set y 0.0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr sinks
+        }
+        if {$sinks < $clock_gate_min_sinks} continue
+        $inst setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+        puts "clock gate [$inst getName] moved to its $sinks registers"
+    }
+}
+
 # Scan chains by location
 stitch_scan_chains 1
 

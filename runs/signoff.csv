@@ -17,15 +17,15 @@ chinook_acq,synth_cells,18645
 chinook_acq,timed_endpoints,41917
 chinook_acq,wire_length_um,4.4475e+06
 fit_engine,bench_iteration_cycles,8
-fit_engine,cell_area_um2,265296
+fit_engine,cell_area_um2,271119
 fit_engine,core_area_um2,381024
 fit_engine,die_area_um2,396900
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,3
-fit_engine,hold_slack_ns,0.109244
+fit_engine,hold_slack_ns,0.090015
 fit_engine,period_ns,8.5106
-fit_engine,power_mw,11.7138
-fit_engine,setup_slack_ns,0.39946
+fit_engine,power_mw,12.4566
+fit_engine,setup_slack_ns,0.469009
 fit_engine,synth_cells,19745
 fit_engine,timed_endpoints,8342
-fit_engine,wire_length_um,1.02394e+06
+fit_engine,wire_length_um,1.03197e+06

@@ -95,6 +95,7 @@ set link_select_buffer sg13g2_buf_16
 set link_select_leaf sg13g2_buf_8
 set link_select_group 7
 set host_clock_root_buffer sg13g2_buf_16
+set clock_gate_min_sinks 80
 # Spare cells for metal-only changes, about 1% of the cells, in clusters spread over the rows
 set spare_fraction 0.01
 set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
@@ -107,11 +108,19 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+# The tree for clock gates and macros (51 sinks) clustered them over the whole die by default,
+# and on global routes its nets ran up to 5.9 mm round the macro rows (run fifth-4).
+set cts_macro_cluster_size 4
+set cts_macro_cluster_diameter 60
 set hold_margin 0.05
 set engine_clock_tap sg13g2_buf_16
+# In shift, spi_miso leaves on the falling core_clk edge through the SPI clock mux, which sat on
+# a leaf of the tree 5.5 ns behind the pad, and missed the tester's strobe by 1.70 ns at global
+# routing (run fifth-1). The mux's core_clk input takes a tap of its own too.
 set early_clock_pins {
     u_template.u_tpl_0.u_clock_gate.u_cell/CLK
     u_template.u_tpl_1.u_clock_gate.u_cell/CLK
+    u_clock_reset.u_spi_clock_mux.u_cell/A1
 }
 set early_clock_tap sg13g2_buf_8
 set inverted_clock_group 8

@@ -10,9 +10,10 @@ What the pins do and their timing are defined in the interface specification.
 Pin map
 -------
 
-The die is 2,965 um wide and 2,960 um tall. Pads sit at an 80 um pitch, each with a
-70 um by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The west and
-east sides are read from south to north, and the north and south sides from west to east. A signal pad
+The die is 2,802 um wide and 2,922 um tall. The north and south pads sit at an 80 um pitch, and
+the west and east pads are spread over their taller sides at 86 to 106 um. Each pad has a 70 um
+by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The
+west and east sides are read from south to north, and the north and south sides from west to east. A signal pad
 takes its output stage from IOVDD and IOVSS and its core side from VDD and VSS. In scan, ``adc_data[7:0]``
 carry the chains' inputs and ``out_data[7:0]`` their outputs. The hand-off pin map
 (``chinook_acq_pins.csv``) also gives the instance and the centre of every pad.
@@ -256,13 +257,12 @@ sg13g2_tielo     2           each drives at most 8 spare inputs (Liberty's fanou
 level                   clusters spares tie cells
 ======================= ======== ====== ==========
 fit_engine (each)       35       210    70
-chinook_acq             46       276    92
+chinook_acq             45       270    90
 ======================= ======== ====== ==========
 
-The engine's figures come from its flow run through detailed placement, where the spares added
-4,636 um2 (1.3 points of the engine's utilisation) and the placed setup slack at the slow corner
-went from -0.171 to -0.172 ns. The chip's figures come from the same procedure run on the chip's
-global placement database, and the chip flow does not place them yet.
+The figures come from the final engine (run fifth-0) and the chip's placement in run fifth-6.
+The spares take 4,636 um2 in each engine and 5,960 um2 at the chip, and they are counted in
+utilisation.
 
 Every spare is named ``spare_C_N``, where C is the cluster and N the cell's place in the cluster
 (0 and 1 are the inverters, 5 the flop). The cluster's tie cells are ``spare_C_tie_T`` and
@@ -270,7 +270,9 @@ drive the nets ``spare_C_low_T``. The spare flops are held in reset, so their ou
 Their clock pin is on the level's clock (``clk`` in the engine, the engines' clock net at the
 chip), because a tied clock pin reads as an unclocked register and stops the flow's constraint
 check. They are therefore leaves of the clock tree, and they are the only flops on no scan
-chain. They are not marked dont_touch, since the clock tree builder stops on a dont_touch
+chain. At the chip they leave the clock while its tree is built and then join the nearest leaf
+with room under the fanout limit, since the tree builder otherwise reached out to every cluster
+across the die (run fifth-2). They are not marked dont_touch, since the clock tree builder stops on a dont_touch
 flop (ODB-0370).
 
 A metal-only change takes the nearest spare of the right kind to the logic that it mends. The

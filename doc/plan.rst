@@ -365,32 +365,36 @@ Passages
 ~~~~~~~~
 
 Each passage is sized from the nets that cross it. The counts below come from the global
-routing guides of run fifth-1 (the trial of this floorplan), on a cut across the passage's
-middle. Tracks are the layer's tracks across the cut in the passage's direction, before the
-global router's layer adjustments (Metal2 0.3, Metal3 0.2, Metal4 0.1). Over the SRAMs only
-Metal5 is free, and the macro grid's 2 um straps at a 40 um pitch take about 7% of its tracks.
+routing guides of run fifth-6 at the end of its global routing stage, on a cut across the
+passage's middle. Tracks are the layer's tracks across the cut in the passage's direction,
+before the global router's layer adjustments (Metal2 0.3, Metal3 0.2, Metal4 0.1) and before the
+rails and straps take their share. Over the SRAMs only Metal5 is free, and the macro grid's
+2 um straps at a 40 um pitch take about 7% of its tracks.
 
-=========================== ========= ======== ====== ============================================
-passage                     width     crossing nets   guides against tracks
-=========================== ========= ======== ====== ============================================
-north corridor              110 um    east-west   261 Metal3 123 of 258, Metal5 133 of 258
-south corridor              110 um    east-west    26 Metal3 21 of 258, Metal5 8 of 258
-north band gap, inner row   100 um    north-south 195 Metal2 96 of 207, Metal4 99 of 207
-south band gap, inner row   100 um    north-south 183 Metal2 88 of 207, Metal4 95 of 207
-north band, west end        317 um    north-south   8 Metal2 7 of 660
-north band, east end        317 um    north-south  32 Metal2 25 of 659, Metal4 7 of 659
-south band, west end        317 um    north-south  23 Metal2 14 of 660, Metal4 9 of 660
-south band, east end        317 um    north-south  33 Metal2 32 of 659
-west stack gap              120 um    north-south 123 Metal2 61 of 250, Metal4 64 of 250
-east stack gap              120 um    north-south 147 Metal2 63 of 249, Metal4 85 of 249
-west of engine 0            50 um     north-south  17 Metal4 14 of 104
-east of engine 1            50 um     north-south  35 Metal2 28 of 104
-=========================== ========= ======== ====== ============================================
+=========================== ========= =========== ===== ============================================
+passage                     width     crossing     nets guides against tracks
+=========================== ========= =========== ===== ============================================
+north corridor              114 um    east-west     304 Metal3 137 of 272, Metal5 161 of 272
+south corridor              114 um    east-west      40 Metal3 35 of 272, Metal5 5 of 272
+north band gap, inner row   100 um    north-south   179 Metal2 77 of 207, Metal4 102 of 207
+south band gap, inner row   100 um    north-south   144 Metal2 77 of 207, Metal4 67 of 207
+north band, west end        317 um    north-south     5 Metal2 4 of 660
+north band, east end        333 um    north-south    56 Metal2 39 of 693, Metal4 17 of 693
+south band, west end        317 um    north-south    32 Metal2 24 of 660, Metal4 8 of 660
+south band, east end        333 um    north-south    67 Metal2 40 of 693, Metal4 27 of 693
+west stack gap              120 um    north-south   166 Metal2 99 of 250, Metal4 74 of 250
+east stack gap              120 um    north-south   194 Metal2 117 of 249, Metal4 82 of 249
+west of engine 0            50 um     north-south    40 Metal2 19 of 104, Metal4 21 of 104
+east of engine 1            66 um     north-south    86 Metal2 55 of 138, Metal4 31 of 138
+=========================== ========= =========== ===== ============================================
 
 The north corridor is the busiest passage, with windows for engine 1 and engine 0's ions and
-records running east-west over engine 0, and it uses about half of its Metal3 and Metal5
-tracks. Every other passage uses less than half of its tracks, and global routing ended without
-overflow. Each width was first set from the overflow of the first and second passes:
+records running east-west over engine 0, and it uses about 60% of its Metal5 tracks and half
+of its Metal3 tracks at its middle. The floorplan review pointed out that a corridor's peak lies
+near the engines' pins rather than at its middle, and that the rails take about a fifth of the
+horizontal tracks where rows run. The east stack gap's Metal2 is the other busy layer (47%).
+Global routing ended without overflow, and it counts every track that the grid leaves. Each
+width was first set from the overflow of the first and second passes:
 
 ======================= ============ ============ =============================================================
 passage                 first pass   second pass  overflow in the first pass

@@ -9,118 +9,102 @@ histogram held in two swapped copies of SRAM. The host gets a record per
 window and histogram frames over a 16-bit DDR link, and reaches the
 registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
-<img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
+<img src="runs/chinook_acq_place.png" width="320" alt="chinook_acq placed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run third-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run first-5 (second-2 has the same layout flow).*
+*Left: `chinook_acq` placed, run fifth-6: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads spread over all four sides. Right: `fit_engine` routed, run fifth-0.*
 
-The design is **not signed off**. `fit_engine` is routed to GDS and its
-whole sign-off run passes every check (`SIGNOFF PASS fit_engine`, run second-2).
-`chinook_acq` is routed to sealed GDS (run third-2) with 104 routing
-violations left, and its whole sign-off run in every mode ended `SIGNOFF FAIL`: 16 checks
-pass, and the rest are open items, or pending rows with nothing left under them,
-which were then removed;
-every miss is in `signoff/pending` with its figure. The fourth pass
-(`runs/fourth_pass.rst`) has since changed the chip's flow, constraints and GDS
-stage against those misses; the committed flow reaches global routing with
-placed timing within the specification's bar, but it has not been routed to
-GDS or signed off as a whole, so the chip's sign-off figures below are still
-run third-2's.
+The design is **not signed off**. `fit_engine` passes its whole sign-off run
+(`SIGNOFF PASS fit_engine`, run fifth-0, with its spare cells). `chinook_acq`
+is laid out again on a portrait die of 2,802 x 2,922 um (8.19 mm2, within
+the specification's 8.33 mm2) at 52% of its content. Run fifth-6, from the
+committed flow, ended global routing without overflow at -0.52 ns of setup,
+and its detailed route was still running when this README was written, so
+the chip's sign-off figures below are still run third-2's, on the old
+floorplan.
+Every miss is in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | window interval, two engines | at most 16 cycles | 16.0 | chip bench, run `workload` |
-| record latency, worst over all runs | at most 43 cycles | 43 (42 in `workload`) | chip bench, `LAT_MAX` over SPI |
+| record latency, worst over all runs | at most 43 cycles | 43, also with late synchronisers (run `metastable`, seeds 1 to 9) | chip bench, `LAT_MAX` over SPI |
+| no window dropped at one window per 16 cycles | none dropped | open: with late synchronisers windows are dropped (run `metastable`, seed 2, first at record 1045) | chip bench |
 | memory BIST, ten macros | at most 12,000 cycles | 10,244 | chip bench, run `bist` |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.399 / +0.109 ns | sign-off, run second-2 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run second-2 |
-| `fit_engine` static IR drop | 1.0% | 0.045% | sign-off, run second-2 |
-| `chinook_acq` timing, every mode | at least 0 | open: setup -0.95 ns (func, bist: template row into engine 0), -1.27 ns on `spi_miso` (shift); hold -0.042 ns (shift); host link -0.147 ns | sign-off, run third-2 |
-| `chinook_acq` routing, LVS, antennas, DRC | no error | open: 104 routing violations and 11 shorts, 52 pad nets on TopMetal2, 93 antenna nets; 6 LVS shorts; DRC: fill density under the minimum and 13 metal width and space markers | sign-off, run third-2 |
-| placed setup, slow corner, every mode | at least -0.43 ns (5% of the period) | chip -0.297 ns (host link; run third-2 -0.905 ns), engine -0.171 ns | flow's per-mode check, runs fourth-2 and second-2 |
-| `chinook_acq` fill density, DRC | the deck's minimums | every density and coverage rule passes with the fill step; 13 routing width and space markers left | `signoff --only drc` on run third-2's GDS with the fill step |
-| `chinook_acq` static IR drop | 2.0% | within the limit (the check passes) | sign-off, run third-2 |
-| flat timing, every mode | at least 0 | open: setup -2.27 ns (a scan path the flat session does not cut), hold -0.07 ns | `flat_timing.sh`, run third-2 |
-| core utilisation at RTL freeze | 52% | 48.0% after routing; the passages set the core | `check_utilisation.py`, run third-2 |
-| scan chains, chip | eight, within 10% | 847 to 848 flops (0.1%), shift passes through all eight on the final netlist | `check_chains.py`, `scan_shift.py`, run third-2 |
-| four-state, chip netlist | no unknown control output | passes on the final netlist | `four_state.py`, run third-2 |
-| die | portrait | 2,965 x 2,960 um (8.78 mm2), 5 um wider than tall | chip floorplan, run third-2 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 19/20; 28/30 and 15/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
-| coverage, chip / engine | 90% lines and branches | 99.3% and 97.2%; 99.1% and 94.4% | `signoff --only coverage` |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, run fifth-0 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run fifth-0 |
+| `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | chip floorplan, run fifth-6 |
+| chip global routing | no overflow, setup within 5% of the period | no overflow, -0.52 ns setup, -0.29 ns hold | global routing stage, run fifth-6 |
+| `chinook_acq` whole sign-off | SIGNOFF PASS | not run on the new floorplan; run third-2: `SIGNOFF FAIL` | sign-off, run third-2 |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
 
 Bench, mutant and coverage figures come from `signoff run --only
-design,bench,mutants,coverage` on the commit that carries this README. The
-layout figures come from the runs in `runs/runs.rst`, described in
-`runs/first_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` and
-`runs/fourth_pass.rst`. Run third-2 is the chip built from synthesis on commit
-`d44ef15`; its sign-off run read the flow's outputs of that commit. Run
-fourth-2 is the chip of this commit's flow with routing blockages over the SRAMs
-added, which were then left out, up to detailed routing.
+lock,design,bench,mutants,coverage` on commit `93482ad`. The layout figures come
+from the runs in `runs/runs.rst`, described in `runs/fifth_pass.rst` and the
+earlier passes' records. Run fifth-0 is the engine of commit `0f2b02b`'s flow,
+and run fifth-6 the chip of commit `93482ad`'s flow, both built from
+synthesis; the sign-off runs read their outputs.
 
 ## Status
 
-Closed: the specification, its interface specification and its Fit engine
+Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
-with both testbenches passing, the flow from synthesis to GDS at both levels
-(clock trees, routing, antenna repair, fill, seal ring, stream-out, hand-off
-views), the engine's whole sign-off run, the chip's floorplan routed globally
-without overflow, the chip's whole sign-off run in every mode with DRC and
-LVS (run third-2), and the chip's scan shift, chain, four-state and
-utilisation checks on its final netlist.
+with both testbenches, the flow from synthesis to GDS at both levels with spare
+cells, the engine's whole sign-off run, a portrait chip die within the
+specification's die area at 52% of its content, the cause of the nets over the
+band macros, the hand-off views and the gate-level BIST, scan, workload and
+four-state runs.
 
-Open: a routed, signed-off chip from the committed flow. Run third-2's misses
-each have a change in the flow, the constraints or the GDS stage
-(`runs/fourth_pass.rst`): an early clock tap for the template macros, buffered
-falling-edge clocks and `test_mode` net, setup repair in shift, the host link's
-root and leaf buffers, chains that start with the engines, the exceptions named
-by the `host_clk` port, bounds on the scan inputs, and an own fill step. Only the
-constraints and the fill were checked by sign-off, on run third-2's outputs. Still
-open with no change made: the host link window at sign-off, the shift mode's
-core_clk port skew, the detailed router's shorts over the band macros,
-antennas left by the route, the pad nets on TopMetal2 against the locked top
-layer, flat timing, the utilisation that the routing passages hold under 52%,
-and the portrait die. `signoff/pending` lists every open item with its figure.
+Open: the chip's routed layout on the new floorplan and its whole sign-off
+run, the window drops under late synchronisers, the host link window,
+antennas, flat timing and the utilisation measured on the final databases.
+`signoff/pending` lists every open item with its figure; its chip rows
+other than the bench and coverage rows still give run third-2's figures.
 
 The first synthesis came out far above the plan's estimate of about 31,000
-cells: each engine is 19,745 cells (18,309 without buffers and ties) and the
-chip level 18,332 (16,765), about 57,800 in all. The plan keeps
-`NUM_ENGINES` at 2, and neither pads nor cuts the function. At 52%
-utilisation this makes the core wider than it is tall, so the die is not
-portrait.
+cells: each engine is 19,745 cells and the chip level about 18,900, about
+58,400 in all. The plan keeps `NUM_ENGINES` at 2, and neither pads nor cuts the
+function. At 52% utilisation this makes the core wider than the pad rows'
+height allows, so the die is made taller than the pad rows need and its pads
+are spread over the west and east sides.
 
 ## RTL freeze
 
 The RTL is frozen at commit `43b2377`, the last change that the first full pass called
 for (event counters that take their increments one cycle late). From here every RTL change
 gives its reason from a report, a review or a failing test. Coverage at freeze is 99.3% of
-lines and 97.2% of branches at the chip, 99.1% and 94.4% in the engine, and CI checks it.
-At freeze the core was 2,209 x 2,050 um, set for 52% utilisation, and the die 2,919 x 2,760 um,
-8.06 mm2 (run first-6). The second full pass widened the floorplan's routing passages, since
-the first could not be routed, and the die is now 2,965 x 2,960 um, 8.78 mm2, with a core of
-2,254.6 x 2,250 um that cells plus macros fill to 45.8% at placement (runs second-3 and third-2); the
-specification's Floorplan section derives it.
+lines and 97.2% of branches at the chip, 99.1% and 94.4% in the engine. At freeze the die was
+2,919 x 2,760 um (run first-6). The closure pass laid the chip out again on a portrait die of
+2,802 x 2,922 um, 8.19 mm2, whose core the specification's Floorplan section derives.
 
 RTL changes after freeze:
 
 | commit | change | reason |
 | --- | --- | --- |
 | `273ecfa` | the baseline restorer's step in one carry-save layer and one adder, proved equal to the old step | the step loop missed by 0.27 ns after the clock tree and 1.69 ns at global routing in the floorplan trials (`runs/second_pass.rst`) |
+| `afe90f1` | the ADC FIFO holds eight pairs of words instead of four | in the chip bench run `metastable`, where every synchroniser may settle a cycle late, the FIFO lost words and `record_latency_cycles` read 47 to 48 (`tb/README.rst`) |
+| `afe90f1` | a simulation-only late-resolution model in `sync_2ff` and `reset_sync`, behind a define that only the chip bench sets | the same run; synthesis, equivalence and the netlist runs read the RTL without it |
+
+## Release
+
+Release 1.0 is commit not yet made. Release 1.0 waits for the chip's routed run on the new floorplan and its sign-off.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `chinook_acq` is the chip with its pads |
-| `tb/` | the engine and chip testbenches; `tb/gate/` the scan-shift and four-state benches |
+| `tb/` | the engine and chip testbenches; `tb/gate/` the gate-level BIST, scan-shift and four-state benches |
 | `model/` | the Python reference model and `gen_cases.py`, which writes `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `designs/`, `signoff/` | design descriptions and sign-off settings; the limits files are locked |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and the layout pictures |
-| `scripts/` | CI, the floorplan rules, and the project's own checks (scan shift, four-state, flat timing, utilisation, chains) |
+| `runs/` | run table, run records, the layout pictures and, in `runs/handoff/`, the summaries of the gate-level runs on the final netlists |
+| `scripts/` | CI, the floorplan rules, the project's own checks (scan shift, four-state, flat timing, utilisation, chains, routed layers) and the gate-level BIST, workload and pin map scripts |
 
 ## Building and testing
 
@@ -133,8 +117,9 @@ stream-out script and KLayout technology the GDS stage uses where they lie.
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine
     make views LEVEL=fit_engine      # its LEF and Liberty for each corner, one session each
     make gds LEVEL=chinook_acq       # the chip to sealed GDS, the engine first
-    make handoff LEVEL=chinook_acq   # GDS, LEF, Liberty, netlist, SPEF, SDC and pin map
     make signoff                     # both levels from a clean checkout, sign-off and the project checks
+    make handoff                     # both levels' views under build/handoff, after sign-off
+    make gate-runs                   # BIST, scan, workload and four-state runs on the final netlists
     python3 model/gen_cases.py       # regenerate tests/cases
 
 A stage reruns when the content of its inputs changes. `THREADS` (default

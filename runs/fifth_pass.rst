@@ -127,3 +127,35 @@ stage's hold repair. Run fifth-6 clusters the clock gate and macro tree like the
 5.9 to 3.7 mm, setup from -6.43 to -4.65 ns and hold from -3.21 to -1.96 ns, against fifth-4.
 Its global routing stage ended at -0.52 ns of setup and -0.29 ns of hold, with no overflow and
 5.25 m of wire, and run fifth-4 and fifth-5 were stopped in favour of it.
+
+Run fifth-6 to detailed routing
+-------------------------------
+
+Run fifth-6 is the committed flow of this pass. Its stages up to placement came from runs
+fifth-2 (synthesis to the power grid) and fifth-4 (global and detailed placement), whose inputs
+the later changes left alone, and its clock tree stage was run by hand with the committed
+scripts before the flow went on from global routing. It ran with six threads. The detailed
+router's rounds went as follows, with no overflow from global routing and only Metal2 left
+crowded::
+
+    round   0       1       2      3      4    5    6    7    8    9    10   11
+    viol.   29,107  12,425  11,054 1,127  583  463  433  424  381  342  287  261
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4      (after round 7)
+    Metal Spacing      292      0      4      1
+    Short              118      1      6      2
+
+Only three violations were left on Metal4, against the 76 shorts over the band macros of run
+third-2, so the stale guides were their cause. The rest are Metal2 spacing and shorts, where
+the chip keeps Metal2 at an adjustment of 0.3 against the engine's 0.65. The later rounds took
+5 to 13 minutes each.
+
+Rounds 12 and 13 ended at 258 violations each, so the Metal2 crowding holds, not the rounds.
+A global route of fifth-6's clock tree database with Metal2 at 0.65 (Metal3 0.2, Metal4 0.1,
+Metal5 0) ended with five gcells over capacity by one track each, near the east row's launch
+cells, copy A's channel and the west stack gap; it was not taken further. The run was still
+in its detailed route when the pass was committed, so it has no GDS and no sign-off run: the
+ECO stage, on in the committed flow, was to be left out of it for time.
+
+What was not run in this pass: the chip's GDS, fill, sign-off, flat timing, IR drop and the
+gate-level runs on a final database of the new floorplan, and a clean ``make signoff``.

@@ -34,7 +34,8 @@ fifth-2      chinook_acq    clock tree -0.78     -0.78   +0.05    \-         \- 
 fifth-3      chinook_acq    GRT        -1.18     -95.3   -1.98    0          \-     \-           fifth_pass.rst
 fifth-4      chinook_acq    GRT        -1.80     -115.0  -2.52    0          \-     \-           fifth_pass.rst
 fifth-5      chinook_acq    GRT        -1.59     -98.4   -2.63    0          \-     \-           fifth_pass.rst
-fifth-6      chinook_acq    GRT        -0.686    -30.1   -2.36    0          \-     \-           fifth_pass.rst
+fifth-6      chinook_acq    GRT        -0.52     -34.42  -0.29    0          \-     \-           fifth_pass.rst
+fifth-6      chinook_acq    DRT        \-        \-      \-       0          258    \-           fifth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -53,7 +54,9 @@ DRC is the detailed router's count after ten of its rounds, when the run was sto
 fourth-3's after 13 of its 16 rounds, when it was stopped too. Both had routing blockages over
 the SRAMs that the committed flow leaves out.
 fifth-0 is the engine rebuilt with its spare cells, signed off as a whole. fifth-1 is the
-floorplan trial, timed by the global routing stage's own report. fifth-3 to fifth-6 give the
+floorplan trial, timed by the global routing stage's own report. fifth-3 to fifth-5 give the
 setup slack that the global routing stage's setup repair left and the hold slack that its hold
 repair then started from; fifth-2 and fifth-3 were stopped in that hold repair, and fifth-4 and
-fifth-5 were left for fifth-6.
+fifth-5 were left for fifth-6. fifth-6's GRT row is the global routing stage's own report at
+its end, and its DRT row the detailed router's count after 13 of its 16 rounds, when the pass
+was committed.

@@ -16,11 +16,13 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 The design is **not signed off**. `fit_engine` passes its whole sign-off run
 (`SIGNOFF PASS fit_engine`, run fifth-0, with its spare cells). `chinook_acq`
 is laid out again on a portrait die of 2,802 x 2,922 um (8.19 mm2, within
-the specification's 8.33 mm2) at 52% of its content. Run fifth-6, from the
-committed flow, ended global routing without overflow at -0.52 ns of setup,
-and its detailed route was still running when this README was written, so
-the chip's sign-off figures below are still run third-2's, on the old
-floorplan.
+the specification's 8.33 mm2) at 52% of its estimated content. Run fifth-6,
+from the committed flow, ended global routing without overflow at -0.52 ns of
+setup and -0.29 ns of hold, and its detailed route stood at 258 violations
+(Metal2 spacing and shorts; after round 7 only 3 were on Metal4, against run third-2's 76 shorts over
+the band macros) after 13 of its 16 rounds when this README was written. It
+has no GDS and no sign-off run yet, so the chip's sign-off figures in
+`signoff/pending` are still run third-2's, on the old floorplan.
 Every miss is in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -30,14 +32,17 @@ Every miss is in `signoff/pending` with its figure.
 | window interval, two engines | at most 16 cycles | 16.0 | chip bench, run `workload` |
 | record latency, worst over all runs | at most 43 cycles | 43, also with late synchronisers (run `metastable`, seeds 1 to 9) | chip bench, `LAT_MAX` over SPI |
 | no window dropped at one window per 16 cycles | none dropped | open: with late synchronisers windows are dropped (run `metastable`, seed 2, first at record 1045) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 | chip bench, run `bist` |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 (RTL); 10,244 on run third-2's netlist with a fault flagged on each macro in turn | chip bench, run `bist`; `bist_gate.py` |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
 | `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, run fifth-0 |
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run fifth-0 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
 | die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | chip floorplan, run fifth-6 |
-| chip global routing | no overflow, setup within 5% of the period | no overflow, -0.52 ns setup, -0.29 ns hold | global routing stage, run fifth-6 |
-| `chinook_acq` whole sign-off | SIGNOFF PASS | not run on the new floorplan; run third-2: `SIGNOFF FAIL` | sign-off, run third-2 |
+| chip global routing | no overflow, setup within 5% of the period | no overflow, -0.52 ns setup (within 0.43 ns: no), -0.29 ns hold | global routing stage, run fifth-6 |
+| chip detailed routing | no violation | open: 258 after 13 of 16 rounds (Metal2) | detailed route, run fifth-6 |
+| `chinook_acq` whole sign-off | SIGNOFF PASS | not run on the new floorplan; run third-2 on the old one: `SIGNOFF FAIL` | sign-off, run third-2 |
+| core utilisation at RTL freeze | 52% | 52% of the estimated content (2.472 mm2 in 4.754 mm2); not measured on a final database | chip floorplan, run fifth-6 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and fifth-6 |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
 
@@ -58,11 +63,14 @@ specification's die area at 52% of its content, the cause of the nets over the
 band macros, the hand-off views and the gate-level BIST, scan, workload and
 four-state runs.
 
-Open: the chip's routed layout on the new floorplan and its whole sign-off
-run, the window drops under late synchronisers, the host link window,
-antennas, flat timing and the utilisation measured on the final databases.
-`signoff/pending` lists every open item with its figure; its chip rows
-other than the bench and coverage rows still give run third-2's figures.
+Open: the chip's detailed route on the new floorplan (Metal2), its GDS and
+whole sign-off run, and with them the items that run third-2 missed on the
+old floorplan (timing in every mode, the host link window, clocks, electrical
+limits, antennas, LVS, DRC, flat timing, equivalence at the engines' scan
+inputs); the window drops under late synchronisers; the utilisation measured
+on final databases; the gate-level runs on final netlists of the new
+floorplan; and a clean `make signoff`. `signoff/pending` lists every open item
+with its figure.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -90,7 +98,10 @@ RTL changes after freeze:
 
 ## Release
 
-Release 1.0 is commit not yet made. Release 1.0 waits for the chip's routed run on the new floorplan and its sign-off.
+Release 1.0 is commit not made. The release bars were run at the engine only: `signoff run --release`
+on run fifth-0 gave `SIGNOFF PASS fit_engine` (29 checks passed). The chip has
+no routed database of the new floorplan to release from, so release 1.0 waits
+for it; every open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 

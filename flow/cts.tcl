@@ -70,6 +70,7 @@ foreach entry $spare_flops {
         set distance [expr {abs([lindex $leaf_location 0] - [lindex $location 0]) + abs([lindex $leaf_location 1] - [lindex $location 1])}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf_net
+            set best_leaf $leaf
             set best_distance $distance
         }
     }
@@ -77,6 +78,56 @@ foreach entry $spare_flops {
         error "cts: no leaf of $tree has room for spare flop [$inst getName]"
     }
     [$inst findITerm CLK] connect $best
+    # A spare flop far from every leaf with room moves beside the leaf, with a tie cell of its
+    # own, since its clock wire would load the leaf. Left in place, one leaf drove three clock
+    # gates of the record FIFO and two spare flops 800 um away: 0.80 pF and 1.69 ns at global
+    # routing, and hold repair put 2,350 delay cells into the middle band (run fifth-6).
+    set block [ord::get_db_block]
+    set limit [expr {[info exists spare_clock_max_distance] ? $spare_clock_max_distance : 1e9}]
+    if {$best_distance > $limit * [$block getDbUnitsPerMicron]} {
+        set leaf $best_leaf
+        lassign [$leaf getLocation] x y
+        $inst setLocation $x $y
+        set tied {}
+        set old_net ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            lappend tied $iterm
+            set old_net $net
+        }
+        set tie_name [$inst getName]_tie
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $tie_name]
+        set tie_net [odb::dbNet_create $block [$inst getName]_low]
+        [$tie findITerm L_LO] connect $tie_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        foreach iterm $tied {
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+        global_connect
+        $tie setDoNotTouch 1
+        # A tie cell left without a load goes.
+        if {$old_net ne ""} {
+            set loads 0
+            set drivers {}
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } else {
+                    lappend drivers [$iterm getInst]
+                }
+            }
+            if {$loads == 0} {
+                foreach driver $drivers {
+                    odb::dbInst_destroy $driver
+                }
+                odb::dbNet_destroy $old_net
+            }
+        }
+        puts "spare flop [$inst getName] moved [expr {$best_distance / [$block getDbUnitsPerMicron]}] um to [$leaf getName]"
+    }
 }
 
 # Engine clock taps

@@ -52,6 +52,19 @@ if {[info exists route_allow_congestion] && $route_allow_congestion} {
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags \
     -congestion_report_file $reports/congestion.rpt -verbose
 
+# The router of this kit's OpenROAD can stop an incremental route with GRT-0183 (heap underflow
+# in 3D maze routing) on a net that an incremental window has left without a way out; run
+# sixth-2 stopped so on a tie net after legalization. The nets are then routed again in full.
+proc end_incremental_route {args} {
+    if {[catch {global_route -end_incremental {*}$args} message]} {
+        if {![string match *GRT-0183* $message]} {
+            error $message
+        }
+        puts "incremental global route stopped ($message), routing every net again"
+        global_route -congestion_iterations $::route_congestion_iterations {*}$args
+    }
+}
+
 # Repair on routed estimates
 # Each move of the repair reroutes globally. A level that sets route_repair_timing to 0 keeps
 # only the electrical repair here and leaves timing to the clock tree stage's repair on
@@ -64,7 +77,7 @@ if {![info exists route_repair_timing] || $route_repair_timing} {
     # are routed again at once.
     global_route -start_incremental
     remove_rebuffer_chains
-    global_route -end_incremental {*}$congestion_flags
+    end_incremental_route {*}$congestion_flags
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 
@@ -74,7 +87,7 @@ if {![info exists route_repair_timing] || $route_repair_timing} {
 # leaves the guides at the old pin, and the detailed router then runs the net over the macro.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$congestion_flags -congestion_report_file $reports/congestion_repair.rpt
+end_incremental_route {*}$congestion_flags -congestion_report_file $reports/congestion_repair.rpt
 
 # Sizing on the legalized routes
 # Nets whose buffers moved now take the longer way round, so a level may size again on their
@@ -84,7 +97,7 @@ if {[info exists route_resize_legalized] && $route_resize_legalized} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 2 -sequence sizeup,swap
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental {*}$congestion_flags
+    end_incremental_route {*}$congestion_flags
 }
 check_placement -verbose
 

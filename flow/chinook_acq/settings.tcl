@@ -102,6 +102,8 @@ set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_m
 set spare_tie_fanout 8
 set spare_clock u_engine_0/clk
 set spare_clock_after_tree 1
+# A spare flop further than this (um, Manhattan) from the nearest leaf with room moves to it.
+set spare_clock_max_distance 100
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -116,11 +118,16 @@ set hold_margin 0.05
 set engine_clock_tap sg13g2_buf_16
 # In shift, spi_miso leaves on the falling core_clk edge through the SPI clock mux, which sat on
 # a leaf of the tree 5.5 ns behind the pad, and missed the tester's strobe by 1.70 ns at global
-# routing (run fifth-1). The mux's core_clk input takes a tap of its own too.
+# routing (run fifth-1). The mux's core_clk input takes a tap of its own too. So does the host
+# clock mux's: beside the east pads, the tree builder clustered it with three of the record
+# FIFO's clock gates 650 um away, and on global routes their net read 0.41 pF and 0.83 ns, which
+# put the record FIFO's entries 1.1 ns behind their writers and 1,122 hold delay cells among
+# them (run sixth-1).
 set early_clock_pins {
     u_template.u_tpl_0.u_clock_gate.u_cell/CLK
     u_template.u_tpl_1.u_clock_gate.u_cell/CLK
     u_clock_reset.u_spi_clock_mux.u_cell/A1
+    u_clock_reset.u_host_clock_mux.u_cell/A1
 }
 set early_clock_tap sg13g2_buf_8
 set inverted_clock_group 8

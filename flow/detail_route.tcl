@@ -59,7 +59,13 @@ if {$antenna_repair && [ant::antenna_violation_count] > 0} {
     filler_placement $filler_cells
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1
+    # The route after the diodes starts from the finished one, and a level may give it fewer
+    # rounds.
+    set antenna_end_iteration $end_iteration
+    if {[info exists route_antenna_iterations]} {
+        set antenna_end_iteration $route_antenna_iterations
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $antenna_end_iteration -or_seed 1 -verbose 1
     check_antennas -report_file $reports/route_antenna.rpt
 }
 

@@ -158,9 +158,12 @@ set route_repair_timing 1
 set route_resize_legalized 1
 set antenna_diode sg13g2_antennanp
 # Eight rounds took the third pass's detailed route from 29,526 violations to 132, in 1 to 5
-# minutes a round at the end (run third-2). The chip takes up to sixteen, and the database goes
-# on with whatever violations are left, which sign-off then reports.
-set route_end_iterations 16
+# minutes a round at the end (run third-2). In run sixth-4 the count fell to 140 by round 9 and
+# to 136 by round 11, at 4 to 8 minutes a round, so the chip stops after ten, and the route
+# after antenna repair, which starts from the finished one, after three. The database goes on
+# with whatever violations are left, which sign-off then reports.
+set route_end_iterations 10
+set route_antenna_iterations 3
 set route_allow_violations 1
 # Antenna repair after the detailed route costs a second, incremental route. Without it, 93 nets
 # broke the antenna rule at sign-off (run third-2).

@@ -81,11 +81,16 @@ set_input_delay -clock adc_clk -clock_fall -min 2.5 -add_delay $adc_inputs
 # Scan enable is held off here, so none of these selects anything, but the paths still cross
 # from adc_clk and keep a bound instead of a false path. The bound counts from the ADC's launch,
 # its own 7.5 ns included, so it is one adc_clk period rather than the core period of the
-# synchronised crossings. The synthesised netlist has no scan flops yet, and in a flat session
-# with the engines' netlists linked in their scan inputs are hierarchical pins, where a path
-# cannot end.
+# synchronised crossings. The synthesised netlist has no scan flops yet. In a flat session
+# with the engines' netlists linked in, their scan inputs are hierarchical pins, where a path
+# cannot end, so the bound goes to the engines' own scan data pins, which the scan inputs reach
+# at each chain's first flop and nothing from the pads reaches elsewhere (flat timing read
+# -3.38 ns there without it, run sixth-4).
 set scan_data_pins [concat [get_pins -quiet */SCD] \
     [get_pins -quiet -filter "is_hierarchical == 0" u_engine_*/scan_in*]]
+if {[llength [get_pins -quiet -filter "is_hierarchical == 1" u_engine_*/scan_in*]] > 0} {
+    set scan_data_pins [concat $scan_data_pins [get_pins -quiet u_engine_*/*/SCD]]
+}
 if {[llength $scan_data_pins] > 0} {
     set_max_delay 20.0 -ignore_clock_latency -from $adc_inputs -to $scan_data_pins
     # Scan data pins take nothing in these modes, so they have no hold check.

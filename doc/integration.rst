@@ -10,10 +10,10 @@ What the pins do and their timing are defined in the interface specification.
 Pin map
 -------
 
-The die is 2,802 um wide and 2,922 um tall. The north and south pads sit at an 80 um pitch, and
-the west and east pads are spread over their taller sides at 86 to 106 um. Each pad has a 70 um
-by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The
-west and east sides are read from south to north, and the north and south sides from west to east. A signal pad
+The die is 2,802 um wide and 2,922 um tall. The north and south pads sit in groups, 80 um apart within a group,
+and the west and east pads are spread over their sides at 86 to 109 um, each with a
+70 um by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The west and
+east sides are read from south to north, and the north and south sides from west to east. A signal pad
 takes its output stage from IOVDD and IOVSS and its core side from VDD and VSS. In scan, ``adc_data[7:0]``
 carry the chains' inputs and ``out_data[7:0]`` their outputs. The hand-off pin map
 (``chinook_acq_pins.csv``) also gives the instance and the centre of every pad.
@@ -109,8 +109,8 @@ chip  52          20          72
 
 ``adc_clk`` sits in the middle of the ADC data pads and ``out_clk`` in the middle of the output data pads,
 with ``host_clk`` beside it, so that the hand-balanced host_clk tree to the launch flops at the east pads
-starts from the middle of the side. The east row is one pad shorter than the west row and takes the extra
-80 um as filler at its ends. On the north and south sides the supply pairs sit near the two ends and the
+starts from the middle of the side. The east row is one pad shorter than the west row, and its spare length
+goes to its ends. On the north and south sides the supply pairs sit near the two ends and the
 middle of the side. ``core_clk`` sits just west of the middle pair, above the gap between the two macros
 of the north band, and the SPI pads sit on either side of the middle pair of the south side.
 
@@ -272,8 +272,12 @@ chip), because a tied clock pin reads as an unclocked register and stops the flo
 check. They are therefore leaves of the clock tree, and they are the only flops on no scan
 chain. At the chip they leave the clock while its tree is built and then join the nearest leaf
 with room under the fanout limit, since the tree builder otherwise reached out to every cluster
-across the die (run fifth-2). They are not marked dont_touch, since the clock tree builder stops on a dont_touch
-flop (ODB-0370).
+across the die (run fifth-2). A spare flop further than 100 um from that leaf moves beside it,
+with a tie cell of its own (``spare_C_5_tie`` on the net ``spare_C_5_low``), since its wire
+would load the leaf: left in place, spare flops up to 1,100 um away slowed leaves of the record
+FIFO's clock gates by up to 1.7 ns (run fifth-6). At the chip, 42 of the 45 spare flops
+therefore sit beside clock tree leaves and not in their clusters (run sixth-4). They are not
+marked dont_touch, since the clock tree builder stops on a dont_touch flop (ODB-0370).
 
 A metal-only change takes the nearest spare of the right kind to the logic that it mends. The
 ECO script clears the spare's dont_touch, disconnects the inputs that it needs from the

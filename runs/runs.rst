@@ -36,6 +36,12 @@ fifth-4      chinook_acq    GRT        -1.80     -115.0  -2.52    0          \- 
 fifth-5      chinook_acq    GRT        -1.59     -98.4   -2.63    0          \-     \-           fifth_pass.rst
 fifth-6      chinook_acq    GRT        -0.52     -34.42  -0.29    0          \-     \-           fifth_pass.rst
 fifth-6      chinook_acq    DRT        \-        \-      \-       0          258    \-           fifth_pass.rst
+sixth-1      chinook_acq    GRT        -1.18     \-      -0.62    1          \-     \-           sixth_pass.rst
+sixth-2      chinook_acq    GRT        \-        \-      -3.36    0          \-     \-           sixth_pass.rst
+sixth-3      chinook_acq    GRT        -6.56     \-      \-       0          \-     \-           sixth_pass.rst
+sixth-4      chinook_acq    GRT        -5.30     -82.53  -3.03    0          \-     \-           sixth_pass.rst
+sixth-4      chinook_acq    DRT        \-        \-      \-       0          293    \-           sixth_pass.rst
+sixth-4      chinook_acq    sign-off   -0.029    -0.159  -0.392   0          106    616,453      sixth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -60,3 +66,10 @@ repair then started from; fifth-2 and fifth-3 were stopped in that hold repair, 
 fifth-5 were left for fifth-6. fifth-6's GRT row is the global routing stage's own report at
 its end, and its DRT row the detailed router's count after 13 of its 16 rounds, when the pass
 was committed.
+sixth-1 is timed on global routes made again from the stage's database; its stage report read
+the placement estimate (-0.62 ns), since antenna repair had left it no routes to time. sixth-2
+and sixth-3 were stopped in the global routing stage and give the hold and the setup that its
+repairs started from. sixth-4's GRT row is the stage's own report at its end. sixth-4's DRT row is the router's count after
+its ten rounds, the antenna diodes and three rounds more, and its sign-off row the command's
+own figures (setup and its TNS at the host link outputs, hold -0.684 ns at slow; the DRC
+column the routing check's count, with 24 shorts besides).

@@ -158,8 +158,19 @@ def rst_table(headers, lines):
 def doc_section(rows, size):
     """The body of the integration notes' pin map section."""
     width, height = size
+    pitches = {}
+    for side in SIDES:
+        places = sorted(row["position"] for row in rows if row["side"] == side)
+        steps = [later - earlier for earlier, later in zip(places, places[1:])]
+        pitches[side] = (min(steps), max(steps)) if steps else (0.0, 0.0)
+    def pitch_text(sides):
+        low = min(pitches[side][0] for side in sides)
+        high = max(pitches[side][1] for side in sides)
+        return f"{low:.0f} um" if round(low) == round(high) else f"{low:.0f} to {high:.0f} um"
     text = [
-        f"The die is {width:,.0f} um wide and {height:,.0f} um tall. Pads sit at an 80 um pitch, each with a",
+        f"The die is {width:,.0f} um wide and {height:,.0f} um tall. The north and south pads sit in groups, "
+        f"{min(pitches['north'][0], pitches['south'][0]):.0f} um apart within a group,",
+        f"and the west and east pads are spread over their sides at {pitch_text(['west', 'east'])}, each with a",
         "70 um by 70 um bond pad on its outer side, and each supply pad has a 10 um filler on either side. The west and",
         "east sides are read from south to north, and the north and south sides from west to east. A signal pad",
         "takes its output stage from IOVDD and IOVSS and its core side from VDD and VSS. In scan, ``adc_data[7:0]``",
@@ -186,8 +197,8 @@ def doc_section(rows, size):
         "",
         "``adc_clk`` sits in the middle of the ADC data pads and ``out_clk`` in the middle of the output data pads,",
         "with ``host_clk`` beside it, so that the hand-balanced host_clk tree to the launch flops at the east pads",
-        "starts from the middle of the side. The east row is one pad shorter than the west row and takes the extra",
-        "80 um as filler at its ends. On the north and south sides the supply pairs sit near the two ends and the",
+        "starts from the middle of the side. The east row is one pad shorter than the west row, and its spare length",
+        "goes to its ends. On the north and south sides the supply pairs sit near the two ends and the",
         "middle of the side. ``core_clk`` sits just west of the middle pair, above the gap between the two macros",
         "of the north band, and the SPI pads sit on either side of the middle pair of the south side.",
     ]

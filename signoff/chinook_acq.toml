@@ -125,9 +125,9 @@ reason = "rst_n clears flops asynchronously and is released in each domain throu
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_2"]
-to = ["u_engine_0.scan_in"]
-reason = "a scan path into engine 0's chain; in the functional modes scan_en is 0 and the engine's scan flops take their data inputs"
+from = ["adc_data"]
+to = ["u_engine_0.scan_in", "u_engine_1.scan_in"]
+reason = "scan inputs: adc_data[3:0] carry the scan inputs of chains 0 to 3, which enter the engines' chains first; in the functional modes scan_en is 0 and the engines' scan flops take their data inputs, and in shift the tester drives the pads against core_clk"
 
 [decks]
 # A release leaves out the kit's extra rules on a design of over 10,000 cells, and every run of

@@ -171,6 +171,10 @@ set route_antenna_repair 1
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Sizing and hold repair on the extracted layout, with the touched nets routed again.
-set eco_enabled 1
+# Sizing and hold repair on the extracted layout, with the touched nets routed again. On run
+# sixth-4's routed chip the stage found +0.18 ns of setup and -0.67 ns of hold on its extraction
+# and put in 23 hold buffers, but its detailed route stopped with DRT-1010 (non-orthogonal
+# wires at the band macros', template macros' and engines' pin edges, on nets it had not
+# touched), so the chip leaves it out until that is mended.
+set eco_enabled 0
 set eco_setup_margin 0.2

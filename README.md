@@ -9,68 +9,79 @@ histogram held in two swapped copies of SRAM. The host gets a record per
 window and histogram frames over a 16-bit DDR link, and reaches the
 registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
-<img src="runs/chinook_acq_place.png" width="320" alt="chinook_acq placed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
+<img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` placed, run fifth-6: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads spread over all four sides. Right: `fit_engine` routed, run fifth-0.*
+*Left: `chinook_acq` routed, run sixth-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0.*
 
 The design is **not signed off**. `fit_engine` passes its whole sign-off run
-(`SIGNOFF PASS fit_engine`, run fifth-0, with its spare cells). `chinook_acq`
-is laid out again on a portrait die of 2,802 x 2,922 um (8.19 mm2, within
-the specification's 8.33 mm2) at 52% of its estimated content. Run fifth-6,
-from the committed flow, ended global routing without overflow at -0.52 ns of
-setup and -0.29 ns of hold, and its detailed route stood at 258 violations
-(Metal2 spacing and shorts; after round 7 only 3 were on Metal4, against run third-2's 76 shorts over
-the band macros) after 13 of its 16 rounds when this README was written. It
-has no GDS and no sign-off run yet, so the chip's sign-off figures in
-`signoff/pending` are still run third-2's, on the old floorplan.
-Every miss is in `signoff/pending` with its figure.
+(`SIGNOFF PASS fit_engine`, run fifth-0, also as `--release`). `chinook_acq`
+is routed to sealed GDS on its portrait die of 2,802 x 2,922 um (8.19 mm2,
+within the specification's 8.33 mm2), and its whole sign-off run on that GDS
+(run sixth-4) ended `SIGNOFF FAIL chinook_acq`: equivalence and the RTL check
+passed but failed on two pending rows that no longer had a miss under them,
+and the crossings check on a scan-input entry of the old chains; with those
+mended, `signoff run --only crossings,equiv` passes. The open items are
+routing (106 rule violations and 24 shorts, 293 by the router's count, in the
+record FIFO's block), LVS (13 signal shorts there), DRC (35 spacing markers
+there and one Metal3 coverage window), 9 nets over the antenna ratio, hold in
+copy B (-0.39 ns at fast), the host link outputs (-0.029 ns), core_clk's port
+skew in shift and clock slew, slew and capacitance limits, and the bench's
+late-synchroniser run. Every one is a row of `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 | chip bench, run `workload` |
-| record latency, worst over all runs | at most 43 cycles | 43, also with late synchronisers (run `metastable`, seeds 1 to 9) | chip bench, `LAT_MAX` over SPI |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run sixth-4 |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run sixth-4 |
 | no window dropped at one window per 16 cycles | none dropped | open: with late synchronisers windows are dropped (run `metastable`, seed 2, first at record 1045) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 (RTL); 10,244 on run third-2's netlist with a fault flagged on each macro in turn | chip bench, run `bist`; `bist_gate.py` |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run sixth-4 |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
 | `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, run fifth-0 |
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run fifth-0 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | chip floorplan, run fifth-6 |
-| chip global routing | no overflow, setup within 5% of the period | no overflow, -0.52 ns setup (within 0.43 ns: no), -0.29 ns hold | global routing stage, run fifth-6 |
-| chip detailed routing | no violation | open: 258 after 13 of 16 rounds (Metal2) | detailed route, run fifth-6 |
-| `chinook_acq` whole sign-off | SIGNOFF PASS | not run on the new floorplan; run third-2 on the old one: `SIGNOFF FAIL` | sign-off, run third-2 |
-| core utilisation at RTL freeze | 52% | 52% of the estimated content (2.472 mm2 in 4.754 mm2); not measured on a final database | chip floorplan, run fifth-6 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and fifth-6 |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run sixth-4 |
+| chip setup, extracted, slow | at least 0 | -0.029 ns at the host link outputs (8 of 20); every other path meets, spi_miso in shift +0.81 ns | sign-off, run sixth-4 |
+| chip hold, extracted | at least 0 | -0.392 ns at fast, -0.684 ns at slow, in copy B (50 and 7 endpoints) | sign-off, run sixth-4 |
+| chip routing, LVS, DRC | no error | 106 violations and 24 shorts; 13 LVS shorts; 35 spacing markers and one Metal3 coverage window | sign-off, run sixth-4 |
+| chip antennas | none over | 9 nets | sign-off, run sixth-4 |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk passes; core_clk in shift 3.64 ns; slew 1,427 ps at 16 pins | sign-off, run sixth-4 |
+| chip static IR drop | 1.0% | 0.61% | sign-off, run sixth-4 |
+| flat timing, final netlists | at least 0 | setup -0.125 ns (func, bist), hold -0.434 ns; paths across the engines' edges +0.501 / +0.323 ns | `flat_timing.sh`, run sixth-4 |
+| core utilisation | 52% | 51.94% by the project's count (engine outlines and fill left out); sign-off's own figure 57.2% | `check_utilisation.py` and sign-off, run sixth-4 |
+| scan | eight balanced chains | 861 to 878 flops (2.0%), shift and capture pass on the final netlists; the chain order check fails at one edge change (listed) | `scan_shift.py`, `check_chains.py`, run sixth-4 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and sixth-4 |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
 
-Bench, mutant and coverage figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on commit `93482ad`. The layout figures come
-from the runs in `runs/runs.rst`, described in `runs/fifth_pass.rst` and the
-earlier passes' records. Run fifth-0 is the engine of commit `0f2b02b`'s flow,
-and run fifth-6 the chip of commit `93482ad`'s flow, both built from
-synthesis; the sign-off runs read their outputs.
+The chip figures come from the whole sign-off run on run sixth-4's sealed GDS
+(`runs/signoff.csv`), with the flow of commit `db6f4c1`, whose stages up to
+placement are run fifth-6's (their inputs unchanged since); run sixth-4 is
+described in `runs/sixth_pass.rst` and listed in `runs/runs.rst`. Bench,
+mutant and coverage figures come from the same run. The engine's figures
+come from run fifth-0 (`runs/fifth_pass.rst`). A clean `make signoff` has not
+been run.
 
 ## Status
 
 Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
-with both testbenches, the flow from synthesis to GDS at both levels with spare
-cells, the engine's whole sign-off run, a portrait chip die within the
-specification's die area at 52% of its content, the cause of the nets over the
-band macros, the hand-off views and the gate-level BIST, scan, workload and
-four-state runs.
+with both testbenches, the flow from synthesis to sealed GDS at both levels
+with spare cells, the engine's whole sign-off run, a portrait chip die within
+the specification's die area at 52% of its content, the chip routed to
+sealed GDS with setup met inside the chip, the cause of run fifth-6's stalled
+detailed route (spare flops loading clock leaves, and the hold cells that
+followed), equivalence and the RTL check at the engines' scan inputs, the
+hand-off views and the gate-level BIST, scan, workload and four-state runs on
+the final netlists (`runs/handoff/`).
 
-Open: the chip's detailed route on the new floorplan (Metal2), its GDS and
-whole sign-off run, and with them the items that run third-2 missed on the
-old floorplan (timing in every mode, the host link window, clocks, electrical
-limits, antennas, LVS, DRC, flat timing, equivalence at the engines' scan
-inputs); the window drops under late synchronisers; the utilisation measured
-on final databases; the gate-level runs on final netlists of the new
-floorplan; and a clean `make signoff`. `signoff/pending` lists every open item
-with its figure.
+Open: the chip's routing, LVS and DRC in the record FIFO's block, antennas,
+hold in copy B, the host link window, core_clk's port skew in shift and clock
+slew, slew and capacitance limits, flat timing, the chain order at the
+engines' exits, the window drops under late synchronisers, the chip's ECO
+stage (it stops with DRT-1010 on the routed chip and is off), and a clean
+`make signoff`. `signoff/pending` lists every open item with its figure.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -98,10 +109,11 @@ RTL changes after freeze:
 
 ## Release
 
-Release 1.0 is commit not made. The release bars were run at the engine only: `signoff run --release`
-on run fifth-0 gave `SIGNOFF PASS fit_engine` (29 checks passed). The chip has
-no routed database of the new floorplan to release from, so release 1.0 waits
-for it; every open item is a row of `signoff/pending`.
+Release 1.0 is not made. The release bars were run at the engine only:
+`signoff run --release` on run fifth-0 gave `SIGNOFF PASS fit_engine` (29
+checks passed). The chip's whole run on run sixth-4 is not signed off (see
+above and `signoff/pending`), so a release run of the chip would fail its
+bars, and release 1.0 waits for it.
 
 ## Layout of the repository
 

@@ -222,3 +222,29 @@ from the chip's sign-off run that the README names.
      - The core height is now a whole number of rows. The seal ring is checked by sign-off DRC on
        the final GDS.
      - Sign-off DRC.
+
+Results of the covering runs on the routed chip of run sixth-4 (its whole sign-off run and the
+project's checks on its final databases, ``runs/sixth_pass.rst``), row by row:
+
+- Copy B's read data: setup in func at the slow corner passes on every band macro's output;
+  the only setup miss is at the host link outputs (-0.029 ns).
+- Content and corridors: the floorplan stage held the corridors at 95 um; ``die_area_um2``
+  (8.19 mm2) and ``die_portrait_um`` (120 um) pass.
+- Portrait die: ``die_portrait_um`` passes, and the floorplan check in CI passes.
+- Utilisation: 51.94% by ``scripts/check_utilisation.py`` (sign-off's own figure, which counts
+  differently, is 57.2%).
+- Template row: setup from ``u_tpl_*`` to the engines passes; the slew check fails at
+  ``u_tpl_1``'s A_DIN[55] (1.19 ns at fast against 0.38 ns), a write-data pin, not the row.
+- Passage counts and band gaps: global routing ended without overflow; the detailed router's
+  violations lie in the record FIFO's block beside the east stack gap, not in the corridors.
+- core_clk's path: port skew of core_clk in shift fails (3.64 ns against 1.2 ns) and hold
+  fails in copy B (-0.39 ns at fast); adc_clk's port skew passes.
+- IR drop: 0.61% at the chip and 0.054% in the engine, both pass.
+- ADC window: setup passes on every path, the ADC inputs' included; the hold check's worst
+  endpoints are in copy B, and whether any of its 50 misses at the fast corner starts at an ADC
+  pin was not read. Simultaneous switching is not analysed.
+- Record path: ``record_latency_cycles`` reads 42 on the final netlist and at most 43 in the
+  RTL bench.
+- Core height and seal ring: sign-off DRC shows no marker at the seal ring; its markers are
+  Metal2 to Metal4 spacing where the routing violations lie, and one Metal3 coverage window
+  over engine 1.

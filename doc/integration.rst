@@ -137,7 +137,7 @@ Pad types and board loads
 Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, each with its
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
 at the slow corner, and ``out_clk`` takes the same path as its data. The ±1.0 ns alignment is
-not met yet. Sign-off read -0.15 ns at the slow corner in run third-2, where a rising word meets
+not met yet. Sign-off read -0.029 ns at the slow corner in run sixth-4 (8 of 20 outputs; -0.15 ns in run third-2), where a rising word meets
 a falling ``out_clk``: the pads' rise and fall delays differ by about 0.7 ns, and the 5% OCV acts
 on the whole clock path, since the timer gives no credit for a path where the clock is data. The board traces of ``out_clk`` and the other east outputs should be
 matched in length so that the alignment holds at the FPGA too. ``irq`` uses
@@ -257,11 +257,12 @@ sg13g2_tielo     2           each drives at most 8 spare inputs (Liberty's fanou
 level                   clusters spares tie cells
 ======================= ======== ====== ==========
 fit_engine (each)       35       210    70
-chinook_acq             45       270    90
+chinook_acq             45       270    132
 ======================= ======== ====== ==========
 
-The figures come from the final engine (run fifth-0) and the chip's placement in run fifth-6.
-The spares take 4,636 um2 in each engine and 5,960 um2 at the chip, and they are counted in
+The figures come from the final engine (run fifth-0) and the chip's final database in run sixth-4,
+where the spare flops that moved to clock tree leaves have tie cells of their own. The spares
+take 4,636 um2 in each engine and about 6,300 um2 at the chip, and they are counted in
 utilisation.
 
 Every spare is named ``spare_C_N``, where C is the cluster and N the cell's place in the cluster

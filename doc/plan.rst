@@ -409,7 +409,7 @@ stack channel           placed       kept free    cells of other units in it, re
 Power grid and IR drop
 ----------------------
 
-A core ring on TopMetal1 and TopMetal2 sits in the 55 um between the core and the pad rows,
+A core ring on TopMetal1 and TopMetal2 sits in the 40 um between the core and the pad rows,
 fed by the three VDD/VSS pairs on each of the north and south sides. TopMetal1 carries
 vertical straps and TopMetal2 horizontal straps over the core, joined to the Metal1 cell rails
 by via stacks. Over each SRAM a grid on Metal5 and TopMetal1 meets the macro's Metal4 supply
@@ -417,7 +417,8 @@ pins, with VDDARRAY! on VDD. ``fit_engine`` has its own grid with supply pins on
 which the chip's TopMetal2 straps join. The static drop limit of 3% per rail is divided
 between the levels because their drops add. The chip grid gets 2.0% (24 mV at 1.2 V) and the
 engine 1.0% (12 mV). Strap widths and pitches are sized by the IR check on the sustained
-workload.
+workload. Measured at sign-off, the chip's own drop is 0.61% (7.4 mV, run sixth-4) and the engine's 0.054% (run fifth-0), so the two
+together stay well inside the 3% limit.
 
 Signal routing
 --------------
@@ -428,7 +429,15 @@ Metal5 crosses them, without buffers, and the engines block every signal layer. 
 corridor above the engines holds about 450 horizontal tracks on Metal3 and Metal5, against the
 260 nets or so that run east-west above engine 0 (windows for engine 1, engine 0's ions and
 records). The project's check ``scripts/check_routed_layers.py`` holds every signal wire and
-via of the routed chip to Metal1 to Metal5, with the bond pads' own pins on TopMetal2 aside.
+via of the routed chip to Metal1 to Metal5, with the bond pads' own pins on TopMetal2 aside;
+it passes on run sixth-4's routed chip.
+
+On the routed chip of run sixth-4 (4.63 m of wire), 268 of the detailed router's 293 remaining
+violations lie in one block of the middle band, the record FIFO's, beside the east stack gap,
+where cells fill 0.90 to 0.98 of the area after the clock tree's and global routing's hold
+cells. The middle band above the stack is the tightest region of the floorplan: it holds the
+record FIFO, the histogram update and the frame logic at 0.61 of cell area after placement,
+and every hold cell that the clock tree's skew calls for there raises it (``runs/sixth_pass.rst``).
 
 Engine port budgets
 -------------------

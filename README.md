@@ -56,8 +56,10 @@ figure and cause.
 | coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
 
 The chip figures come from the whole sign-off run on run sixth-4's sealed GDS
-(`runs/signoff.csv`), with the flow of commit `db6f4c1`, whose stages up to
-placement are run fifth-6's (their inputs unchanged since); run sixth-4 is
+(`runs/signoff.csv`), with the flow of commit `db6f4c1` and its ECO stage left
+out, as the chip's settings now give; its stages up to placement are run
+fifth-6's (their inputs unchanged since), and the later change to the chip's
+SDC acts only in a flat session (the flat timing figures); run sixth-4 is
 described in `runs/sixth_pass.rst` and listed in `runs/runs.rst`. Bench,
 mutant and coverage figures come from the same run. The engine's figures
 come from run fifth-0 (`runs/fifth_pass.rst`). A clean `make signoff` has not

@@ -176,6 +176,10 @@ rows for their fourth-pass misses at the engines' scan inputs; the rows are gone
 failed on the scan path from ``adc_data[3:0]`` into the engines' scan inputs, which the chains
 of the fifth pass reach without the lock-up latch that the old entry named; the entry now names
 the new path, and ``signoff run --only crossings,equiv`` (its own output folder) passes both.
+A second whole run on the same GDS with the configuration as committed (``--out
+build/signoff/chip6``, ``--record``) ended ``SIGNOFF OPEN chinook_acq (not signed off): 21
+passed; open: bench, coverage, routing, antenna, drc, lvs, slack, clocks, electrical``, with
+the same figures.
 The open checks, against run third-2 on the old floorplan:
 
 =============================== ============================== ==============================
@@ -216,3 +220,9 @@ Left for the next pass, each with its cause above: the record FIFO's block (the 
 rule on its gated clock nets and its density), the repair buffers that legalisation carries
 across the band macro rows from the north and south pads, copy B's hold, the ECO stage's
 DRT-1010, the chain order at the engines' exits, and a clean ``make signoff``.
+
+One more trial of the ECO stage on a copy of sixth-4's routed database also routed again every
+net at a macro or engine pin (4,447 nets in all); its detailed route then stopped with the same
+DRT-1010 on a net of the east pads' launch cells (``u_out_ddr.g_pad[1].u_test_mux.clk_out``),
+so the stored wires that the router cannot read back are not only at the blocks' pins. The
+stage stays off for the chip.

@@ -345,17 +345,27 @@ proc stitch_scan_chains {by_location} {
         }
         incr fixed $length
     }
+    # Chains that start with an engine end its rising-edge chain there, so they take their share
+    # of the chip's flops last, after the falling-edge flops have gone into chains that start at
+    # a pad. A falling-edge flop behind an engine's last flop takes the bit in the same cycle,
+    # and the chain is one bit short.
+    set fill_order {}
+    foreach pass {0 1} {
+        for {set index 0} {$index < $chains} {incr index} {
+            if {([lindex $ends $index 3] ne "") == $pass} {
+                lappend fill_order $index
+            }
+        }
+    }
     set target [expr {double([llength $ordered] + $fixed) / $chains}]
     set boundary 0.0
     set start 0
-    set index 0
     set latches 0
-    set channel [open $::reports/scan_chains.rpt w]
-    puts $channel [format "%-6s %10s %12s %8s  %s" chain "own flops" "engine flops" total "first ... last"]
-    foreach end $ends {
-        lassign $end net sink length source_cell
+    set rows {}
+    foreach index $fill_order {
+        lassign [lindex $ends $index] net sink length source_cell
         set boundary [expr {$boundary + max(0.0, $target - $length)}]
-        if {$index == $chains - 1} {
+        if {$index == [lindex $fill_order end]} {
             set stop [llength $ordered]
         } else {
             set stop [expr {min([llength $ordered], max($start, int(round($boundary))))}]
@@ -364,10 +374,14 @@ proc stitch_scan_chains {by_location} {
         set latches [stitch_chain $chain $net $sink $latches $source_cell]
         set first [expr {[llength $chain] ? [[lindex $chain 0] getName] : "-"}]
         set last [expr {[llength $chain] ? [[lindex $chain end] getName] : "-"}]
-        puts $channel [format "%-6d %10d %12d %8d  %s ... %s" $index [llength $chain] $length \
+        dict set rows $index [format "%-6d %10d %12d %8d  %s ... %s" $index [llength $chain] $length \
             [expr {[llength $chain] + $length}] $first $last]
         set start $stop
-        incr index
+    }
+    set channel [open $::reports/scan_chains.rpt w]
+    puts $channel [format "%-6s %10s %12s %8s  %s" chain "own flops" "engine flops" total "first ... last"]
+    foreach index [lsort -integer [dict keys $rows]] {
+        puts $channel [dict get $rows $index]
     }
     puts $channel "lock-up latches $latches"
     close $channel

@@ -51,9 +51,16 @@ if {[info exists cts_macro_cluster_diameter]} {
     set macro_clustering [list -macro_clustering_size $cts_macro_cluster_size \
         -macro_clustering_max_diameter $cts_macro_cluster_diameter]
 }
+# A level may give the clock nets the default rule in place of the tree builder's
+# double-spacing rule on each tree's root net (cts_ndr).
+set ndr_flags {}
+if {[info exists cts_ndr]} {
+    set ndr_flags [list -apply_ndr $cts_ndr]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
-    {*}$macro_clustering -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+    {*}$macro_clustering -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets \
+    {*}$ndr_flags
 set_propagated_clock [all_clocks]
 
 # Spare flops back on the nearest leaf with room
@@ -254,6 +261,33 @@ if {[info exists inverted_clock_buffer]} {
         }
         puts "inverted clock: [$inst getName] moved to [$root getName], [llength $clock_pins] pins behind buffers"
     }
+
+    # An inverter that starts a tree of its own stays where the placer put it, on a leaf of the
+    # tree it inverts. The host clock's inverter for the DDR launch flops sat on a leaf in the
+    # middle band, an inv_1 driving 750 um back to its tree by the east pads: 2.36 ns of slew at
+    # slow, and the falling-edge flops behind it up to 4.5 ns late in shift (run seventh-1). It
+    # moves to the root net of its tree, beside its tree's first buffer, at the larger size.
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} continue
+        set input [$inst findITerm A]
+        set root [tree_root_net $input]
+        if {$root eq [$input getNet]} continue
+        $input disconnect
+        $input connect $root
+        $inst swapMaster [[ord::get_db] findMaster $inverted_clock_inverter]
+        lassign [[lindex $loads 0] getLocation] x y
+        $inst setLocation $x $y
+        puts "inverted clock: [$inst getName] moved to [$root getName], beside [[lindex $loads 0] getName]"
+    }
 }
 
 # The host link select buffer goes back to the root of the host clock tree. The timer gives
@@ -263,6 +297,49 @@ if {$select_buffer ne "NULL"} {
     set root [tree_root_net $select_input]
     $select_input disconnect
     $select_input connect $root
+}
+
+# Wide tree nets
+# The tree builder can hang more buffers on one net than the kit's fanout limit of 8 allows: at
+# the chip, the SPI clock's root drove its sixteen level-4 buffers (run seventh-2). Such a net's
+# loads are split by place into groups of eight, each behind a buffer like its driver.
+set block [ord::get_db_block]
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set members [lrange $loads $first [expr {$first + 7}]]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$splits]
+        set split_net [odb::dbNet_create $block clock_split_$splits]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $split_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr splits
+    }
+    puts "wide clock net [$net getName]: [llength $loads] loads split behind buffers"
 }
 global_connect
 detailed_placement

@@ -49,22 +49,23 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iteratio
 # Antennas left by the router
 # Diodes go beside the gates that the detailed wires break, and the router mends their nets.
 # A level that sets route_antenna_repair to 0 only reports them, since the repair costs a second
-# detailed route.
+# detailed route. A level may repeat the repair while nets break the rule (route_antenna_rounds).
 check_antennas -report_file $reports/route_antenna.rpt
 set antenna_repair [expr {![info exists route_antenna_repair] || $route_antenna_repair}]
-if {$antenna_repair && [ant::antenna_violation_count] > 0} {
+set antenna_rounds [expr {[info exists route_antenna_rounds] ? $route_antenna_rounds : 1}]
+# The route after the diodes starts from the finished one, and a level may give it fewer
+# rounds.
+set antenna_end_iteration $end_iteration
+if {[info exists route_antenna_iterations]} {
+    set antenna_end_iteration $route_antenna_iterations
+}
+for {set round 0} {$antenna_repair && $round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
     remove_fillers
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
     detailed_placement
     filler_placement $filler_cells
     check_placement -verbose
     global_connect
-    # The route after the diodes starts from the finished one, and a level may give it fewer
-    # rounds.
-    set antenna_end_iteration $end_iteration
-    if {[info exists route_antenna_iterations]} {
-        set antenna_end_iteration $route_antenna_iterations
-    }
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $antenna_end_iteration -or_seed 1 -verbose 1
     check_antennas -report_file $reports/route_antenna.rpt
 }

@@ -102,7 +102,24 @@ if {[info exists route_resize_legalized] && $route_resize_legalized} {
 check_placement -verbose
 
 # Antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+# Antenna repair's own routing can stop with GRT-0229 (an edge's usage counted below zero, read
+# as 65535; run seventh-2 in its fifth round) or with GRT-0232 where the routes it starts from
+# are congested (run seventh-4). The nets are then routed again in full and the repair goes on
+# from there. Should it stop a second time, the nets are routed once more and the antennas are
+# left to the detailed route's repair.
+proc antenna_repair_stopped {message} {
+    if {![string match *GRT-0229* $message] && ![string match *GRT-0232* $message]} {
+        error $message
+    }
+    puts "antenna repair stopped ($message), routing every net again"
+    global_route -congestion_iterations $::route_congestion_iterations {*}$::congestion_flags
+}
+if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30} message]} {
+    antenna_repair_stopped $message
+    if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30} message]} {
+        antenna_repair_stopped $message
+    }
+}
 check_placement -verbose
 global_connect
 check_supply_pins

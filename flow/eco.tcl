@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: sizing against extracted parasitics, then rerouting of
+# Electrical and timing ECO on the routed database against its extraction, then rerouting of
 # the nets that the changes touched
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
@@ -11,17 +11,49 @@ ignore_link_outputs
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# The slow corner takes the extraction scaled up and the fast corner scaled down, as sign-off
-# extracts them with maximum and minimum RC.
+# Both corners read one nominal extraction, where sign-off extracts the slow corner with
+# maximum and the fast one with minimum RC.
+#
+# The extraction writes every net's wire again as connected paths and drops the router's
+# patches. The detailed router of this kit's OpenROAD misreads such paths: a turn on one layer
+# into a pin end with an extension becomes one diagonal segment (DRT-1010), and a path that
+# climbs and then falls through vias is put on the wrong layer. Each wire is therefore copied
+# as the router wrote it and put back once the extraction is written out.
+set stored_wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend stored_wires $net $copy
+}
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build/eco_before.spef
+foreach {net copy} $stored_wires {
+    $copy attach $net
+}
+unset stored_wires
 foreach corner $corners {
     read_spef -corner $corner $build/eco_before.spef
 }
-report_worst_slack -max > $reports/eco_slack.rpt
-report_worst_slack -min >> $reports/eco_slack.rpt
-report_tns >> $reports/eco_slack.rpt
+proc report_eco_timing {title mode} {
+    set file [open $::reports/eco_slack.rpt $mode]
+    puts $file "$title"
+    puts $file "worst slack max [format %.3f [worst_slack -max]]"
+    puts $file "worst slack min [format %.3f [worst_slack -min]]"
+    puts $file "tns max [format %.3f [total_negative_slack -max]]"
+    puts $file "max slew violations [sta::max_slew_violation_count]"
+    puts $file "max capacitance violations [sta::max_capacitance_violation_count]"
+    close $file
+}
+report_eco_timing "before the ECO" w
+# A level may repair slew and capacitance limits in the ECO too (eco_repair_design).
+set repair_electrical [expr {[info exists eco_repair_design] && $eco_repair_design}]
+set electrical 0
+if {$repair_electrical} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 
 # A routed block that already meets timing on its extraction is passed on as it is, and so is
 # one whose level turns the ECO off.
@@ -31,44 +63,93 @@ if {[info exists eco_enabled] && !$eco_enabled} {
     file mtime $build/10_eco.odb [clock seconds]
     exit
 }
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
-    puts "eco: timing met on the extraction, nothing to change"
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $electrical == 0} {
+    puts "eco: timing and electrical limits met on the extraction, nothing to change"
     file copy -force $build/9_route.odb $build/10_eco.odb
     file mtime $build/10_eco.odb [clock seconds]
     exit
 }
 
 # Cells as they stand
+# A cell is kept with its master, place and the net on each pin, so that pin swaps and the
+# loads that a new buffer takes over count as changes too.
+proc cell_state {inst} {
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $state
+}
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-    set location [$inst getLocation]
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}$location]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
-# Sizing
-# Only sizing and pin swaps are used, so that no net is added and the changed nets stay few.
-remove_fillers
+# Electrical repair and sizing
+# Setup is mended by sizing and pin swaps only, so that the changed nets stay few. The
+# electrical repair and the hold repair add buffers, and their new nets are routed with the
+# changed ones.
 global_route -start_incremental
+
+# The nets that the repairs change are estimated from their placement, which needs the
+# placement estimate loaded once, and the extraction is then read again over it. Without an
+# estimate the resizer falls back to wire load models (EST-0027), and the kit's libraries name
+# no default one, so a changed net would carry no wire at all. The global-route estimate can't
+# serve, because the routes rebuilt from the stored guides miss pins (RSZ-0074).
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build/eco_before.spef
+}
+if {$repair_electrical} {
+    repair_design
+}
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 -sequence sizeup,swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+# Legalization
+# Cells that the repairs left alone are held in place while the new and resized ones are
+# legalized, so that their nets keep the router's wires. Left free, legalization moved enough
+# of them on run sixth-4's chip to take the nets to reroute from 580 to 1,147.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets to reroute
 # Every net on a cell that was resized, swapped, added or moved loses its wires, and the
 # router takes it again.
 set touched {}
+set added 0
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set now [cell_state $inst]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq $now} {
+        continue
+    } else {
+        incr changed
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -84,12 +165,78 @@ set end_iteration 64
 if {[info exists route_end_iterations]} {
     set end_iteration $route_end_iterations
 }
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1
+# The router can stop an ECO route with DRT-1231 (a pin without an access point) on a net that
+# the ECO did not touch, whose wires it read from the database: on run sixth-4's chip, the tie
+# nets of two band macros' A_WEN pins in the third round. The nets named in the log lose their
+# wires too, and the route starts again.
+proc eco_detailed_route {end_iteration} {
+    set log $::build/logs/10_eco.log
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set start [expr {[file exists $log] ? [file size $log] : 0}]
+        if {![catch {detailed_route -output_drc $::reports/eco_drc.rpt -droute_end_iter $end_iteration \
+                -or_seed 1 -verbose 1} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || ![file exists $log]} {
+            error $message
+        }
+        set channel [open $log]
+        seek $channel $start
+        set text [read $channel]
+        close $channel
+        set nets {}
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set split [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        if {[dict size $nets] == 0} {
+            error $message
+        }
+        puts "eco: DRT-1231, routing [dict keys $nets] again"
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+    }
+    error "eco: the detailed route stopped with DRT-1231 four times"
+}
+eco_detailed_route $end_iteration
 check_antennas -report_file $reports/eco_antenna.rpt
+
+# Antennas left by the ECO route, repaired as after the first route
+set antenna_repair [expr {![info exists route_antenna_repair] || $route_antenna_repair}]
+set antenna_rounds [expr {[info exists route_antenna_rounds] ? $route_antenna_rounds : 1}]
+set antenna_end_iteration [expr {[info exists route_antenna_iterations] ? $route_antenna_iterations : $end_iteration}]
+for {set round 0} {$antenna_repair && $round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    eco_detailed_route $antenna_end_iteration
+    check_antennas -report_file $reports/eco_antenna.rpt
+}
 
 set violations [detailed_route_num_drvs]
 puts "eco route violations: $violations"
 write_checkpoint $build/10_eco.odb
+
+# Extraction after the ECO
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/eco_after.spef
+}
+report_eco_timing "after the ECO" a
+
 if {$violations > 0} {
     if {[info exists route_allow_violations] && $route_allow_violations} {
         puts "the ECO route left $violations violations, see $reports/eco_drc.rpt; the level allows it"

@@ -23,18 +23,21 @@ def box(left, bottom, right, upper):
 # Keep-outs
 # An outline over 20 um on a side is a macro, an I/O cell or a bond pad, and no fill goes over
 # one. Standard cells block only Activ and GatPoly fill.
-cells, macros = pya.Region(), pya.Region()
+cells, macros, blocks = pya.Region(), pya.Region(), pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA") or name.startswith("sealring") or name == f"{top.name}_DEF_FILL":
         continue
     outline = instance.bbox()
-    if max(outline.width(), outline.height()) > um(20):
+    if name == "fit_engine":
+        blocks.insert(outline)
+    elif max(outline.width(), outline.height()) > um(20):
         macros.insert(outline)
     else:
         cells.insert(outline)
 cells.merge()
 macros.merge()
+blocks.merge()
 
 edge_seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged()
 if edge_seal.is_empty():
@@ -60,7 +63,7 @@ def report(name, layers):
 # Each 5.8 um step holds a 4.8 um GatPoly square over a 4.4 um Activ square, so the poly ends
 # 0.2 um beyond the Activ on every side (GFil.j) and never crosses it. Cell outlines are grown by
 # 2 um, which covers the 1.1 um spacing to drawn Activ, GatPoly, Cont and NWell (AFil.c, GFil.d, GFil.e).
-front_free = inside - cells.sized(um(2)) - macros.sized(um(2))
+front_free = inside - cells.sized(um(2)) - macros.sized(um(2)) - blocks.sized(um(2))
 front = fill_cell("chinook_fill_activ_gatpoly", [((5, 22), (0.5, 0.5, 5.3, 5.3)), ((1, 22), (0.7, 0.7, 5.1, 5.1))])
 holder.fill_region(front_free, front.cell_index(), box(0, 0, 5.8, 5.8), pya.Point())
 report("Activ fill", [(1, 22)])
@@ -72,6 +75,9 @@ report("GatPoly fill", [(5, 22)])
 # wires, is kept where it is at least 1 um wide and 0.45 um from itself, which fills the routing
 # channels. Every fill shape is 0.45 um from other metal and fill (MFil.c is 0.42), and tiles are
 # a multiple of the step, so no square is lost at a tile edge.
+# The engines' own GDS carries no fill, and over engine 1 a Metal3 window read 24.9% against
+# 25% (M3Fil.h, run seventh-1), so metal fill goes inside their outlines too, clear of their
+# wires like everywhere else.
 metal_free = inside - macros.sized(um(3))
 step = um(5.6)
 tile = 36 * step

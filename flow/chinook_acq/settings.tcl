@@ -114,6 +114,11 @@ set cts_buffer_distance 100
 # and on global routes its nets ran up to 5.9 mm round the macro rows (run fifth-4).
 set cts_macro_cluster_size 4
 set cts_macro_cluster_diameter 60
+# Every clock gate starts a tree, and the tree builder gives each tree's root net a
+# double-spacing rule: 195 nets at the chip. In the record FIFO's block, at 0.90 to 0.98 cell
+# density, its gated clock nets with that rule held 268 of the detailed route's 293 violations
+# (run sixth-4), and the rules stopped an incremental global route with GRT-0183 (run sixth-2).
+set cts_ndr none
 set hold_margin 0.05
 set engine_clock_tap sg13g2_buf_16
 # In shift, spi_miso leaves on the falling core_clk edge through the SPI clock mux, which sat on
@@ -157,13 +162,16 @@ set route_repair_timing 1
 # take the long way round, so the chip sizes once more on the legalized routes.
 set route_resize_legalized 1
 set antenna_diode sg13g2_antennanp
-# Eight rounds took the third pass's detailed route from 29,526 violations to 132, in 1 to 5
-# minutes a round at the end (run third-2). In run sixth-4 the count fell to 140 by round 9 and
-# to 136 by round 11, at 4 to 8 minutes a round, so the chip stops after ten, and the route
-# after antenna repair, which starts from the finished one, after three. The database goes on
-# with whatever violations are left, which sign-off then reports.
+# Eight rounds took the third pass's detailed route from 29,526 violations to 132 (run
+# third-2), and with the clock nets on the default rule the route reached none in round 7, at
+# 1 to 3 minutes a round (run seventh-1). The chip stops after ten. The route after antenna
+# repair starts from the finished one. In seventh-1 three of its rounds left 2 violations and
+# 11 nets over the antenna ratio, so it takes eight rounds, and the repair is repeated up to
+# three times. The database goes on with whatever violations are left, which sign-off then
+# reports.
 set route_end_iterations 10
-set route_antenna_iterations 3
+set route_antenna_iterations 8
+set route_antenna_rounds 3
 set route_allow_violations 1
 # Antenna repair after the detailed route costs a second, incremental route. Without it, 93 nets
 # broke the antenna rule at sign-off (run third-2).
@@ -171,10 +179,10 @@ set route_antenna_repair 1
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Sizing and hold repair on the extracted layout, with the touched nets routed again. On run
-# sixth-4's routed chip the stage found +0.18 ns of setup and -0.67 ns of hold on its extraction
-# and put in 23 hold buffers, but its detailed route stopped with DRT-1010 (non-orthogonal
-# wires at the band macros', template macros' and engines' pin edges, on nets it had not
-# touched), so the chip leaves it out until that is mended.
-set eco_enabled 0
+# Electrical repair, sizing and hold repair on the extracted layout, with the changed nets routed
+# again. The stage first stopped in its detailed route with DRT-1010 (non-orthogonal wires read
+# back after the extraction) and then with DRT-1231 on untouched tie nets of two band macros
+# (run sixth-4); both are handled in the stage.
+set eco_enabled 1
+set eco_repair_design 1
 set eco_setup_margin 0.2

@@ -102,8 +102,12 @@ estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build/eco_before.spef
 }
+# Sign-off extracts the slow corner with the capacitance 1.12 times the nominal that this
+# stage reads, so a level may repair slew and capacitance with a margin (eco_electrical_margin,
+# in percent).
 if {$repair_electrical} {
-    repair_design
+    set margin [expr {[info exists eco_electrical_margin] ? $eco_electrical_margin : 0}]
+    repair_design -slew_margin $margin -cap_margin $margin
 }
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 -sequence sizeup,swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2

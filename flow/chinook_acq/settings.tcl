@@ -185,4 +185,7 @@ set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 # (run sixth-4); both are handled in the stage.
 set eco_enabled 1
 set eco_repair_design 1
+# In run seventh-3 the ECO's repair on the nominal extraction left 28 slew and 20 capacitance
+# misses at sign-off's slow corner, whose capacitance is 1.12 times the nominal.
+set eco_electrical_margin 15
 set eco_setup_margin 0.2

@@ -223,26 +223,27 @@ from the chip's sign-off run that the README names.
        the final GDS.
      - Sign-off DRC.
 
-Results of the covering runs on the routed chip of run sixth-4 (its whole sign-off run and the
-project's checks on its final databases, ``runs/sixth_pass.rst``), row by row:
+Results of the covering runs on the routed chip of run seventh-4 (its whole sign-off run and the
+project's checks on its final databases, ``runs/seventh_pass.rst``), row by row:
 
-- Copy B's read data: setup in func at the slow corner passes on every band macro's output;
-  the only setup miss is at the host link outputs (-0.029 ns).
+- Copy B's read data: setup in func at the slow corner fails in copy B's histogram update
+  (-0.30 ns at 22 endpoints, an adder chain inside the copy, not a band macro's output); the
+  host link outputs miss by 0.045 ns.
 - Content and corridors: the floorplan stage held the corridors at 95 um; ``die_area_um2``
   (8.19 mm2) and ``die_portrait_um`` (120 um) pass.
 - Portrait die: ``die_portrait_um`` passes, and the floorplan check in CI passes.
-- Utilisation: 51.94% by ``scripts/check_utilisation.py`` (sign-off's own figure, which counts
+- Utilisation: 51.90% by ``scripts/check_utilisation.py`` (sign-off's own figure, which counts
   differently, is 57.2%).
 - Template row: setup from ``u_tpl_*`` to the engines passes; the slew check fails at
-  ``u_tpl_1``'s A_DIN[55] (1.19 ns at fast against 0.38 ns), a write-data pin, not the row.
-- Passage counts and band gaps: global routing ended without overflow; the detailed router's
-  violations lie in the record FIFO's block beside the east stack gap, not in the corridors.
-- core_clk's path: port skew of core_clk in shift fails (3.64 ns against 1.2 ns) and hold
-  fails in copy B (-0.39 ns at fast); adc_clk's port skew passes.
-- IR drop: 0.61% at the chip and 0.054% in the engine, both pass.
-- ADC window: setup passes on every path, the ADC inputs' included; the hold check's worst
-  endpoints are in copy B, and whether any of its 50 misses at the fast corner starts at an ADC
-  pin was not read. Simultaneous switching is not analysed.
+  ``u_tpl_1``'s A_DIN[4] (2.63 ns at slow against 0.60 ns), a write-data pin, not the row.
+- Passage counts and band gaps: global routing ended without overflow, and the detailed route,
+  LVS, DRC and antennas are clean.
+- core_clk's path: port skew of core_clk in shift is 1.33 ns at slow against 1.2 ns and passes
+  at typical and fast; hold passes in func and bist and misses at one shift path (-0.106 ns);
+  adc_clk's port skew passes.
+- IR drop: 0.72% at the chip and 0.054% in the engine, both pass.
+- ADC window: setup and hold pass on every path from the ADC inputs in func. Simultaneous
+  switching is not analysed.
 - Record path: ``record_latency_cycles`` reads 42 on the final netlist and at most 43 in the
   RTL bench.
 - Core height and seal ring: sign-off DRC shows no marker at the seal ring; its markers are

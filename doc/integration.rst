@@ -137,7 +137,7 @@ Pad types and board loads
 Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, each with its
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
 at the slow corner, and ``out_clk`` takes the same path as its data. The ±1.0 ns alignment is
-not met yet. Sign-off read -0.029 ns at the slow corner in run sixth-4 (8 of 20 outputs; -0.15 ns in run third-2), where a rising word meets
+not met yet. Sign-off read -0.045 ns at the slow corner in run seventh-4 (8 of 20 outputs; -0.15 ns in run third-2), where a rising word meets
 a falling ``out_clk``: the pads' rise and fall delays differ by about 0.7 ns, and the 5% OCV acts
 on the whole clock path, since the timer gives no credit for a path where the clock is data. The board traces of ``out_clk`` and the other east outputs should be
 matched in length so that the alignment holds at the FPGA too. ``irq`` uses
@@ -257,10 +257,10 @@ sg13g2_tielo     2           each drives at most 8 spare inputs (Liberty's fanou
 level                   clusters spares tie cells
 ======================= ======== ====== ==========
 fit_engine (each)       35       210    70
-chinook_acq             45       270    132
+chinook_acq             45       270    130
 ======================= ======== ====== ==========
 
-The figures come from the final engine (run fifth-0) and the chip's final database in run sixth-4,
+The figures come from the final engine (run fifth-0) and the chip's final database in run seventh-4,
 where the spare flops that moved to clock tree leaves have tie cells of their own. The spares
 take 4,636 um2 in each engine and about 6,300 um2 at the chip, and they are counted in
 utilisation.
@@ -276,8 +276,8 @@ with room under the fanout limit, since the tree builder otherwise reached out t
 across the die (run fifth-2). A spare flop further than 100 um from that leaf moves beside it,
 with a tie cell of its own (``spare_C_5_tie`` on the net ``spare_C_5_low``), since its wire
 would load the leaf: left in place, spare flops up to 1,100 um away slowed leaves of the record
-FIFO's clock gates by up to 1.7 ns (run fifth-6). At the chip, 42 of the 45 spare flops
-therefore sit beside clock tree leaves and not in their clusters (run sixth-4). They are not
+FIFO's clock gates by up to 1.7 ns (run fifth-6). At the chip, 40 of the 45 spare flops
+therefore sit beside clock tree leaves and not in their clusters (run seventh-4). They are not
 marked dont_touch, since the clock tree builder stops on a dont_touch flop (ODB-0370).
 
 A metal-only change takes the nearest spare of the right kind to the logic that it mends. The

@@ -417,7 +417,7 @@ pins, with VDDARRAY! on VDD. ``fit_engine`` has its own grid with supply pins on
 which the chip's TopMetal2 straps join. The static drop limit of 3% per rail is divided
 between the levels because their drops add. The chip grid gets 2.0% (24 mV at 1.2 V) and the
 engine 1.0% (12 mV). Strap widths and pitches are sized by the IR check on the sustained
-workload. Measured at sign-off, the chip's own drop is 0.61% (7.4 mV, run sixth-4) and the engine's 0.054% (run fifth-0), so the two
+workload. Measured at sign-off, the chip's own drop is 0.72% (8.7 mV, run seventh-4) and the engine's 0.054% (run fifth-0), so the two
 together stay well inside the 3% limit.
 
 Signal routing
@@ -430,14 +430,21 @@ corridor above the engines holds about 450 horizontal tracks on Metal3 and Metal
 260 nets or so that run east-west above engine 0 (windows for engine 1, engine 0's ions and
 records). The project's check ``scripts/check_routed_layers.py`` holds every signal wire and
 via of the routed chip to Metal1 to Metal5, with the bond pads' own pins on TopMetal2 aside;
-it passes on run sixth-4's routed chip.
+it passes on the routed chips of runs sixth-4 and seventh-3.
 
 On the routed chip of run sixth-4 (4.63 m of wire), 268 of the detailed router's 293 remaining
-violations lie in one block of the middle band, the record FIFO's, beside the east stack gap,
+violations lay in one block of the middle band, the record FIFO's, beside the east stack gap,
 where cells fill 0.90 to 0.98 of the area after the clock tree's and global routing's hold
-cells. The middle band above the stack is the tightest region of the floorplan: it holds the
-record FIFO, the histogram update and the frame logic at 0.61 of cell area after placement,
-and every hold cell that the clock tree's skew calls for there raises it (``runs/sixth_pass.rst``).
+cells, most of them on the record FIFO's gated clock nets, which the tree builder had given
+double spacing. The middle band above the stack is the tightest region of the floorplan: it
+holds the record FIFO, the histogram update and the frame logic at 0.61 of cell area after
+placement. With the clock nets on the default rule, the same placement routed to no violation
+in seven rounds (run seventh-1, ``runs/seventh_pass.rst``).
+
+Only Metal5 crosses a macro, and it runs east-west, so no net crosses a band row or the template
+stack north-south. A net from the middle band into the stack's channel, or a clock net whose
+tree buffer sits on the other side of a macro row, goes round through the stack gaps or the band
+gap, and such nets carry the chip's remaining slew, capacitance and clock slew misses.
 
 Engine port budgets
 -------------------

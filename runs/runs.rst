@@ -42,6 +42,14 @@ sixth-3      chinook_acq    GRT        -6.56     \-      \-       0          \- 
 sixth-4      chinook_acq    GRT        -5.30     -82.53  -3.03    0          \-     \-           sixth_pass.rst
 sixth-4      chinook_acq    DRT        \-        \-      \-       0          293    \-           sixth_pass.rst
 sixth-4      chinook_acq    sign-off   -0.029    -0.159  -0.392   0          106    616,453      sixth_pass.rst
+seventh-1    chinook_acq    GRT        -0.80     -37.74  -0.21    0          \-     \-           seventh_pass.rst
+seventh-1    chinook_acq    sign-off   -0.081    -0.382  -0.005   0          2      611,231      seventh_pass.rst
+seventh-2    chinook_acq    GRT        -1.26     -158.3  -0.81    0          \-     \-           seventh_pass.rst
+seventh-2    chinook_acq    sign-off   -0.342    -6.416  -0.009   0          0      624,371      seventh_pass.rst
+seventh-3    chinook_acq    GRT        -1.40     -146.4  -0.23    0          \-     \-           seventh_pass.rst
+seventh-3    chinook_acq    sign-off   -0.090    -0.424  -0.024   0          0      605,563      seventh_pass.rst
+seventh-4    chinook_acq    GRT        -1.50     -167.1  -0.18    0          \-     \-           seventh_pass.rst
+seventh-4    chinook_acq    sign-off   -0.301    -1.838  -0.106   0          0      614,584      seventh_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -73,3 +81,8 @@ repairs started from. sixth-4's GRT row is the stage's own report at its end. si
 its ten rounds, the antenna diodes and three rounds more, and its sign-off row the command's
 own figures (setup and its TNS at the host link outputs, hold -0.684 ns at slow; the DRC
 column the routing check's count, with 24 shorts besides).
+The seventh pass's GRT rows are the global routing stage's own report at its end. Its sign-off
+rows are the whole run's own figures: setup is the worst of the run (seventh-1 and seventh-3 at
+the host link outputs, seventh-2 and seventh-4 inside copy B) with that check's TNS, hold the
+worst at any corner (one shift path at fast in each), and the DRC column the routing check's
+count. seventh-2 had no ECO; seventh-1 had none either and was built from sixth-4's placement.

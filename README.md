@@ -11,80 +11,76 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run sixth-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0.*
+*Left: `chinook_acq` routed, run seventh-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0.*
 
 The design is **not signed off**. `fit_engine` passes its whole sign-off run
 (`SIGNOFF PASS fit_engine`, run fifth-0, also as `--release`). `chinook_acq`
 is routed to sealed GDS on its portrait die of 2,802 x 2,922 um (8.19 mm2,
-within the specification's 8.33 mm2). Its whole sign-off run on that GDS with
-this commit's configuration ends `SIGNOFF OPEN chinook_acq (not signed off):
-21 passed` (run sixth-4; a first run, before two pending rows that no longer
-had a miss under them were removed and the crossing entry for the new scan
-chains was written, ended `SIGNOFF FAIL` on equiv, rtl and crossings). Every
-miss is on the pending list. The open items are
-routing (106 rule violations and 24 shorts, 293 by the router's count, in the
-record FIFO's block), LVS (13 signal shorts there), DRC (35 spacing markers
-there and one Metal3 coverage window), 9 nets over the antenna ratio, hold in
-copy B (-0.39 ns at fast), the host link outputs (-0.029 ns), core_clk's port
-skew in shift and clock slew, slew and capacitance limits, and the bench's
-late-synchroniser run. Every one is a row of `signoff/pending` with its
-figure and cause.
+within the specification's 8.33 mm2), with the ECO stage on. Its whole
+sign-off run on that GDS ends `SIGNOFF OPEN chinook_acq (not signed off):
+25 passed; open: bench, coverage, slack, clocks, electrical` (run seventh-4).
+Routing, LVS, DRC with density and antennas now pass. Every miss is on the
+pending list: setup in copy B's histogram update (-0.30 ns), the host link
+outputs (-0.045 ns), one hold path in shift (-0.106 ns), clock slew at 11
+pins of the host clock tree, core_clk's port skew in shift at the slow
+corner (1.33 ns against 1.2), slew and capacitance on long nets into the
+template stack's channel, and the bench's late-synchroniser run.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run sixth-4 |
-| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run sixth-4 |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run seventh-4 |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run seventh-4 |
 | no window dropped at one window per 16 cycles | none dropped | open: with late synchronisers windows are dropped (run `metastable`, seed 2, first at record 1045) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run sixth-4 |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run seventh-4 |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
 | `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, run fifth-0 |
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run fifth-0 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run sixth-4 |
-| chip setup, extracted, slow | at least 0 | -0.029 ns at the host link outputs (8 of 20); every other path meets, spi_miso in shift +0.81 ns | sign-off, run sixth-4 |
-| chip hold, extracted | at least 0 | -0.392 ns at fast, -0.684 ns at slow, in copy B (50 and 7 endpoints) | sign-off, run sixth-4 |
-| chip routing, LVS, DRC | no error | 106 violations and 24 shorts; 13 LVS shorts; 35 spacing markers and one Metal3 coverage window | sign-off, run sixth-4 |
-| chip antennas | none over | 9 nets | sign-off, run sixth-4 |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk passes; core_clk in shift 3.64 ns; slew 1,427 ps at 16 pins | sign-off, run sixth-4 |
-| chip static IR drop | 1.0% | 0.61% | sign-off, run sixth-4 |
-| flat timing, final netlists | at least 0 | setup -0.125 ns (func, bist), hold -0.434 ns; paths across the engines' edges +0.501 / +0.323 ns | `flat_timing.sh`, run sixth-4 |
-| core utilisation | 52% | 51.94% by the project's count (engine outlines and fill left out); sign-off's own figure 57.2% | `check_utilisation.py` and sign-off, run sixth-4 |
-| scan | eight balanced chains | 861 to 878 flops (2.0%), shift and capture pass on the final netlists; the chain order check fails at one edge change (listed) | `scan_shift.py`, `check_chains.py`, run sixth-4 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and sixth-4 |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run seventh-4 |
+| chip setup, extracted, slow | at least 0 | -0.30 ns in copy B's histogram update (22 endpoints); host link outputs -0.045 ns (8 of 20); spi_miso in shift passes | sign-off, run seventh-4 |
+| chip hold, extracted | at least 0 | -0.106 ns at one shift path at fast; func and bist pass | sign-off, run seventh-4 |
+| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run seventh-4 |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk passes; core_clk in shift 1.33 ns at slow, passes at typical and fast; slew 777 ps at 11 pins | sign-off, run seventh-4 |
+| chip slew, capacitance, fanout | kit limits | 16 slew and 13 capacitance pins over at slow; fanout passes | sign-off, run seventh-4 |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run seventh-4 |
+| flat timing, final netlists | at least 0 | setup -0.469 ns (func, bist; copy B, as at the level), hold -0.149 ns (the shift path, as at the level); paths across the engines' edges +0.403 / +0.251 ns | `flat_timing.sh`, run seventh-4 |
+| core utilisation | 52% | 51.90% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run seventh-4 |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run seventh-4 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and seventh-4 |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
 
-The chip figures come from the whole sign-off run on run sixth-4's sealed GDS
-(`runs/signoff.csv`), with the flow of commit `db6f4c1` and its ECO stage left
-out, as the chip's settings now give; its stages up to placement are run
-fifth-6's (their inputs unchanged since), and the later change to the chip's
-SDC acts only in a flat session (the flat timing figures); run sixth-4 is
-described in `runs/sixth_pass.rst` and listed in `runs/runs.rst`. Bench,
-mutant and coverage figures come from the same run. The engine's figures
-come from run fifth-0 (`runs/fifth_pass.rst`). A clean `make signoff` has not
-been run.
+The chip figures come from the whole sign-off run on run seventh-4's sealed
+GDS (`runs/signoff.csv`), built with the flow of commit `adbb51f`; its stages
+up to placement are run seventh-2's, made with the same placement scripts and
+setting values on four threads, and its later stages ran on five threads
+(clock tree, global routing) and fourteen (detailed route, ECO). Run
+seventh-4 and the runs before it in this pass are described in
+`runs/seventh_pass.rst` and listed in `runs/runs.rst`. Bench, mutant and
+coverage figures come from the same sign-off run. The engine's figures come
+from run fifth-0 (`runs/fifth_pass.rst`). A clean `make signoff` has not been
+run.
 
 ## Status
 
 Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
-with spare cells, the engine's whole sign-off run, a portrait chip die within
-the specification's die area at 52% of its content, the chip routed to
-sealed GDS with setup met inside the chip, the cause of run fifth-6's stalled
-detailed route (spare flops loading clock leaves, and the hold cells that
-followed), equivalence and the RTL check at the engines' scan inputs, the
-hand-off views and the gate-level BIST, scan, workload and four-state runs on
-the final netlists (`runs/handoff/`).
+with spare cells and the ECO stage, the engine's whole sign-off run, a
+portrait chip die within the specification's die area at 52% of its
+content, the chip's routing, LVS, DRC with density and antennas, equivalence
+and the RTL check at the engines' scan inputs, the chain order at the
+engines' exits, the hand-off views and the gate-level BIST, scan, workload
+and four-state runs on the final netlists (`runs/handoff/`).
 
-Open: the chip's routing, LVS and DRC in the record FIFO's block, antennas,
-hold in copy B, the host link window, core_clk's port skew in shift and clock
-slew, slew and capacitance limits, flat timing, the chain order at the
-engines' exits, the window drops under late synchronisers, the chip's ECO
-stage (it stops with DRT-1010 on the routed chip and is off), and a clean
-`make signoff`. `signoff/pending` lists every open item with its figure.
+Open: setup in copy B's histogram update, the host link window, one hold
+path in shift, clock slew in the host clock tree and core_clk's port skew in
+shift at the slow corner, slew and capacitance on nets into the template
+stack's channel, flat timing, the window drops under late synchronisers, and
+a clean `make signoff`. `signoff/pending` lists every open item with its
+figure.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -114,7 +110,7 @@ RTL changes after freeze:
 
 Release 1.0 is not made. The release bars were run at the engine only:
 `signoff run --release` on run fifth-0 gave `SIGNOFF PASS fit_engine` (29
-checks passed). The chip's whole run on run sixth-4 is not signed off (see
+checks passed). The chip's whole run on run seventh-4 is not signed off (see
 above and `signoff/pending`), so a release run of the chip would fail its
 bars, and release 1.0 waits for it.
 

@@ -1,4 +1,8 @@
 // Reset synchroniser: asserts asynchronously, releases on the second clock edge.
+`ifdef CHINOOK_SYNC_MODEL
+// The bench's model of late settling is read here too, so that the RTL builds alone with it.
+`include "../tb/sync_model_pkg.sv"
+`endif
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,

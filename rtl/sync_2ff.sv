@@ -1,4 +1,8 @@
 // Two-flop synchroniser for a level that is stable for several destination cycles.
+`ifdef CHINOOK_SYNC_MODEL
+// The bench's model of late settling is read here too, so that the RTL builds alone with it.
+`include "../tb/sync_model_pkg.sv"
+`endif
 module sync_2ff #(
   parameter logic RESET_VALUE = 1'b0
 ) (

@@ -367,6 +367,7 @@ module chinook_acq_tb;
   int          records_since_reset = 0;
   int          records_missing = 0;
   int          records_by_engine [2] = '{0, 0};
+  int          record_engine [int];
   int          ions_received = 0;
 
   task automatic receive_record(logic [63:0] record);
@@ -396,6 +397,7 @@ module chinook_acq_tb;
     end
     records_missing += found - record_pointer;
     record_pointer = found + 1;
+    record_engine[found] = int'(record[10]);
 
     expected_sequence = 8'(sequence_counts_produced ? (found - sequence_base) : records_since_reset);
     if (record[7:0] !== expected_sequence)
@@ -421,6 +423,8 @@ module chinook_acq_tb;
   int          frame_copy = 0;
   int          frame_number = 0;
   bit          frame_gap_allowed = 1'b0;
+  bit          hold_bin_check = 1'b0;
+  logic [31:0] received_bins [int];
   int          frame_gaps = 0;
   int          packets_received = 0;
   int          frame_errors_reported = 0;
@@ -468,7 +472,9 @@ module chinook_acq_tb;
       for (int j = 0; j < 8; j++) begin
         logic [31:0] value = {packet[2 + 2 * j], packet[3 + 2 * j]};
         logic [31:0] expected = expected_bins[frame_index * 2048 + group * 8 + j];
-        if (value !== expected) begin
+        if (hold_bin_check) begin
+          received_bins[frame_index * 2048 + group * 8 + j] = value;
+        end else if (value !== expected) begin
           frame_errors_reported++;
           if (frame_errors_reported <= 10)
             fail($sformatf("frame %0d bin %0d: %0d, expected %0d", frame_number, group * 8 + j, value, expected));
@@ -955,14 +961,18 @@ module chinook_acq_tb;
     end
   endtask
 
-  task automatic check_summary_counters();
+  // With windows_dropped set, the window and ion counters are left to the caller
+  task automatic check_summary_counters(bit windows_dropped = 1'b0);
     string names [9] = '{"WIN_COUNT", "WIN_DROP", "FIFO_OVF", "REC_DROP", "HIST_DROP", "FRAME_OVR",
                          "FRAME_COUNT", "ION_COUNT", "LAT_MAX"};
     logic [6:0] addresses [9] = '{ADDR_WIN_COUNT, ADDR_WIN_DROP, ADDR_FIFO_OVF, ADDR_REC_DROP,
                                   ADDR_HIST_DROP, ADDR_FRAME_OVR, ADDR_FRAME_COUNT, ADDR_ION_COUNT,
                                   ADDR_LAT_MAX};
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 9; i++) begin
+      if (windows_dropped && (names[i] == "WIN_COUNT" || names[i] == "WIN_DROP" || names[i] == "ION_COUNT"))
+        continue;
       if (summary_values.exists(names[i])) expect_register(addresses[i], '1, 32'(summary_values[names[i]]), names[i]);
+    end
   endtask
 
   // Runs
@@ -990,14 +1000,41 @@ module chinook_acq_tb;
     report_latency();
   endtask
 
-  // Mean core cycles between accepted windows, over the stretches of the train between the
-  // quiet gaps at the markers. Each window's first sample is found from its timestamp and the
-  // marker it counts from. Every record must have arrived, so the expected list can be used.
-  task automatic report_window_interval();
+  // First sample of every expected window, counted like the ADC source's words, from its
+  // timestamp and the marker it counts from. A window without a marker before it gets -1.
+  longint window_sample [$];
+  int     window_extraction [$];
+
+  task automatic locate_windows();
     longint markers [$];
     int      extraction = 0;
-    int      segment = -1;
     longint  previous = -1;
+
+    window_sample.delete();
+    window_extraction.delete();
+    for (int i = 0; i < case_words; i++)
+      if (case_adc[i][20]) markers.push_back(2 * (stream_start + i));
+    foreach (expected_records[r]) begin
+      longint time_field = longint'(expected_records[r][63:40]);
+      if (time_field == 64'hFF_FFFF || markers.size() == 0) begin
+        window_sample.push_back(-1);
+        window_extraction.push_back(-1);
+        continue;
+      end
+      while (extraction + 1 < markers.size()
+             && (markers[extraction + 1] <= markers[extraction] + time_field
+                 || markers[extraction] + time_field < previous))
+        extraction++;
+      previous = markers[extraction] + time_field;
+      window_sample.push_back(previous);
+      window_extraction.push_back(extraction);
+    end
+  endtask
+
+  // Mean core cycles between accepted windows, over the stretches of the train between the
+  // quiet gaps at the markers. Every record must have arrived, so the expected list can be used.
+  task automatic report_window_interval();
+    int      segment = -1;
     longint  first = 0;
     longint  last = 0;
     int      windows = 0;
@@ -1008,18 +1045,11 @@ module chinook_acq_tb;
       fail("window interval needs every record of the train");
       return;
     end
-    for (int i = 0; i < case_words; i++)
-      if (case_adc[i][20]) markers.push_back(2 * (stream_start + i));
-    foreach (expected_records[r]) begin
-      longint time_field = longint'(expected_records[r][63:40]);
-      longint sample;
-      if (time_field == 64'hFF_FFFF || markers.size() == 0) continue;
-      while (extraction + 1 < markers.size()
-             && (markers[extraction + 1] <= markers[extraction] + time_field
-                 || markers[extraction] + time_field < previous))
-        extraction++;
-      sample = markers[extraction] + time_field;
-      previous = sample;
+    locate_windows();
+    foreach (window_sample[r]) begin
+      longint sample = window_sample[r];
+      int extraction = window_extraction[r];
+      if (sample < 0) continue;
       if (extraction != segment) begin
         if (windows > 1) begin
           elapsed_ns += 5.0 * real'(last - first);
@@ -1038,6 +1068,162 @@ module chinook_acq_tb;
     end
     if (intervals == 0) fail("no stretch of the train to measure the window interval on");
     else $display("FIGURE window_interval_cycles %0.2f", elapsed_ns / core_period / real'(intervals));
+  endtask
+
+  // Workload with late synchronisers
+  // Two engines that hold a window for 32 cycles each take one window every 16 cycles, and a
+  // window that comes sooner is dropped and counted. Late cycles at the ADC crossing bring some
+  // windows of the train 14 or 15 cycles after the one before, so records may be missing here,
+  // but only for windows dropped that way.
+  task automatic run_metastable();
+    logic [31:0] irq_status;
+    logic [31:0] win_count;
+    logic [31:0] win_drop;
+    logic [31:0] ion_count;
+    int dropped_ions = 0;
+
+    load_scenario("workload", 1'b1);
+    if (errors > 0) return;
+    if (summary("HIST_DROP") != 0) fail("bench: the metastable run needs a scenario without HIST_DROP");
+    allow_missing = 1'b1;
+    hold_bin_check = 1'b1;
+    spi_write(ADDR_IRQ_MASK, IRQ_FRAME_READY);
+    play_scenario(1'b1);
+    wait_frames(400);
+    wait_records(50);
+    records_missing += expected_records.size() - record_pointer;
+    record_pointer = expected_records.size();
+
+    if (irq !== 1'b1) fail("irq low after frames were read out with FRAME_READY unmasked");
+    spi_read(ADDR_IRQ_STATUS, irq_status);
+    if (irq_status[0] !== 1'b1) fail("IRQ_STATUS.FRAME_READY not set");
+    spi_write(ADDR_IRQ_STATUS, IRQ_FRAME_READY);
+    #100;
+    if (irq !== 1'b0) fail("irq still high after FRAME_READY was cleared");
+
+    // Counters
+    foreach (expected_records[r])
+      if (!record_engine.exists(r)) dropped_ions += int'(expected_records[r][39:37]);
+    spi_read(ADDR_WIN_COUNT, win_count);
+    spi_read(ADDR_WIN_DROP, win_drop);
+    spi_read(ADDR_ION_COUNT, ion_count);
+    $display("metastable: %0d records received, %0d missing, WIN_COUNT %0d, WIN_DROP %0d",
+             records_received, records_missing, win_count, win_drop);
+    if (win_drop != records_missing) fail($sformatf("WIN_DROP %0d, but %0d records are missing", win_drop, records_missing));
+    if (win_count != records_received) fail($sformatf("WIN_COUNT %0d, but %0d records arrived", win_count, records_received));
+    if (win_count + win_drop != summary("windows")) fail("WIN_COUNT + WIN_DROP differs from the windows detected");
+    if (ion_count != ions_received) fail($sformatf("ION_COUNT %0d, records carry %0d ions", ion_count, ions_received));
+    if (ion_count + dropped_ions != summary("ions"))
+      fail($sformatf("ION_COUNT %0d and %0d ions in dropped windows, the model has %0d", ion_count, dropped_ions, summary("ions")));
+    check_summary_counters(1'b1);
+
+    locate_windows();
+    check_drops_too_soon();
+    check_bins_after_drops();
+    if (records_by_engine[0] == 0 || records_by_engine[1] == 0)
+      fail($sformatf("records by engine %0d and %0d, both engines must fit", records_by_engine[0], records_by_engine[1]));
+    $display("metastable: %0d windows dropped", records_missing);
+    report_latency();
+  endtask
+
+  // Dropped windows against the engines' hold time
+  // A window may be dropped only while each engine holds one that it took less than 32 cycles
+  // before. Dispatch cycles cannot be seen at the pins, so a window is timed from the adc_clk
+  // edge that writes the pair holding its last word, one core cycle later for the later word of
+  // the pair. The crossing adds up to one cycle of clock phase and one of a late synchroniser
+  // to that, so a drop in the last allowed cycle (31) may read as up to 33 cycles.
+  localparam int HOLD_CYCLES = 32;
+  localparam int CROSSING_SPREAD_CYCLES = 2;
+
+  function automatic realtime window_complete_at(longint first_sample);
+    longint word = (first_sample + 7) / 2;
+    return adc_edge_time(2 * (word / 2) + 2) + ((word % 2 == 1) ? core_period : 0.0);
+  endfunction
+
+  task automatic check_drops_too_soon();
+    for (int d = 0; d < expected_records.size(); d++) begin
+      string distances = "";
+      if (record_engine.exists(d)) continue;
+      if (window_sample[d] < 0) begin
+        fail($sformatf("window %0d dropped before the first marker, where the bench cannot time it", d));
+        continue;
+      end
+      for (int engine = 0; engine < 2; engine++) begin
+        int held = -1;
+        real distance;
+        for (int i = d - 1; i >= 0 && held < 0; i--)
+          if (record_engine.exists(i) && record_engine[i] == engine) held = i;
+        if (held < 0 || window_sample[held] < 0) begin
+          fail($sformatf("window %0d dropped with no earlier window on engine %0d", d, engine));
+          continue;
+        end
+        distance = (window_complete_at(window_sample[d]) - window_complete_at(window_sample[held])) / core_period;
+        distances = $sformatf("%s %0.1f", distances, distance);
+        if (distance >= real'(HOLD_CYCLES - 1 + CROSSING_SPREAD_CYCLES))
+          fail($sformatf("window %0d dropped %0.1f cycles after window %0d on engine %0d, which no longer held it",
+                         d, distance, held, engine));
+      end
+      $display("metastable: window %0d dropped, cycles after the latest windows of engines 0 and 1:%s", d, distances);
+    end
+  endtask
+
+  // Bins of the frames read out, less the ions of the dropped windows
+  // A record gives only the first ion of its window. The other ions of a dropped window lie in
+  // bins t to t + 8 of its timestamp t, each with a count below 65536, so there a bin may fall
+  // short of the model's by up to that much.
+  longint bin_expected [MAX_FRAMES * 2048];
+  longint bin_shortfall [MAX_FRAMES * 2048];
+
+  task automatic check_bins_after_drops();
+    int frame = 0;
+    int reported = 0;
+
+    foreach (expected_bins[i]) begin
+      bin_expected[i] = longint'(expected_bins[i]);
+      bin_shortfall[i] = 0;
+    end
+    foreach (expected_records[r]) begin
+      logic [63:0] record = expected_records[r];
+      longint time_field = longint'(record[63:40]);
+      int ions = int'(record[39:37]);
+      int count = int'(record[27:12]);
+      longint position = 64 * time_field + longint'(record[36:28]);
+      int high_share = (count * int'(position & 63)) >>> 6;
+      int base = frame * 2048;
+
+      if (r > 0 && record[11] != expected_records[r - 1][11]) begin
+        frame++;
+        base = frame * 2048;
+      end
+      if (frame >= expected_frame_number.size()) break;
+      if (record_engine.exists(r) || ions == 0 || time_field == 64'hFF_FFFF) continue;
+      if (int'(record[11]) != expected_frame_copy[frame]) begin
+        fail($sformatf("bench: window %0d on copy %0d falls in frame %0d of copy %0d", r, record[11], frame,
+                       expected_frame_copy[frame]));
+        return;
+      end
+      if ((position >> 6) <= 2047) bin_expected[base + int'(position >> 6)] -= count - high_share;
+      if ((position >> 6) + 1 <= 2047) bin_expected[base + int'(position >> 6) + 1] -= high_share;
+      if (ions > 1)
+        for (longint b = time_field; b <= time_field + 8 && b <= 2047; b++)
+          bin_shortfall[base + int'(b)] += longint'(ions - 1) * 65535;
+    end
+
+    if (received_bins.num() != expected_bins.size())
+      fail($sformatf("%0d bins received, expected %0d", received_bins.num(), expected_bins.size()));
+    foreach (expected_bins[i]) begin
+      longint value;
+      if (!received_bins.exists(i)) continue;
+      value = longint'(received_bins[i]);
+      if (value > bin_expected[i] || value < bin_expected[i] - bin_shortfall[i]) begin
+        reported++;
+        if (reported <= 10)
+          fail($sformatf("frame %0d bin %0d: %0d, expected %0d less at most %0d", expected_frame_number[i / 2048],
+                         i % 2048, value, bin_expected[i], bin_shortfall[i]));
+        else
+          errors++;
+      end
+    end
   endtask
 
   task automatic run_dense();
@@ -1845,7 +2031,7 @@ module chinook_acq_tb;
 
     case (test_name)
       "workload": run_workload();
-      "metastable": run_workload();
+      "metastable": run_metastable();
       "dense":    run_dense();
       "hist":     run_hist();
       "frames":   run_frames();

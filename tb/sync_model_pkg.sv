@@ -1,4 +1,6 @@
 // Late resolution of synchroniser flops, for the chip testbench
+`ifndef CHINOOK_SYNC_MODEL_PKG
+`define CHINOOK_SYNC_MODEL_PKG
 package sync_model_pkg;
 
   bit          enable = 1'b0;
@@ -24,3 +26,5 @@ package sync_model_pkg;
   endfunction
 
 endpackage
+
+`endif

@@ -88,7 +88,7 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_pla
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(SDC_FUNC),$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,final,$(BUILD)/10_eco.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 
@@ -134,8 +134,9 @@ $(BUILD)/8_global_route.odb: $(BUILD)/global_route.hash
 $(BUILD)/9_route.odb: $(BUILD)/route.hash
 	$(call run,$(OPENROAD) $(FLOW)/detail_route.tcl,9_route)
 
+# The ECO times the test modes in sessions of their own, started from its script.
 $(BUILD)/10_eco.odb: $(BUILD)/eco.hash
-	$(call run,$(OPENROAD) $(FLOW)/eco.tcl,10_eco)
+	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)

@@ -109,6 +109,12 @@ came near 786, and window 5 would be dropped. Windows closer than the rated pitc
 and counted in ``WIN_DROP``. The bench reports the mean interval between accepted windows as
 ``window_interval_cycles``.
 
+The rule that no window of the rated train drops holds where every synchroniser settles on
+time. When each synchroniser may settle a change one cycle late, as after metastability (the
+bench's metastable run, seeds 1 to 9), the arrival wanders by up to two cycles more, and 0 to 2
+of the train's 2,183 windows arrive while both engines still hold theirs. They are dropped and
+counted as above, and the record latency stays at 43 cycles.
+
 Record latency
 --------------
 

@@ -2,6 +2,7 @@
 # the nets that the changes touched
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(FLOW_DIR)/eco_repairs.tcl
 set ::clock_tree_built 1
 load_checkpoint $build/9_route.odb
 set_propagated_clock [all_clocks]
@@ -34,6 +35,41 @@ foreach {net copy} $stored_wires {
     $copy attach $net
 }
 unset stored_wires
+
+# Test modes, each in a session of its own on the same extraction, while this one goes on:
+# hold at fast in every test mode, and the late registers at slow in the modes that bound a
+# clock's spread
+set routed_repairs [expr {[info exists eco_routed_repairs] && $eco_routed_repairs}]
+set mode_jobs {}
+set hold_modes {}
+set skew_modes {}
+if {$routed_repairs && [info exists ::env(SDC_TEST_MODES)]} {
+    foreach sdc $::env(SDC_TEST_MODES) {
+        set mode [lindex [split [file tail $sdc] .] end-1]
+        lappend hold_modes $mode
+        set corners_of_mode fast
+        if {$mode eq "shift"} {
+            lappend corners_of_mode slow
+            lappend skew_modes $mode
+        }
+        foreach corner $corners_of_mode {
+            file delete -force $build/eco_hold_$mode.txt $build/eco_late_$mode.txt
+            lappend mode_jobs [exec env SDC=$sdc MODE=$mode CORNER=$corner THREADS=2 openroad -no_init \
+                -no_splash -exit -threads 2 $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_$corner.log &]
+        }
+    }
+}
+# Tcl does not reap the sessions it starts, so one that has ended stays as a zombie.
+proc wait_for_jobs {jobs} {
+    foreach job $jobs {
+        while {![catch {open /proc/$job/stat} channel]} {
+            set state [lindex [read $channel] 2]
+            close $channel
+            if {$state eq "Z"} break
+            after 2000
+        }
+    }
+}
 foreach corner $corners {
     read_spef -corner $corner $build/eco_before.spef
 }
@@ -93,6 +129,38 @@ foreach inst [$block getInsts] {
 # changed ones.
 global_route -start_incremental
 
+# Repairs judged on the extraction (eco_repairs.tcl), before the resizer's estimates replace it
+if {$routed_repairs} {
+    # Cells that a level sizes by name, each with its reason in the level's settings
+    if {[info exists eco_cell_sizes]} {
+        foreach {name master} $eco_cell_sizes {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+    }
+    repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer $eco_macro_buffer
+    split_slow_clock_nets $eco_clock_slew $eco_drive_buffer [lindex $eco_clock_sizes end] $eco_clock_group
+    wait_for_jobs $mode_jobs
+    foreach mode $skew_modes {
+        if {![file exists $build/eco_late_$mode.txt]} {
+            error "the $mode session wrote no late registers, see $build/logs/10_eco_${mode}_slow.log"
+        }
+        advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40
+    }
+    size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8
+    size_data_path_cells $eco_setup_margin 6
+    # The resizer's sizing and pin swaps on the extraction alone. Without an estimate it warns
+    # that it falls back to wire load models (EST-0027), which concerns only nets that it would
+    # add, and this sequence adds none. From +0.078 ns it reached +0.201 ns on seventh-4's chip.
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 -sequence sizeup,swap
+    foreach mode $hold_modes {
+        if {![file exists $build/eco_hold_$mode.txt]} {
+            error "the $mode session wrote no hold list, see $build/logs/10_eco_${mode}_fast.log"
+        }
+    }
+    insert_mode_hold_delays $hold_modes $eco_hold_delay_cell $eco_hold_delay_fast $eco_hold_delay_room
+    report_eco_timing "after the repairs on the extraction" a
+}
+
 # The nets that the repairs change are estimated from their placement, which needs the
 # placement estimate loaded once, and the extraction is then read again over it. Without an
 # estimate the resizer falls back to wire load models (EST-0027), and the kit's libraries name
@@ -109,7 +177,12 @@ if {$repair_electrical} {
     set margin [expr {[info exists eco_electrical_margin] ? $eco_electrical_margin : 0}]
     repair_design -slew_margin $margin -cap_margin $margin
 }
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 -sequence sizeup,swap
+# After the repairs on the extraction the resizer's setup repair is left out: it judges the
+# nets it touches on placement estimates, and on run eighth-1 it took setup on the extraction
+# from -0.026 to -0.041 ns.
+if {!$routed_repairs} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 -sequence sizeup,swap
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
 # Legalization

@@ -189,3 +189,29 @@ set eco_repair_design 1
 # misses at sign-off's slow corner, whose capacitance is 1.12 times the nominal.
 set eco_electrical_margin 15
 set eco_setup_margin 0.2
+# Repairs on the extraction before the resizer's own (eco_repairs.tcl). Slew is judged 20%
+# inside its limit, as sign-off's slow extraction reads 1.12 times the nominal capacitance.
+set eco_routed_repairs 1
+set eco_slew_margin 20
+# Capacitance misses at sign-off were 2 to 10% over on nets that read within their limit on
+# the nominal extraction (run eighth-1).
+set eco_cap_margin 12
+set eco_drive_buffer sg13g2_buf_8
+set eco_macro_buffer sg13g2_buf_4
+# Clock pins over 150 ps at typical read about 1.1 times that at slow (run seventh-4: 777 and
+# 864 ps), so 150 ps at slow leaves some margin.
+set eco_clock_slew 0.15
+set eco_clock_group 100
+set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# core_clk's spread in shift must stay within 1.2 ns of the mean at every corner.
+set eco_skew_clock core_clk
+set eco_skew_target 1.0
+# A delay cell gives about 0.25 ns at fast; it goes only where the functional setup slack
+# leaves 1 ns per cell.
+set eco_hold_delay_cell sg13g2_dlygate4sd3_1
+set eco_hold_delay_fast 0.25
+set eco_hold_delay_room 1.0
+# The host link's northern select leaf drives five output muxes along 600 um of the east pad
+# row, and its pads' data reached them 0.07 ns after the others' (run seventh-4, out_data[12]
+# to out_data[15] and out_frame at -0.045 to -0.024 ns against the link window).
+set eco_cell_sizes {host_link_select_leaf_2 sg13g2_buf_16}

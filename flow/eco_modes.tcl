@@ -1,0 +1,65 @@
+# One test mode on the routed database for the ECO: hold misses at the fast corner, or the
+# registers whose clock comes late at the slow one
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+set mode $::env(MODE)
+set ::clock_tree_built 1
+load_checkpoint $build/9_route.odb
+set_propagated_clock [all_clocks]
+apply_dont_use
+read_spef $build/eco_before.spef
+
+# Endpoints within the hold margin, with their slack
+if {$::env(CORNER) eq "fast"} {
+    set channel [open $build/eco_hold_$mode.txt w]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        puts $channel [format "%s %.4f" [get_full_name [$path_end pin]] [get_property $path_end slack]]
+    }
+    close $channel
+    puts "$mode: [exec wc -l < $build/eco_hold_$mode.txt] endpoints within the hold margin at fast"
+    exit
+}
+
+# Registers later than the clock's mean by more than the target, with the excess. A clock
+# pin's latency is its earlier edge, so that registers behind an inverted branch count alike.
+proc clock_pin_arrival {pin} {
+    set arrivals {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival ne "INF" && $arrival ne "-INF"} {
+            lappend arrivals $arrival
+        }
+    }
+    return [expr {[llength $arrivals] ? [tcl::mathfunc::min {*}$arrivals] : ""}]
+}
+worst_slack -max
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+        lappend clocks [get_name $clock]
+    }
+    if {$eco_skew_clock ni $clocks} continue
+    set arrival [clock_pin_arrival $pin]
+    if {$arrival ne ""} {
+        lappend arrivals [list [get_full_name $pin] $arrival]
+    }
+}
+set sum 0.0
+foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 1]}]
+}
+set mean [expr {$sum / [llength $arrivals]}]
+set channel [open $build/eco_late_$mode.txt w]
+set count 0
+foreach item $arrivals {
+    lassign $item name arrival
+    if {$arrival > $mean + $eco_skew_target} {
+        puts $channel [format "%s %.4f" $name [expr {$arrival - $mean - $eco_skew_target}]]
+        incr count
+    }
+}
+close $channel
+puts [format "%s: %d of %d registers later than the mean of %.3f ns by more than %.2f ns" \
+    $mode $count [llength $arrivals] $mean $eco_skew_target]

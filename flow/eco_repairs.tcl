@@ -1,0 +1,618 @@
+# ECO repairs read from the routed extraction
+# The resizer's own repairs estimate every net they touch from its placement, which can't see
+# a route that goes round a macro. These steps judge the extracted nets as routed and change
+# cells only, so the nets they touch are routed again with the rest of the ECO.
+
+# Pin names from the timer carry brackets that a pattern would read as a set. Only the
+# instance's are escaped, since a bus pin's index must stay a bus index.
+proc pin_named {name} {
+    set split [string last / $name]
+    set inst [string range $name 0 [expr {$split - 1}]]
+    set pin [string range $name [expr {$split + 1}] end]
+    return [get_pins -quiet "[string map {[ \\[ ] \\]} $inst]/$pin"]
+}
+
+# The database escapes the brackets in its names, the timer does not
+proc db_pin_name {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc db_inst_of {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $name]
+    }
+    return $inst
+}
+
+# Centre of an instance in microns
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}
+
+# Worst setup slack, the setup slack below the margin summed over endpoints, and worst hold.
+# The sum keeps a change that helps paths which already pass but lie within the margin.
+set ::eco_score_margin 0.0
+proc eco_score {} {
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+            -slack_max $::eco_score_margin] {
+        set total [expr {$total + [get_property $path_end slack] - $::eco_score_margin}]
+    }
+    return [list [worst_slack -max] $total [worst_slack -min]]
+}
+
+# Hold in the test modes
+# Each test mode's hold misses come from a session of its own (eco_modes.tcl). A miss gets
+# delay cells in front of its endpoint where the functional setup slack at that pin leaves
+# room for them. Output ports are left to the repair of their own stage.
+proc insert_mode_hold_delays {modes delay_cell delay_fast room} {
+    set worst {}
+    foreach mode $modes {
+        set channel [open $::build/eco_hold_$mode.txt]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line eq ""} continue
+            lassign $line name slack
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                dict set worst $name $slack
+            }
+        }
+        close $channel
+    }
+    set added 0
+    dict for {name slack} $worst {
+        set pin [pin_named $name]
+        if {[llength $pin] == 0} {
+            puts "eco hold: $name is not an instance pin, left"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set count [expr {int(ceil(($::hold_margin - $slack + 0.05) / $delay_fast))}]
+        if {$setup ne "INF" && $setup < $room * $count} {
+            puts "eco hold: $name left, functional setup slack $setup ns"
+            continue
+        }
+        set inst [db_inst_of $pin]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [inst_centre $inst] \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            incr added
+        }
+        puts "eco hold: $name at $slack ns, $count delay cells"
+    }
+    return $added
+}
+
+# Clock buffer sizes as useful skew
+# On the worst setup paths, a buffer of the launch clock's own branch is made larger and one
+# of the capture clock's own branch smaller. A change stays only if setup improves, hold
+# stays above its margin or where it was, the buffer's output slew stays within the clock
+# limit and the latest clock pin of any register comes no later.
+proc clock_path_buffers {pins sizes} {
+    set cells {}
+    foreach pin $pins {
+        if {![regexp {^(.*)/X$} [get_full_name $pin] -> inst]} continue
+        set cell [get_cells $inst]
+        if {[lsearch -exact $sizes [get_property $cell ref_name]] >= 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc latest_clock_arrival {} {
+    return [latest_of [all_registers -clock_pins]]
+}
+
+proc size_clock_buffers {sizes margin slew_limit rounds} {
+    set ::eco_score_margin $margin
+    set tried {}
+    set kept 0
+    set latest [latest_clock_arrival]
+    set spread [late_spread]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moves {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 60 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            set launch [clock_path_buffers [[$path_end path] pins] $sizes]
+            set capture [clock_path_buffers [[$path_end target_clk_path] pins] $sizes]
+            foreach inst $launch {
+                if {$inst ni $capture} { dict set moves $inst 1 }
+            }
+            foreach inst $capture {
+                if {$inst ni $launch} { dict set moves $inst -1 }
+            }
+        }
+        set tries 0
+        dict for {inst step} $moves {
+            if {[dict exists $tried $inst,$step]} continue
+            set cell [get_cells $inst]
+            set master [get_property $cell ref_name]
+            set next [expr {[lsearch -exact $sizes $master] + $step}]
+            if {$next < 0 || $next >= [llength $sizes]} continue
+            incr tries
+            lassign [eco_score] setup total hold
+            replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $next]] 0]
+            lassign [eco_score] new_setup new_total new_hold
+            set better [expr {$new_setup > $setup + 0.001 || ($new_setup >= $setup - 0.0005 && $new_total > $total + 0.01)}]
+            set slew [get_property [get_pins $inst/X] slew_max]
+            set new_spread [late_spread]
+            if {$better && $new_hold >= min($hold, $::hold_margin) && $slew <= $slew_limit
+                    && [latest_clock_arrival] <= $latest + 0.001
+                    && $new_spread <= max($spread, $::eco_goal_spread) + 0.001} {
+                set spread $new_spread
+                incr kept
+                puts [format "eco clock: %s %s to %s, setup %.3f ns, %.3f ns below the margin, hold %.3f ns" \
+                    $inst $master [lindex $sizes $next] $new_setup $new_total $new_hold]
+            } else {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                dict set tried $inst,$step 1
+            }
+            if {$new_setup >= $margin} break
+        }
+        if {$tries == 0 || [worst_slack -max] >= $margin} break
+    }
+    return $kept
+}
+
+# Cells on the worst data paths
+# The resizer's own setup repair resized one to three cells per run on the chip's copy B
+# update (runs seventh-4 and eighth-1). Each cell of the worst paths is tried one drive larger
+# here, on the extraction, and kept where setup improves and hold stays above its margin.
+proc stronger_cell {master} {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next <= $size} continue
+        set name ${base}_$next
+        if {[llength [get_lib_cells -quiet */$name]] == 0} continue
+        set allowed 1
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set allowed 0
+            }
+        }
+        if {$allowed} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc size_data_path_cells {margin rounds} {
+    set ::eco_score_margin $margin
+    set tried {}
+    set kept 0
+    for {set round 0} {$round < $rounds && [worst_slack -max] < $margin} {incr round} {
+        set cells {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[string match */CLK $name] || [string match */GCLK $name]} break
+                if {[regexp {^(.*)/(X|Y|Q)$} $name -> inst]} {
+                    dict set cells $inst 1
+                }
+            }
+        }
+        set tries 0
+        foreach inst [dict keys $cells] {
+            if {[dict exists $tried $inst]} continue
+            set cell [get_cells $inst]
+            set master [get_property $cell ref_name]
+            set next [stronger_cell $master]
+            if {$next eq ""} {
+                dict set tried $inst 1
+                continue
+            }
+            incr tries
+            lassign [eco_score] setup total hold
+            replace_cell $cell [lindex [get_lib_cells */$next] 0]
+            lassign [eco_score] new_setup new_total new_hold
+            if {($new_setup > $setup + 0.001 || ($new_setup >= $setup - 0.0005 && $new_total > $total + 0.005))
+                    && $new_hold >= min($hold, $::hold_margin)} {
+                incr kept
+                puts [format "eco data path: %s %s to %s, setup %.3f ns, %.3f ns below the margin" $inst $master $next \
+                    $new_setup $new_total]
+            } else {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                dict set tried $inst 1
+            }
+        }
+        if {$tries == 0} break
+    }
+    return $kept
+}
+
+# Late clock pins
+# Sign-off bounds each clock's spread at its registers around their mean, and in shift every
+# register runs on core_clk. The shift session (eco_modes.tcl) lists the registers that lie
+# later than the mean by more than the target, with the excess. Buffers on their way from the
+# root are made larger until the latest of them has come forward by the largest excess, as
+# long as setup and hold stay as they were or within their margins.
+# A clock pin's latency is its earlier edge, as in eco_modes.tcl
+proc clock_pin_arrival {pin} {
+    set arrivals {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival ne "INF" && $arrival ne "-INF"} {
+            lappend arrivals $arrival
+        }
+    }
+    return [expr {[llength $arrivals] ? [tcl::mathfunc::min {*}$arrivals] : 0.0}]
+}
+
+proc latest_of {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [tcl::mathfunc::max $latest [clock_pin_arrival $pin]]
+    }
+    return $latest
+}
+
+proc tree_buffers_above {pin sizes} {
+    set inst [db_inst_of $pin]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set buffers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            # Through a clock gate to the tree above it
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {[lsearch -exact $sizes $master] < 0} break
+        lappend buffers [string map {\\ {}} [$driver getName]]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+}
+
+proc clock_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set names {}
+        foreach item [get_property $pin clocks] {
+            lappend names [get_name $item]
+        }
+        if {$clock ni $names} continue
+        set sum [expr {$sum + [clock_pin_arrival $pin]}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Spread of the late registers: the latest of them less the clock's mean
+set ::eco_late_pins {}
+set ::eco_goal_spread 0.0
+proc late_spread {} {
+    if {[llength $::eco_late_pins] == 0} {
+        return 0.0
+    }
+    return [expr {[latest_of $::eco_late_pins] - [clock_mean $::eco_skew_clock]}]
+}
+
+proc advance_late_clocks {file sizes margin slew_limit moves} {
+    set pins {}
+    set needed 0.0
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        lassign $line name excess
+        set pin [pin_named $name]
+        if {[llength $pin] == 0} continue
+        lappend pins $pin
+        set needed [tcl::mathfunc::max $needed $excess]
+    }
+    close $channel
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    set ::eco_late_pins $pins
+    set start [late_spread]
+    set ::eco_goal_spread [expr {$start - $needed}]
+    set tried {}
+    set kept 0
+    for {set move 0} {$move < $moves && [late_spread] > $::eco_goal_spread} {incr move} {
+        set spread [late_spread]
+        set ordered {}
+        foreach pin $pins {
+            lappend ordered [list $pin [clock_pin_arrival $pin]]
+        }
+        set candidates {}
+        foreach item [lrange [lsort -real -decreasing -index 1 $ordered] 0 19] {
+            foreach inst [tree_buffers_above [lindex $item 0] $sizes] {
+                if {![dict exists $tried $inst]} {
+                    dict set candidates $inst 1
+                }
+            }
+        }
+        set improved 0
+        foreach inst [dict keys $candidates] {
+            dict set tried $inst 1
+            set cell [get_cells $inst]
+            set master [get_property $cell ref_name]
+            set next [expr {[lsearch -exact $sizes $master] + 1}]
+            if {$next >= [llength $sizes]} continue
+            lassign [eco_score] setup total hold
+            replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $next]] 0]
+            lassign [eco_score] new_setup new_total new_hold
+            set new_spread [late_spread]
+            set slew [get_property [get_pins $inst/X] slew_max]
+            if {$new_spread < $spread - 0.005 && $new_setup >= min($setup, $margin)
+                    && $new_hold >= min($hold, $::hold_margin) && $slew <= $slew_limit} {
+                incr kept
+                set improved 1
+                puts [format "eco late clocks: %s %s to %s, spread %.3f ns, setup %.3f ns, hold %.3f ns" \
+                    $inst $master [lindex $sizes $next] $new_spread $new_setup $new_hold]
+                break
+            }
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+        if {!$improved} break
+    }
+    puts [format "eco late clocks: %d registers, spread from %.3f to %.3f ns (%.3f needed), %d changes" \
+        [llength $pins] $start [late_spread] $needed $kept]
+    return $kept
+}
+
+# Clock nets over the slew limit
+# A clock net whose registers lie far from its buffer (run seventh-4: a host tree net of
+# 1.5 mm from a level-4 buffer straight to six flops) gets a buffer beside each group of
+# distant sinks, and its driver is made the largest size.
+proc split_slow_clock_nets {slew_limit buffer_cell root_cell group_size} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $slew_limit} {
+            set sta_net [get_nets -of_objects $pin]
+            dict set nets [get_full_name $sta_net] $sta_net
+        }
+    }
+    set added 0
+    dict for {name sta_net} $nets {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            puts "eco clock net $name: no buffer drives it, left"
+            continue
+        }
+        lassign [inst_centre $driver] driver_x driver_y
+        # Sinks grouped greedily, each group within group_size of its first sink
+        set groups {}
+        foreach iterm $sinks {
+            lassign [inst_centre [$iterm getInst]] x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] seed_x seed_y members
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
+                    lappend members $iterm
+                    lset groups $index [list $seed_x $seed_y $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list $iterm]]
+            }
+        }
+        foreach group $groups {
+            lassign $group seed_x seed_y members
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach iterm $members {
+                lassign [inst_centre [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins [pin_named [db_pin_name $iterm]]
+            }
+            set x [expr {$sum_x / [llength $members]}]
+            set y [expr {$sum_y / [llength $members]}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $group_size} continue
+            set names [list -buffer_name eco_clock_$added -net_name eco_clock_net_$added]
+            if {[llength $pins] == 1} {
+                insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] {*}$names
+            } else {
+                insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins $pins -location [list $x $y] {*}$names
+            }
+            incr added
+        }
+        set driver_pin [pin_named [db_pin_name [$driver findITerm X]]]
+        replace_cell [get_cells -of_objects $driver_pin] [lindex [get_lib_cells */$root_cell] 0]
+        puts "eco clock net $name: [llength $sinks] sinks in [llength $groups] groups, driver $root_cell"
+    }
+    return $added
+}
+
+# Slew and capacitance on the extraction
+# Every pin over its limit less the margin gets a stronger drive. Tie cells are left out of the
+# capacitance check, as their nets never switch. A buffer or inverter that
+# drives the net is made the largest size; any other driver gets a buffer beside it. A macro
+# input over its limit also gets a buffer beside the macro pin, since the macros' input slew
+# limit (0.595 ns at slow) is a quarter of the cells'.
+proc macro_pin_location {iterm} {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    set step [expr {25.0 * $unit}]
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    switch $side {
+        0 { set x [expr {[$box xMin] - $step}] }
+        1 { set x [expr {[$box xMax] + $step}] }
+        2 { set y [expr {[$box yMin] - $step}] }
+        3 { set y [expr {[$box yMax] + $step}] }
+    }
+    return [list [expr {$x / $unit}] [expr {$y / $unit}]]
+}
+
+# Each cell's output capacitance limit in a Liberty file, in pF
+proc liberty_cap_limits {file} {
+    set channel [open $file]
+    set default 0.3
+    set limits {}
+    set cell ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {default_max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([\w]+)"?\s*\)} $line -> cell]} {
+            dict set limits $cell $default
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+            dict set limits $cell $value
+        }
+    }
+    close $channel
+    return $limits
+}
+
+proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limit buffer_cell macro_buffer_cell} {
+    set block [ord::get_db_block]
+    set factor [expr {1.0 - $margin / 100.0}]
+    set cap_factor [expr {1.0 - $cap_margin / 100.0}]
+    set nets {}
+    set macro_pins {}
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set macro [string match RM_IHPSG13_* $master]
+        set limit [expr {$macro ? $macro_slew_limit : $cell_slew_limit}]
+        if {$slew <= $factor * $limit} continue
+        set name [get_full_name $pin]
+        if {[dict exists $clock_pins $name] || [string match sg13g2_IOPad* $master]
+                || [regexp {^(clkbuf|clknet|clock_)} $name]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        dict set nets [get_full_name $net] 1
+        puts [format "eco electrical: %s %.3f ns" $name $slew]
+        if {$macro} {
+            lappend macro_pins $name
+        }
+    }
+    # Capacitance against each cell's own limit from the slow Liberty, with the same margin
+    set cap_limits {}
+    foreach lib $::corner_libs(slow) {
+        if {[string match *stdcell* $lib] || [string match *RM_IHPSG13_* $lib]} {
+            set cap_limits [dict merge $cap_limits [liberty_cap_limits $lib]]
+        }
+    }
+    set scenes [sta::scenes]
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![dict exists $cap_limits $master] || [string match sg13g2_tie* $master]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        set cap 0.0
+        foreach scene $scenes {
+            set cap [tcl::mathfunc::max $cap [expr {[sta::Net_capacitance $net $scene max] * 1e12}]]
+        }
+        if {$cap > $cap_factor * [dict get $cap_limits $master]} {
+            puts [format "eco electrical: %s %.3f pF" [get_full_name $pin] $cap]
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    set changed 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            puts "eco electrical $name: driven by a port, left"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} {
+            set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
+            insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [macro_pin_location $driver] \
+                -buffer_name eco_drive_$changed -net_name eco_drive_net_$changed
+            puts "eco electrical $name: $buffer_cell beside the macro output"
+            incr changed
+            continue
+        }
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+            puts "eco electrical $name: driven by $master, left"
+            continue
+        }
+        set driver_cell [get_cells -of_objects [pin_named [db_pin_name $driver]]]
+        set stronger ""
+        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> base size]} {
+            set stronger ${base}_[expr {$size < 8 ? 8 : 16}]
+        } elseif {[regexp {^(.*)_1$} $master -> base] && [llength [get_lib_cells -quiet */${base}_2]] > 0} {
+            set stronger ${base}_2
+        }
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $stronger]} {
+                set stronger ""
+            }
+        }
+        if {$stronger ne "" && $stronger ne $master} {
+            replace_cell $driver_cell [lindex [get_lib_cells */$stronger] 0]
+            puts "eco electrical $name: $master to $stronger"
+            incr changed
+        } elseif {[string match *stage_* [$inst getName]]} {
+            # A synchroniser's flops keep their direct connection
+            puts "eco electrical $name: synchroniser flop $master, left"
+        } elseif {$stronger eq $master} {
+            puts "eco electrical $name: $master is the largest, left"
+        } else {
+            set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
+            insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [inst_centre $inst] \
+                -buffer_name eco_drive_$changed -net_name eco_drive_net_$changed
+            puts "eco electrical $name: $buffer_cell after $master"
+            incr changed
+        }
+    }
+    foreach name $macro_pins {
+        set pin [pin_named $name]
+        set inst [db_inst_of $pin]
+        set iterm [$inst findITerm [lindex [split $name /] end]]
+        insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $pin] -location [macro_pin_location $iterm] \
+            -buffer_name eco_macro_$changed -net_name eco_macro_net_$changed
+        puts "eco electrical $name: $macro_buffer_cell beside the macro"
+        incr changed
+    }
+    return $changed
+}

@@ -148,10 +148,6 @@ if {$routed_repairs} {
     }
     size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8
     size_data_path_cells $eco_setup_margin 6
-    # The resizer's sizing and pin swaps on the extraction alone. Without an estimate it warns
-    # that it falls back to wire load models (EST-0027), which concerns only nets that it would
-    # add, and this sequence adds none. From +0.078 ns it reached +0.201 ns on seventh-4's chip.
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 -sequence sizeup,swap
     foreach mode $hold_modes {
         if {![file exists $build/eco_hold_$mode.txt]} {
             error "the $mode session wrote no hold list, see $build/logs/10_eco_${mode}_fast.log"
@@ -179,7 +175,9 @@ if {$repair_electrical} {
 }
 # After the repairs on the extraction the resizer's setup repair is left out: it judges the
 # nets it touches on placement estimates, and on run eighth-1 it took setup on the extraction
-# from -0.026 to -0.041 ns.
+# from -0.026 to -0.041 ns. On the extraction alone its pin swaps leave the swapped pins
+# without their extracted wires: in run eighth-3 they read +0.201 ns before the route and
+# +0.047 ns after it, where eighth-2 without them went from +0.111 to +0.089 ns.
 if {!$routed_repairs} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 -sequence sizeup,swap
 }

@@ -189,7 +189,7 @@ proc size_data_path_cells {margin rounds} {
     set kept 0
     for {set round 0} {$round < $rounds && [worst_slack -max] < $margin} {incr round} {
         set cells {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                 -slack_max $margin] {
             foreach pin [[$path_end path] pins] {
                 set name [get_full_name $pin]
@@ -213,7 +213,7 @@ proc size_data_path_cells {margin rounds} {
             lassign [eco_score] setup total hold
             replace_cell $cell [lindex [get_lib_cells */$next] 0]
             lassign [eco_score] new_setup new_total new_hold
-            if {($new_setup > $setup + 0.001 || ($new_setup >= $setup - 0.0005 && $new_total > $total + 0.005))
+            if {($new_setup > $setup + 0.001 || ($new_setup >= $setup - 0.0005 && $new_total > $total + 0.001))
                     && $new_hold >= min($hold, $::hold_margin)} {
                 incr kept
                 puts [format "eco data path: %s %s to %s, setup %.3f ns, %.3f ns below the margin" $inst $master $next \

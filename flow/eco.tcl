@@ -131,12 +131,7 @@ global_route -start_incremental
 
 # Repairs judged on the extraction (eco_repairs.tcl), before the resizer's estimates replace it
 if {$routed_repairs} {
-    # Cells that a level sizes by name, each with its reason in the level's settings
-    if {[info exists eco_cell_sizes]} {
-        foreach {name master} $eco_cell_sizes {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-        }
-    }
+    apply_level_sizes
     repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer $eco_macro_buffer
     split_slow_clock_nets $eco_clock_slew $eco_drive_buffer [lindex $eco_clock_sizes end] $eco_clock_group
     wait_for_jobs $mode_jobs

@@ -2,12 +2,16 @@
 # registers whose clock comes late at the slow one
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(FLOW_DIR)/eco_repairs.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
 load_checkpoint $build/9_route.odb
 set_propagated_clock [all_clocks]
 apply_dont_use
 read_spef $build/eco_before.spef
+
+# The ECO's own sizes by name, which the test modes see first
+apply_level_sizes
 
 # Endpoints within the hold margin, with their slack
 if {$::env(CORNER) eq "fast"} {
@@ -36,6 +40,7 @@ proc clock_pin_arrival {pin} {
 worst_slack -max
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
+    if {[is_macro_pin $pin]} continue
     set clocks {}
     foreach clock [get_property $pin clocks] {
         lappend clocks [get_name $clock]
@@ -61,5 +66,6 @@ foreach item $arrivals {
     }
 }
 close $channel
-puts [format "%s: %d of %d registers later than the mean of %.3f ns by more than %.2f ns" \
-    $mode $count [llength $arrivals] $mean $eco_skew_target]
+set earliest [lindex [lsort -real -index 1 $arrivals] 0]
+puts [format "%s: %d of %d registers later than the mean of %.3f ns by more than %.2f ns, earliest %s at %.3f ns" \
+    $mode $count [llength $arrivals] $mean $eco_skew_target {*}$earliest]

@@ -45,6 +45,26 @@ proc eco_score {} {
     return [list [worst_slack -max] $total [worst_slack -min]]
 }
 
+# Cells that a level sizes in the ECO, each with its reason in the level's settings: named
+# cells (eco_cell_sizes), and the cells that drive named pins (eco_driver_sizes)
+proc apply_level_sizes {} {
+    if {[info exists ::eco_cell_sizes]} {
+        foreach {name master} $::eco_cell_sizes {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+    }
+    if {[info exists ::eco_driver_sizes]} {
+        foreach {name master} $::eco_driver_sizes {
+            set net [get_nets -of_objects [pin_named $name]]
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin direction] eq "output"} {
+                    replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */$master] 0]
+                }
+            }
+        }
+    }
+}
+
 # Hold in the test modes
 # Each test mode's hold misses come from a session of its own (eco_modes.tcl). A miss gets
 # delay cells in front of its endpoint where the functional setup slack at that pin leaves
@@ -280,10 +300,18 @@ proc tree_buffers_above {pin sizes} {
     return $buffers
 }
 
+# Sign-off counts flip-flops in a clock's spread, and not macros, clock gates or latches
+proc is_macro_pin {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    return [expr {$master eq "fit_engine" || [string match RM_IHPSG13_* $master]
+        || [string match sg13g2_*lgcp_* $master] || [string match sg13g2_dl* $master]}]
+}
+
 proc clock_mean {clock} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
+        if {[is_macro_pin $pin]} continue
         set names {}
         foreach item [get_property $pin clocks] {
             lappend names [get_name $item]

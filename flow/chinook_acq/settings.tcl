@@ -215,3 +215,8 @@ set eco_hold_delay_room 1.0
 # row, and its pads' data reached them 0.07 ns after the others' (run seventh-4, out_data[12]
 # to out_data[15] and out_frame at -0.045 to -0.024 ns against the link window).
 set eco_cell_sizes {host_link_select_leaf_2 sg13g2_buf_16}
+# In shift, the SPI's registers take core_clk from a tap at the root, for spi_miso's strobe,
+# and came 1.31 ns before the mean of core_clk's registers (limit 1.2, run eighth-2), with
+# spi_miso 0.30 ns inside its strobe. Their tap becomes a delay cell, of about 0.2 ns more at
+# slow. In func and bist the mux takes spi_sclk, and the tap times nothing.
+set eco_driver_sizes {u_clock_reset.u_spi_clock_mux.u_cell/A1 sg13g2_dlygate4sd2_1}

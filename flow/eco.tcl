@@ -141,8 +141,12 @@ if {$routed_repairs} {
         }
         advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40
     }
-    size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8
-    size_data_path_cells $eco_setup_margin 6
+    # Each sizing moves the worst paths, so clock and data path sizing take two turns (a second
+    # gained 0.042 ns on seventh-4's chip).
+    foreach turn {1 2} {
+        size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8
+        size_data_path_cells $eco_setup_margin 6
+    }
     foreach mode $hold_modes {
         if {![file exists $build/eco_hold_$mode.txt]} {
             error "the $mode session wrote no hold list, see $build/logs/10_eco_${mode}_fast.log"

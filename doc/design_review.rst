@@ -223,29 +223,28 @@ from the chip's sign-off run that the README names.
        the final GDS.
      - Sign-off DRC.
 
-Results of the covering runs on the routed chip of run seventh-4 (its whole sign-off run and the
-project's checks on its final databases, ``runs/seventh_pass.rst``), row by row:
+Results of the covering runs on the routed chip of run eighth-4 (a clean ``make signoff``,
+its sign-off and the project's checks on its final databases, ``runs/eighth_pass.rst``), row by
+row:
 
-- Copy B's read data: setup in func at the slow corner fails in copy B's histogram update
-  (-0.30 ns at 22 endpoints, an adder chain inside the copy, not a band macro's output); the
-  host link outputs miss by 0.045 ns.
+- Copy B's read data: setup in func at the slow corner misses by 0.8 ps at one endpoint of copy
+  B's histogram update (``u_copy_b.g_macros.u_hist_b_0.a_rdata[3]`` to
+  ``u_copy_b.u3_data[0][20]``, an adder chain inside the copy); the host link outputs miss by
+  0.013 ns at 3 of 20.
 - Content and corridors: the floorplan stage held the corridors at 95 um; ``die_area_um2``
   (8.19 mm2) and ``die_portrait_um`` (120 um) pass.
 - Portrait die: ``die_portrait_um`` passes, and the floorplan check in CI passes.
-- Utilisation: 51.90% by ``scripts/check_utilisation.py`` (sign-off's own figure, which counts
-  differently, is 57.2%).
-- Template row: setup from ``u_tpl_*`` to the engines passes; the slew check fails at
-  ``u_tpl_1``'s A_DIN[4] (2.63 ns at slow against 0.60 ns), a write-data pin, not the row.
+- Utilisation: 51.95% by ``scripts/check_utilisation.py``.
+- Template row: setup from ``u_tpl_*`` to the engines passes, and so do slew and capacitance at
+  the template macros' pins, each with a buffer beside it where the route goes round a macro.
 - Passage counts and band gaps: global routing ended without overflow, and the detailed route,
   LVS, DRC and antennas are clean.
-- core_clk's path: port skew of core_clk in shift is 1.33 ns at slow against 1.2 ns and passes
-  at typical and fast; hold passes in func and bist and misses at one shift path (-0.106 ns);
-  adc_clk's port skew passes.
+- core_clk's path: port skew of core_clk in shift is 1.13 ns at slow against 1.2 ns; hold passes
+  in every mode; adc_clk's port skew passes (0.35 ns).
 - IR drop: 0.72% at the chip and 0.054% in the engine, both pass.
 - ADC window: setup and hold pass on every path from the ADC inputs in func. Simultaneous
   switching is not analysed.
 - Record path: ``record_latency_cycles`` reads 42 on the final netlist and at most 43 in the
-  RTL bench.
-- Core height and seal ring: sign-off DRC shows no marker at the seal ring; its markers are
-  Metal2 to Metal4 spacing where the routing violations lie, and one Metal3 coverage window
-  over engine 1.
+  RTL bench, with late synchronisers too.
+- Core height and seal ring: sign-off DRC passes on the sealed and filled GDS, seal ring
+  included.

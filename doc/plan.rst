@@ -423,7 +423,7 @@ pins, with VDDARRAY! on VDD. ``fit_engine`` has its own grid with supply pins on
 which the chip's TopMetal2 straps join. The static drop limit of 3% per rail is divided
 between the levels because their drops add. The chip grid gets 2.0% (24 mV at 1.2 V) and the
 engine 1.0% (12 mV). Strap widths and pitches are sized by the IR check on the sustained
-workload. Measured at sign-off, the chip's own drop is 0.72% (8.7 mV, run seventh-4) and the engine's 0.054% (run fifth-0), so the two
+workload. Measured at sign-off, the chip's own drop is 0.72% (8.7 mV, runs seventh-4 and eighth-4) and the engine's 0.054% (run fifth-0), so the two
 together stay well inside the 3% limit.
 
 Signal routing
@@ -450,7 +450,10 @@ in seven rounds (run seventh-1, ``runs/seventh_pass.rst``).
 Only Metal5 crosses a macro, and it runs east-west, so no net crosses a band row or the template
 stack north-south. A net from the middle band into the stack's channel, or a clock net whose
 tree buffer sits on the other side of a macro row, goes round through the stack gaps or the band
-gap, and such nets carry the chip's remaining slew, capacitance and clock slew misses.
+gap. Such nets carried seventh-4's slew, capacitance and clock slew misses, since the resizer
+judges a net on its placement, which does not see the way round. The ECO stage now judges them
+on the routed extraction and gives them a stronger driver, a buffer beside the macro pin or, for
+a clock net, a buffer beside each group of its sinks, and in run eighth-4 none is left.
 
 Engine port budgets
 -------------------

@@ -50,6 +50,12 @@ seventh-3    chinook_acq    GRT        -1.40     -146.4  -0.23    0          \- 
 seventh-3    chinook_acq    sign-off   -0.090    -0.424  -0.024   0          0      605,563      seventh_pass.rst
 seventh-4    chinook_acq    GRT        -1.50     -167.1  -0.18    0          \-     \-           seventh_pass.rst
 seventh-4    chinook_acq    sign-off   -0.301    -1.838  -0.106   0          0      614,584      seventh_pass.rst
+eighth-1     chinook_acq    sign-off   -0.179    -0.247  +0.061   0          0      616,464      eighth_pass.rst
+eighth-2     chinook_acq    sign-off   -0.040    -0.040  +0.048   0          0      616,709      eighth_pass.rst
+eighth-3     chinook_acq    ECO        +0.047    0.000   -0.001   \-         0      \-           eighth_pass.rst
+eighth-4     fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      eighth_pass.rst
+eighth-4     chinook_acq    sign-off   -0.013    -0.023  +0.064   0          0      616,745      eighth_pass.rst
+eighth-5     chinook_acq    sign-off   -0.022    -0.022  +0.063   0          0      616,718      eighth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -86,3 +92,9 @@ rows are the whole run's own figures: setup is the worst of the run (seventh-1 a
 the host link outputs, seventh-2 and seventh-4 inside copy B) with that check's TNS, hold the
 worst at any corner (one shift path at fast in each), and the DRC column the routing check's
 count. seventh-2 had no ECO; seventh-1 had none either and was built from sixth-4's placement.
+The eighth pass's runs start from seventh-4's routed chip and run its ECO stage and the stages
+after it, apart from eighth-4, a clean ``make signoff`` whose chip came out the same as
+seventh-4 up to the detailed route. Their sign-off rows are the whole run's own figures (setup
+the worst of the run with that check's TNS: eighth-4 at the host link outputs, the others in
+copy B; eighth-4's chip row is its second sign-off run, after two emptied pending rows were
+removed). eighth-3 is the ECO stage's own extraction after its route; it was not signed off.

@@ -11,76 +11,72 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run seventh-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0.*
+*Left: `chinook_acq` routed, run eighth-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in run eighth-4).*
 
-The design is **not signed off**. `fit_engine` passes its whole sign-off run
-(`SIGNOFF PASS fit_engine`, run fifth-0, also as `--release`). `chinook_acq`
+The design is **not signed off**. A clean `make signoff` (run eighth-4, commit
+`9e7e5f7`) gives `SIGNOFF PASS fit_engine`, also as `--release`. `chinook_acq`
 is routed to sealed GDS on its portrait die of 2,802 x 2,922 um (8.19 mm2,
-within the specification's 8.33 mm2), with the ECO stage on. Its whole
-sign-off run on that GDS ends `SIGNOFF OPEN chinook_acq (not signed off):
-25 passed; open: bench, coverage, slack, clocks, electrical` (run seventh-4).
-Routing, LVS, DRC with density and antennas now pass. Every miss is on the
-pending list: setup in copy B's histogram update (-0.30 ns), the host link
-outputs (-0.045 ns), one hold path in shift (-0.106 ns), clock slew at 11
-pins of the host clock tree, core_clk's port skew in shift at the slow
-corner (1.33 ns against 1.2), slew and capacitance on long nets into the
-template stack's channel, and the bench's late-synchroniser run.
+within the specification's 8.33 mm2). Its sign-off on that build ends
+`SIGNOFF OPEN chinook_acq (not signed off): 29 passed; open: slack`. Two
+setup checks are left, both at the slow corner and both on the pending list: one endpoint of copy B's histogram update misses by
+0.8 ps, and three host link outputs by 0.013 ns. Routing, LVS, DRC with
+density, antennas, hold in every mode, slew, capacitance and fanout, clock
+slew, the port skews, IR drop, bench, coverage and mutants all pass.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run seventh-4 |
-| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run seventh-4 |
-| no window dropped at one window per 16 cycles | none dropped | open: with late synchronisers windows are dropped (run `metastable`, seed 2, first at record 1045) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run seventh-4 |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run eighth-4 |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run eighth-4 |
+| windows at one per 16 cycles | none dropped; sooner ones dropped and counted | none dropped with synchronisers on time (run `workload`); with late synchronisers 0 to 2 of 2,183 dropped and counted, each while both engines held a window (run `metastable`, seeds 1 to 9) | chip bench |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run eighth-4 |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, run fifth-0 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, run fifth-0 |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and eighth-4 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and eighth-4 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run seventh-4 |
-| chip setup, extracted, slow | at least 0 | -0.30 ns in copy B's histogram update (22 endpoints); host link outputs -0.045 ns (8 of 20); spi_miso in shift passes | sign-off, run seventh-4 |
-| chip hold, extracted | at least 0 | -0.106 ns at one shift path at fast; func and bist pass | sign-off, run seventh-4 |
-| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run seventh-4 |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk passes; core_clk in shift 1.33 ns at slow, passes at typical and fast; slew 777 ps at 11 pins | sign-off, run seventh-4 |
-| chip slew, capacitance, fanout | kit limits | 16 slew and 13 capacitance pins over at slow; fanout passes | sign-off, run seventh-4 |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run seventh-4 |
-| flat timing, final netlists | at least 0 | setup -0.469 ns (func, bist; copy B, as at the level), hold -0.149 ns (the shift path, as at the level); paths across the engines' edges +0.403 / +0.251 ns | `flat_timing.sh`, run seventh-4 |
-| core utilisation | 52% | 51.90% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run seventh-4 |
-| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run seventh-4 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and seventh-4 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | `signoff --only mutants`, survivors in `tb/README.rst` |
-| coverage, chip / engine | 90% lines and branches | chip: not measured, since the failing `metastable` run stops it; engine passes | `signoff --only coverage` |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run eighth-4 |
+| chip setup, extracted, slow | at least 0 | -0.0008 ns at one endpoint of copy B's histogram update; host link outputs -0.013 ns (3 of 20); spi_miso in shift +0.021 ns | sign-off, run eighth-4 |
+| chip hold, extracted | at least 0 | +0.064 ns, every mode | sign-off, run eighth-4 |
+| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run eighth-4 |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.13 ns at slow; slew 135 ps | sign-off, run eighth-4 |
+| chip slew, capacitance, fanout | kit limits | pass | sign-off, run eighth-4 |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run eighth-4 |
+| flat timing, final netlists | at least 0 | setup -0.215 ns in func and bist (the copy B endpoint that the level reads at -0.0008 ns) and -0.005 ns at spi_miso in shift (+0.021 ns at the level); hold passes in every mode; paths across the engines' edges +0.426 / +0.266 ns | `flat_timing.sh`, run eighth-4 |
+| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run eighth-4 |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run eighth-4 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and eighth-4 |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run eighth-4; survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine passes | sign-off, run eighth-4 |
 
-The chip figures come from the whole sign-off run on run seventh-4's sealed
-GDS (`runs/signoff.csv`), built with the flow of commit `adbb51f`; its stages
-up to placement are run seventh-2's, made with the same placement scripts and
-setting values on four threads, and its later stages ran on five threads
-(clock tree, global routing) and fourteen (detailed route, ECO). Run
-seventh-4 and the runs before it in this pass are described in
-`runs/seventh_pass.rst` and listed in `runs/runs.rst`. Bench, mutant and
-coverage figures come from the same sign-off run. The engine's figures come
-from run fifth-0 (`runs/fifth_pass.rst`). A clean `make signoff` has not been
-run.
+The figures come from run eighth-4, a clean `make signoff THREADS=8` on a
+fresh clone (`runs/eighth_pass.rst`): the engine and the chip built from
+synthesis to sealed GDS, sign-off run on each, and the project's checks. The clone
+was started at commit `56ea9e3` and took commit `9e7e5f7`, a change to the
+ECO script alone, while its chip was in detailed routing, so every stage it
+ran from the ECO on is `9e7e5f7`'s. Its chip sign-off failed only on two
+pending rows with nothing left under them; with them removed, sign-off ran
+again on the same build (`runs/signoff.csv`), which gives the chip's figures. The
+chip's databases up to the detailed route are byte for byte run seventh-4's.
+The engine's sign-off figures are unchanged from run fifth-0.
 
 ## Status
 
 Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
-with spare cells and the ECO stage, the engine's whole sign-off run, a
-portrait chip die within the specification's die area at 52% of its
-content, the chip's routing, LVS, DRC with density and antennas, equivalence
-and the RTL check at the engines' scan inputs, the chain order at the
-engines' exits, the hand-off views and the gate-level BIST, scan, workload
-and four-state runs on the final netlists (`runs/handoff/`).
+with spare cells and the ECO stage, one clean `make signoff` of both levels,
+the engine's whole sign-off run and its release run, a portrait chip die
+within the specification's die area at 52% of its content, and at the chip:
+routing, LVS, DRC with density, antennas, hold in every mode, slew,
+capacitance and fanout, clock slew and the port skews, IR drop, bench
+(the late-synchroniser run included), coverage, mutants, equivalence, the
+hand-off views and the gate-level BIST, scan, workload and four-state runs on
+the final netlists (`runs/handoff/`).
 
-Open: setup in copy B's histogram update, the host link window, one hold
-path in shift, clock slew in the host clock tree and core_clk's port skew in
-shift at the slow corner, slew and capacitance on nets into the template
-stack's channel, flat timing, the window drops under late synchronisers, and
-a clean `make signoff`. `signoff/pending` lists every open item with its
-figure.
+Open: setup at one endpoint of copy B's histogram update (0.8 ps) and at
+three host link outputs (0.013 ns), flat timing (the flat session reads the same copy B path 0.21 ns worse than the level, and spi_miso in shift at -0.005 ns), and so the chip's sign-off and
+release 1.0. `signoff/pending` lists every open item with its figure.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -105,14 +101,18 @@ RTL changes after freeze:
 | `273ecfa` | the baseline restorer's step in one carry-save layer and one adder, proved equal to the old step | the step loop missed by 0.27 ns after the clock tree and 1.69 ns at global routing in the floorplan trials (`runs/second_pass.rst`) |
 | `afe90f1` | the ADC FIFO holds eight pairs of words instead of four | in the chip bench run `metastable`, where every synchroniser may settle a cycle late, the FIFO lost words and `record_latency_cycles` read 47 to 48 (`tb/README.rst`) |
 | `afe90f1` | a simulation-only late-resolution model in `sync_2ff` and `reset_sync`, behind a define that only the chip bench sets | the same run; synthesis, equivalence and the netlist runs read the RTL without it |
+| `a18eca2` | `sync_2ff` and `reset_sync` include the model's package under the same define | the coverage run builds the RTL alone with the bench's define and stopped on the missing package; the synthesised netlist is unchanged byte for byte |
 
 ## Release
 
-Release 1.0 is not made. The release bars were run at the engine only:
-`signoff run --release` on run fifth-0 gave `SIGNOFF PASS fit_engine` (29
-checks passed). The chip's whole run on run seventh-4 is not signed off (see
-above and `signoff/pending`), so a release run of the chip would fail its
-bars, and release 1.0 waits for it.
+Release 1.0 is not made, because the chip is not signed off. The release
+bars were run on run eighth-4's build at both levels: `signoff run
+--release` gives `SIGNOFF PASS fit_engine` (29 checks passed) and
+`SIGNOFF FAIL chinook_acq (not signed off): 28 passed; failed: slack, clocks,
+electrical` for the chip, where clocks and electrical failed only on two
+pending rows that the run read before they were removed (`runs/eighth_pass.rst`). The pending rows that stand are those of
+`signoff/pending`: `chinook_acq:slack` (the two setup misses above),
+`host_link_window` and `flat_timing`.
 
 ## Layout of the repository
 

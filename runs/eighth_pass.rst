@@ -176,6 +176,7 @@ flat session gave each cell 1 to 3% more delay than the level's sign-off, which 
 explained, and the gap remains open.
 
 The release bars on the same build: ``signoff run --release`` gives ``SIGNOFF PASS fit_engine``
-(29 passed) and, for the chip, ``SIGNOFF FAIL chinook_acq (not signed off): 28 passed; failed:
-slack, clocks, electrical``. That run read the pending list before the two emptied rows were
-removed, so clocks and electrical failed on those rows alone; slack is the two setup misses.
+(29 passed) and, for the chip, ``SIGNOFF FAIL chinook_acq (not signed off): 30 passed; failed:
+slack``, on the two setup misses. A first release run of the chip read the pending list before
+the two emptied rows were removed and failed on those rows too (28 passed; failed: slack,
+clocks, electrical).

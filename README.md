@@ -108,9 +108,8 @@ RTL changes after freeze:
 Release 1.0 is not made, because the chip is not signed off. The release
 bars were run on run eighth-4's build at both levels: `signoff run
 --release` gives `SIGNOFF PASS fit_engine` (29 checks passed) and
-`SIGNOFF FAIL chinook_acq (not signed off): 28 passed; failed: slack, clocks,
-electrical` for the chip, where clocks and electrical failed only on two
-pending rows that the run read before they were removed (`runs/eighth_pass.rst`). The pending rows that stand are those of
+`SIGNOFF FAIL chinook_acq (not signed off): 30 passed; failed: slack` for the
+chip, on the two setup misses (`runs/eighth_pass.rst`). The pending rows that stand are those of
 `signoff/pending`: `chinook_acq:slack` (the two setup misses above),
 `host_link_window` and `flat_timing`.
 

@@ -35,9 +35,12 @@ ifeq ($(LEVEL),chinook_acq)
   LEVEL_VIEWS := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib \
     $(ENGINE_VIEWS)/fit_engine_typ.lib $(ENGINE_VIEWS)/fit_engine_cell_area.txt $(ENGINE_VIEWS)/fit_engine_scan.txt
   FLOORPLAN_SCRIPTS := $(FLOW)/chinook_acq/floorplan.tcl $(FLOW)/chinook_acq/pad_ring.tcl
+  # The chip's ECO times on the standard cells' Liberty that sign-off reads (flow/common.tcl).
+  ECO_LIBERTY ?= platform
 else
   LEVEL_VIEWS :=
   FLOORPLAN_SCRIPTS := $(FLOW)/fit_engine/floorplan.tcl
+  ECO_LIBERTY ?= kit
 endif
 
 export LEVEL BUILD THREADS RTL_FILES ENGINE_VIEWS
@@ -88,7 +91,7 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_pla
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS) $(ECO_LIBERTY)))
 $(eval $(call stamp,final,$(BUILD)/10_eco.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 
@@ -136,7 +139,7 @@ $(BUILD)/9_route.odb: $(BUILD)/route.hash
 
 # The ECO times the test modes in sessions of their own, started from its script.
 $(BUILD)/10_eco.odb: $(BUILD)/eco.hash
-	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
+	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" LIBERTY_SOURCE=$(ECO_LIBERTY) $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)

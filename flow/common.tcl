@@ -25,9 +25,20 @@ foreach lef $lef_files {
 }
 
 # Timing corners
-set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set corner_libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+# The standard cells' Liberty is the kit's (revision 0.1.4). Sign-off reads the copy that the
+# kit's OpenROAD platform carries (revision 0.1.3), whose tables differ: on run eighth-4's copy
+# B path the kit's revision reads 0.21 ns slower. A session started with LIBERTY_SOURCE=platform
+# (a level's ECO, see the Makefile) times on sign-off's copy.
+set cell_libs $kit/sg13g2_stdcell/lib
+if {[info exists ::env(LIBERTY_SOURCE)] && $::env(LIBERTY_SOURCE) ne "kit"} {
+    if {$::env(LIBERTY_SOURCE) ne "platform"} {
+        error "LIBERTY_SOURCE is $::env(LIBERTY_SOURCE), neither kit nor platform"
+    }
+    set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+}
+set corner_libs(slow) [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corner_libs(typ) [list $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib]
 if {$level eq "chinook_acq"} {
     lappend corner_libs(slow) $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
     lappend corner_libs(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib

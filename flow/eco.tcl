@@ -12,29 +12,32 @@ ignore_link_outputs
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# Both corners read one nominal extraction, where sign-off extracts the slow corner with
-# maximum and the fast one with minimum RC.
+# One nominal extraction, which each corner reads as sign-off does where the level sets
+# eco_rc_scale (corner_spef in eco_repairs.tcl); else both corners read it as it is.
 #
 # The extraction writes every net's wire again as connected paths and drops the router's
 # patches. The detailed router of this kit's OpenROAD misreads such paths: a turn on one layer
 # into a pin end with an extension becomes one diagonal segment (DRT-1010), and a path that
 # climbs and then falls through vias is put on the wrong layer. Each wire is therefore copied
 # as the router wrote it and put back once the extraction is written out.
-set stored_wires {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend stored_wires $net $copy
+proc extract_keeping_wires {spef} {
+    set stored_wires {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set copy [odb::dbWire_create $::block]
+        $copy append $wire
+        lappend stored_wires $net $copy
+    }
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $spef
+    write_corner_spefs $spef
+    foreach {net copy} $stored_wires {
+        $copy attach $net
+    }
 }
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach {net copy} $stored_wires {
-    $copy attach $net
-}
-unset stored_wires
+extract_keeping_wires $build/eco_before.spef
 
 # Test modes, each in a session of its own on the same extraction, while this one goes on:
 # hold at fast in every test mode, and the late registers at slow in the modes that bound a
@@ -70,9 +73,7 @@ proc wait_for_jobs {jobs} {
         }
     }
 }
-foreach corner $corners {
-    read_spef -corner $corner $build/eco_before.spef
-}
+read_corner_parasitics $build/eco_before.spef
 proc report_eco_timing {title mode} {
     set file [open $::reports/eco_slack.rpt $mode]
     puts $file "$title"
@@ -162,12 +163,10 @@ if {$routed_repairs} {
 # no default one, so a changed net would carry no wire at all. The global-route estimate can't
 # serve, because the routes rebuilt from the stored guides miss pins (RSZ-0074).
 estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/eco_before.spef
-}
-# Sign-off extracts the slow corner with the capacitance 1.12 times the nominal that this
-# stage reads, so a level may repair slew and capacitance with a margin (eco_electrical_margin,
-# in percent).
+read_corner_parasitics $build/eco_before.spef
+# Sign-off extracts the slow corner with the capacitance 1.12 times the nominal, so a level
+# that reads the nominal extraction may repair slew and capacitance with a margin
+# (eco_electrical_margin, in percent).
 if {$repair_electrical} {
     set margin [expr {[info exists eco_electrical_margin] ? $eco_electrical_margin : 0}]
     repair_design -slew_margin $margin -cap_margin $margin
@@ -182,59 +181,6 @@ if {!$routed_repairs} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
-# Legalization
-# Cells that the repairs left alone are held in place while the new and resized ones are
-# legalized, so that their nets keep the router's wires. Left free, legalization moved enough
-# of them on run sixth-4's chip to take the nets to reroute from 580 to 1,147.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to reroute
-# Every net on a cell that was resized, swapped, added or moved loses its wires, and the
-# router takes it again.
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [cell_state $inst]
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] eq $now} {
-        continue
-    } else {
-        incr changed
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-filler_placement $filler_cells
-global_connect
-check_supply_pins
 set end_iteration 64
 if {[info exists route_end_iterations]} {
     set end_iteration $route_end_iterations
@@ -282,34 +228,118 @@ proc eco_detailed_route {end_iteration} {
     }
     error "eco: the detailed route stopped with DRT-1231 four times"
 }
-eco_detailed_route $end_iteration
-check_antennas -report_file $reports/eco_antenna.rpt
 
-# Antennas left by the ECO route, repaired as after the first route
-set antenna_repair [expr {![info exists route_antenna_repair] || $route_antenna_repair}]
-set antenna_rounds [expr {[info exists route_antenna_rounds] ? $route_antenna_rounds : 1}]
-set antenna_end_iteration [expr {[info exists route_antenna_iterations] ? $route_antenna_iterations : $end_iteration}]
-for {set round 0} {$antenna_repair && $round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+# The changed cells placed and their nets routed again, in each pass of the ECO
+proc route_eco_changes {before} {
+    # Legalization
+    # Cells that the repairs left alone are held in place while the new and resized ones are
+    # legalized, so that their nets keep the router's wires. Left free, legalization moved enough
+    # of them on run sixth-4's chip to take the nets to reroute from 580 to 1,147.
+    set held {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
     detailed_placement
-    filler_placement $filler_cells
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Nets to reroute
+    # Every net on a cell that was resized, swapped, added or moved loses its wires, and the
+    # router takes it again.
+    set touched {}
+    set added 0
+    set changed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [cell_state $inst]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[dict get $before $name] eq $now} {
+            continue
+        } else {
+            incr changed
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::reports/congestion_eco.rpt
+
+    filler_placement $::filler_cells
     global_connect
-    eco_detailed_route $antenna_end_iteration
-    check_antennas -report_file $reports/eco_antenna.rpt
+    check_supply_pins
+    eco_detailed_route $::end_iteration
+    check_antennas -report_file $::reports/eco_antenna.rpt
+
+    # Antennas left by the ECO route, repaired as after the first route
+    set antenna_repair [expr {![info exists ::route_antenna_repair] || $::route_antenna_repair}]
+    set antenna_rounds [expr {[info exists ::route_antenna_rounds] ? $::route_antenna_rounds : 1}]
+    set antenna_end_iteration [expr {[info exists ::route_antenna_iterations] ? $::route_antenna_iterations : $::end_iteration}]
+    for {set round 0} {$antenna_repair && $round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+        remove_fillers
+        repair_antennas $::antenna_diode -iterations 1 -ratio_margin 30
+        detailed_placement
+        filler_placement $::filler_cells
+        global_connect
+        eco_detailed_route $antenna_end_iteration
+        check_antennas -report_file $::reports/eco_antenna.rpt
+    }
 }
+
+route_eco_changes $before
 
 set violations [detailed_route_num_drvs]
 puts "eco route violations: $violations"
 write_checkpoint $build/10_eco.odb
 
 # Extraction after the ECO
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build/eco_after.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/eco_after.spef
-}
+extract_keeping_wires $build/eco_after.spef
+read_corner_parasitics $build/eco_after.spef
 report_eco_timing "after the ECO" a
+
+# Passes on the routed result
+# The route moves the worst paths: in run ninth-2 setup stood at +0.030 ns on the extraction
+# before the route and -0.098 ns after it, at one endpoint of copy B's update. A level may
+# take further passes (eco_routed_passes) while setup lies below eco_routed_goal: clock buffers
+# and data path cells are sized on the new extraction as before, and only the nets of the cells
+# that change are routed again.
+set routed_passes [expr {[info exists eco_routed_passes] ? $eco_routed_passes : 0}]
+set routed_goal [expr {[info exists eco_routed_goal] ? $eco_routed_goal : 0.0}]
+for {set pass 1} {$routed_repairs && $pass <= $routed_passes && [worst_slack -max] < $routed_goal} {incr pass} {
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    global_route -start_incremental
+    set kept [size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8]
+    incr kept [size_data_path_cells $eco_setup_margin 6]
+    puts "eco pass $pass: $kept clock buffers and data path cells sized"
+    route_eco_changes $before
+    set violations [detailed_route_num_drvs]
+    puts "eco pass $pass route violations: $violations"
+    write_checkpoint $build/10_eco.odb
+    extract_keeping_wires $build/eco_after.spef
+    read_corner_parasitics $build/eco_after.spef
+    report_eco_timing "after routed pass $pass" a
+    if {$kept == 0} break
+}
 
 if {$violations > 0} {
     if {[info exists route_allow_violations] && $route_allow_violations} {

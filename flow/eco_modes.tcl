@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 load_checkpoint $build/9_route.odb
 set_propagated_clock [all_clocks]
 apply_dont_use
-read_spef $build/eco_before.spef
+read_spef [corner_spef $build/eco_before.spef $::env(CORNER)]
 
 # The ECO's own sizes by name, which the test modes see first
 apply_level_sizes
@@ -56,16 +56,24 @@ foreach item $arrivals {
     set sum [expr {$sum + [lindex $item 1]}]
 }
 set mean [expr {$sum / [llength $arrivals]}]
+# Registers within eco_skew_watch of the target are listed too, with a negative excess, so that
+# the ECO's later clock sizing keeps them from becoming the latest (run ninth-2: a copy B
+# register that was not listed came to 1.227 ns in shift after the clock sizing for setup).
+set watch [expr {[info exists eco_skew_watch] ? $eco_skew_watch : 0.0}]
 set channel [open $build/eco_late_$mode.txt w]
 set count 0
+set watched 0
 foreach item $arrivals {
     lassign $item name arrival
-    if {$arrival > $mean + $eco_skew_target} {
+    if {$arrival > $mean + $eco_skew_target - $watch} {
         puts $channel [format "%s %.4f" $name [expr {$arrival - $mean - $eco_skew_target}]]
-        incr count
+        incr watched
+        if {$arrival > $mean + $eco_skew_target} {
+            incr count
+        }
     }
 }
 close $channel
 set earliest [lindex [lsort -real -index 1 $arrivals] 0]
-puts [format "%s: %d of %d registers later than the mean of %.3f ns by more than %.2f ns, earliest %s at %.3f ns" \
-    $mode $count [llength $arrivals] $mean $eco_skew_target {*}$earliest]
+puts [format "%s: %d of %d registers later than the mean of %.3f ns by more than %.2f ns (%d listed), earliest %s at %.3f ns" \
+    $mode $count [llength $arrivals] $mean $eco_skew_target $watched {*}$earliest]

@@ -33,6 +33,60 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
 }
 
+# Parasitics of each corner
+# Sign-off times the slow corner on maximum and the fast one on minimum RC: the nominal
+# extraction with its capacitance scaled (its SPEF files carry C_UNIT 1.12 and 0.88 PF; the
+# flow's rules, about 11% from nominal, 'signoff help timing'). A level that sets
+# eco_rc_scale (corner and factor) reads a copy of the extraction for each corner with that
+# unit; without it every corner reads the nominal extraction.
+proc corner_spef {nominal corner} {
+    if {![info exists ::eco_rc_scale] || ![dict exists $::eco_rc_scale $corner]} {
+        return $nominal
+    }
+    set scaled [file rootname $nominal]_$corner.spef
+    if {![file exists $scaled]} {
+        error "no $scaled for the $corner corner"
+    }
+    return $scaled
+}
+
+# Writes the scaled copies of a new extraction
+proc write_corner_spefs {nominal} {
+    if {![info exists ::eco_rc_scale]} {
+        return
+    }
+    dict for {corner scale} $::eco_rc_scale {
+        set scaled [file rootname $nominal]_$corner.spef
+        set in [open $nominal]
+        set out [open $scaled.tmp w]
+        set found 0
+        for {set line 0} {$line < 40 && [gets $in text] >= 0} {incr line} {
+            if {[regexp {^\*C_UNIT 1 PF$} $text]} {
+                set text "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $out $text
+            if {$found} break
+        }
+        if {!$found} {
+            close $in
+            close $out
+            file delete $scaled.tmp
+            error "no '*C_UNIT 1 PF' line in the head of $nominal, so the $corner corner can't be scaled"
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        file rename -force $scaled.tmp $scaled
+    }
+}
+
+proc read_corner_parasitics {nominal} {
+    foreach corner $::corners {
+        read_spef -corner $corner [corner_spef $nominal $corner]
+    }
+}
+
 # Worst setup slack, the setup slack below the margin summed over endpoints, and worst hold.
 # The sum keeps a change that helps paths which already pass but lie within the margin.
 set ::eco_score_margin 0.0

@@ -185,17 +185,25 @@ set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 # (run sixth-4); both are handled in the stage.
 set eco_enabled 1
 set eco_repair_design 1
-# In run seventh-3 the ECO's repair on the nominal extraction left 28 slew and 20 capacitance
-# misses at sign-off's slow corner, whose capacitance is 1.12 times the nominal.
-set eco_electrical_margin 15
+# Each corner reads the extraction as sign-off does: capacitance 1.12 times the nominal at slow
+# and 0.88 at fast. On the nominal extraction, run eighth-4's ECO read copy B's worst path at
+# +0.037 ns after its route, where sign-off read -0.0008 ns; with the slow corner's capacitance
+# and sign-off's Liberty (ECO_LIBERTY in the Makefile) the same database reads as sign-off does
+# to the picosecond.
+set eco_rc_scale {slow 1.12 fast 0.88}
+# Margins inside the electrical limits, in percent. On the nominal extraction they had to
+# cover the slow corner's 12% (run seventh-3: 28 slew and 20 capacitance misses at sign-off;
+# eighth-1: capacitance 2 to 10% over on nets within their limit); they are now margins alone.
+set eco_electrical_margin 5
 set eco_setup_margin 0.2
-# Repairs on the extraction before the resizer's own (eco_repairs.tcl). Slew is judged 20%
-# inside its limit, as sign-off's slow extraction reads 1.12 times the nominal capacitance.
+# Repairs on the extraction before the resizer's own (eco_repairs.tcl)
 set eco_routed_repairs 1
-set eco_slew_margin 20
-# Capacitance misses at sign-off were 2 to 10% over on nets that read within their limit on
-# the nominal extraction (run eighth-1).
-set eco_cap_margin 12
+# Passes of clock buffer and data path sizing on the routed result, while setup lies below the
+# goal (in ns): the route took run ninth-2's copy B update from +0.030 to -0.098 ns.
+set eco_routed_passes 2
+set eco_routed_goal 0.02
+set eco_slew_margin 10
+set eco_cap_margin 5
 set eco_drive_buffer sg13g2_buf_8
 set eco_macro_buffer sg13g2_buf_4
 # Clock pins over 150 ps at typical read about 1.1 times that at slow (run seventh-4: 777 and
@@ -206,6 +214,7 @@ set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # core_clk's spread in shift must stay within 1.2 ns of the mean at every corner.
 set eco_skew_clock core_clk
 set eco_skew_target 1.0
+set eco_skew_watch 0.3
 # A delay cell gives about 0.25 ns at fast; it goes only where the functional setup slack
 # leaves 1 ns per cell.
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1

@@ -35,13 +35,16 @@ ifeq ($(LEVEL),chinook_acq)
   LEVEL_VIEWS := $(ENGINE_VIEWS)/fit_engine.lef $(ENGINE_VIEWS)/fit_engine_slow.lib $(ENGINE_VIEWS)/fit_engine_fast.lib \
     $(ENGINE_VIEWS)/fit_engine_typ.lib $(ENGINE_VIEWS)/fit_engine_cell_area.txt $(ENGINE_VIEWS)/fit_engine_scan.txt
   FLOORPLAN_SCRIPTS := $(FLOW)/chinook_acq/floorplan.tcl $(FLOW)/chinook_acq/pad_ring.tcl
-  # The chip's ECO times on the standard cells' Liberty that sign-off reads (flow/common.tcl).
-  ECO_LIBERTY ?= platform
 else
   LEVEL_VIEWS :=
   FLOORPLAN_SCRIPTS := $(FLOW)/fit_engine/floorplan.tcl
-  ECO_LIBERTY ?= kit
 endif
+# The ECO's standard-cell Liberty (flow/common.tcl): the kit's own revision, as every other stage,
+# or with ECO_LIBERTY=platform the copy that sign-off reads. Timed on sign-off's copy, the
+# chip's ECO came out worse at sign-off (run ninth-2: setup -0.098 ns and core_clk's spread in
+# shift over its limit) than on the kit's (ninth-1: -0.039 ns), whose tables read copy B's paths
+# about 0.2 ns slower and so leave that much margin.
+ECO_LIBERTY ?= kit
 
 export LEVEL BUILD THREADS RTL_FILES ENGINE_VIEWS
 export FLOW_DIR := $(FLOW)

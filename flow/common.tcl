@@ -28,7 +28,7 @@ foreach lef $lef_files {
 # The standard cells' Liberty is the kit's (revision 0.1.4). Sign-off reads the copy that the
 # kit's OpenROAD platform carries (revision 0.1.3), whose tables differ: on run eighth-4's copy
 # B path the kit's revision reads 0.21 ns slower. A session started with LIBERTY_SOURCE=platform
-# (a level's ECO, see the Makefile) times on sign-off's copy.
+# times on sign-off's copy (the ECO with ECO_LIBERTY=platform, see the Makefile).
 set cell_libs $kit/sg13g2_stdcell/lib
 if {[info exists ::env(LIBERTY_SOURCE)] && $::env(LIBERTY_SOURCE) ne "kit"} {
     if {$::env(LIBERTY_SOURCE) ne "platform"} {

@@ -60,6 +60,7 @@ if {$routed_repairs && [info exists ::env(SDC_TEST_MODES)]} {
             lappend mode_jobs [exec env SDC=$sdc MODE=$mode CORNER=$corner THREADS=2 openroad -no_init \
                 -no_splash -exit -threads 2 $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_$corner.log &]
         }
+        set mode_sdc($mode) $sdc
     }
 }
 # Tcl does not reap the sessions it starts, so one that has ended stays as a zombie.
@@ -319,18 +320,55 @@ report_eco_timing "after the ECO" a
 # take further passes (eco_routed_passes) while setup lies below eco_routed_goal: clock buffers
 # and data path cells are sized on the new extraction as before, and only the nets of the cells
 # that change are routed again.
+#
+# The clock sizing moves registers in the test modes too: in run ninth-2 a copy B register came
+# to 1.227 ns after core_clk's mean in shift (limit 1.2). Before each pass the shift session
+# lists the late registers again on the routed result, and a pass also runs while one of them
+# lies beyond the target; the late clocks are advanced first.
 set routed_passes [expr {[info exists eco_routed_passes] ? $eco_routed_passes : 0}]
 set routed_goal [expr {[info exists eco_routed_goal] ? $eco_routed_goal : 0.0}]
-for {set pass 1} {$routed_repairs && $pass <= $routed_passes && [worst_slack -max] < $routed_goal} {incr pass} {
+proc routed_late_registers {pass} {
+    set excess 0.0
+    foreach mode $::skew_modes {
+        set file $::build/eco_late_$mode.txt
+        file delete -force $file
+        catch {exec env SDC=$::mode_sdc($mode) MODE=$mode CORNER=slow THREADS=2 ECO_DB=$::build/10_eco.odb \
+            ECO_SPEF=$::build/eco_after.spef openroad -no_init -no_splash -exit -threads 2 \
+            $::env(FLOW_DIR)/eco_modes.tcl >& $::build/logs/10_eco_${mode}_slow_pass$pass.log}
+        if {![file exists $file]} {
+            error "the $mode session wrote no late registers, see $::build/logs/10_eco_${mode}_slow_pass$pass.log"
+        }
+        set channel [open $file]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line ne ""} {
+                set excess [tcl::mathfunc::max $excess [lindex $line 1]]
+            }
+        }
+        close $channel
+    }
+    puts [format "eco pass %d: late registers in the test modes by up to %.3f ns over the target" $pass $excess]
+    return $excess
+}
+set late_excess 0.0
+if {$routed_repairs && $routed_passes > 0} {
+    set late_excess [routed_late_registers 1]
+}
+for {set pass 1} {$routed_repairs && $pass <= $routed_passes
+        && ([worst_slack -max] < $routed_goal || $late_excess > 0)} {incr pass} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
     }
     global_route -start_incremental
-    set kept [size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8]
+    set kept 0
+    foreach mode $skew_modes {
+        incr kept [advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40]
+    }
+    incr kept [size_clock_buffers $eco_clock_sizes $eco_setup_margin $eco_clock_slew 8]
     incr kept [size_data_path_cells $eco_setup_margin 6]
     puts "eco pass $pass: $kept clock buffers and data path cells sized"
+    if {$kept == 0} break
     route_eco_changes $before
     set violations [detailed_route_num_drvs]
     puts "eco pass $pass route violations: $violations"
@@ -338,7 +376,9 @@ for {set pass 1} {$routed_repairs && $pass <= $routed_passes && [worst_slack -ma
     extract_keeping_wires $build/eco_after.spef
     read_corner_parasitics $build/eco_after.spef
     report_eco_timing "after routed pass $pass" a
-    if {$kept == 0} break
+    if {$pass < $routed_passes} {
+        set late_excess [routed_late_registers [expr {$pass + 1}]]
+    }
 }
 
 if {$violations > 0} {

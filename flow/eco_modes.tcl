@@ -5,10 +5,17 @@ source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/eco_repairs.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
-load_checkpoint $build/9_route.odb
+# The routed database and its extraction, or the ECO's own result in a routed pass (ECO_DB)
+set database $build/9_route.odb
+set extraction $build/eco_before.spef
+if {[info exists ::env(ECO_DB)]} {
+    set database $::env(ECO_DB)
+    set extraction $::env(ECO_SPEF)
+}
+load_checkpoint $database
 set_propagated_clock [all_clocks]
 apply_dont_use
-read_spef [corner_spef $build/eco_before.spef $::env(CORNER)]
+read_spef [corner_spef $extraction $::env(CORNER)]
 
 # The ECO's own sizes by name, which the test modes see first
 apply_level_sizes

@@ -188,8 +188,8 @@ set eco_repair_design 1
 # Each corner reads the extraction as sign-off does: capacitance 1.12 times the nominal at slow
 # and 0.88 at fast. On the nominal extraction, run eighth-4's ECO read copy B's worst path at
 # +0.037 ns after its route, where sign-off read -0.0008 ns; with the slow corner's capacitance
-# and sign-off's Liberty (ECO_LIBERTY in the Makefile) the same database reads as sign-off does
-# to the picosecond.
+# and sign-off's Liberty the same database reads as sign-off does to the picosecond (the ECO
+# itself keeps the kit's Liberty, see ECO_LIBERTY in the Makefile).
 set eco_rc_scale {slow 1.12 fast 0.88}
 # Margins inside the electrical limits, in percent. On the nominal extraction they had to
 # cover the slow corner's 12% (run seventh-3: 28 slew and 20 capacitance misses at sign-off;

@@ -198,10 +198,12 @@ set eco_electrical_margin 5
 set eco_setup_margin 0.2
 # Repairs on the extraction before the resizer's own (eco_repairs.tcl)
 set eco_routed_repairs 1
-# Passes of clock buffer and data path sizing on the routed result, while setup lies below the
-# goal (in ns): the route took run ninth-2's copy B update from +0.030 to -0.098 ns.
-set eco_routed_passes 2
-set eco_routed_goal 0.02
+# Passes of clock buffer and data path sizing on the routed result (eco_routed_passes) are
+# left off. The route took run ninth-2's copy B update from +0.030 to -0.098 ns, but on
+# ninth-2's result a pass gained on the extraction and lost it again once the changed nets
+# were routed (-0.099 to -0.102 ns), and on ninth-4 the first pass took setup from -0.230 to
+# -0.309 ns on the ECO's view and from -0.039 to -0.130 ns on sign-off's.
+set eco_routed_passes 0
 set eco_slew_margin 10
 set eco_cap_margin 5
 set eco_drive_buffer sg13g2_buf_8

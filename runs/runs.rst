@@ -56,6 +56,12 @@ eighth-3     chinook_acq    ECO        +0.047    0.000   -0.001   \-         0  
 eighth-4     fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      eighth_pass.rst
 eighth-4     chinook_acq    sign-off   -0.013    -0.023  +0.064   0          0      616,745      eighth_pass.rst
 eighth-5     chinook_acq    sign-off   -0.022    -0.022  +0.063   0          0      616,718      eighth_pass.rst
+ninth-1      chinook_acq    sign-off   -0.039    -0.039  +0.044   0          0      616,940      ninth_pass.rst
+ninth-2      chinook_acq    sign-off   -0.098    -0.098  +0.049   0          0      616,630      ninth_pass.rst
+ninth-3      chinook_acq    ECO        -0.102    -0.102  +0.033   \-         0      \-           ninth_pass.rst
+ninth-4      chinook_acq    ECO        -0.309    -1.389  +0.046   \-         0      \-           ninth_pass.rst
+ninth-5      fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      ninth_pass.rst
+ninth-5      chinook_acq    sign-off   -0.039    -0.053  +0.044   0          0      616,945      ninth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -98,3 +104,10 @@ seventh-4 up to the detailed route. Their sign-off rows are the whole run's own 
 the worst of the run with that check's TNS: eighth-4 at the host link outputs, the others in
 copy B; eighth-4's chip row is its second sign-off run, after two emptied pending rows were
 removed). eighth-3 is the ECO stage's own extraction after its route; it was not signed off.
+The ninth pass's runs ninth-1 to ninth-4 start from seventh-4's routed chip as the eighth pass's
+do. Their sign-off rows are the whole run's own figures, setup the worst inside the chip with
+that check's TNS; their area is sign-off's cell area. ninth-3 and ninth-4 are the ECO stage's own
+extraction after a routed pass (ninth-3 on sign-off's Liberty, ninth-4 on the kit's, whose
+figures read about 0.2 ns worse than sign-off's on copy B); neither was signed off. ninth-5
+is the pass's ``make signoff``, whose chip ECO and later stages were made again in its tree
+(``ninth_pass.rst``); its chip row gives setup TNS over both setup checks in func.

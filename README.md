@@ -11,72 +11,91 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run eighth-4: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in run eighth-4).*
+*Left: `chinook_acq` routed, run ninth-5: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4 and ninth-5).*
 
-The design is **not signed off**. A clean `make signoff` (run eighth-4, commit
-`9e7e5f7`) gives `SIGNOFF PASS fit_engine`, also as `--release`. `chinook_acq`
+The design is **not signed off**. Run ninth-5 (`make signoff` on a fresh
+clone, its chip's ECO and the stages after it made again at commit `5a261d5`;
+see below) gives `SIGNOFF PASS fit_engine`, also as `--release`. `chinook_acq`
 is routed to sealed GDS on its portrait die of 2,802 x 2,922 um (8.19 mm2,
 within the specification's 8.33 mm2). Its sign-off on that build ends
-`SIGNOFF OPEN chinook_acq (not signed off): 29 passed; open: slack`. Two
-setup checks are left, both at the slow corner and both on the pending list: one endpoint of copy B's histogram update misses by
-0.8 ps, and three host link outputs by 0.013 ns. Routing, LVS, DRC with
-density, antennas, hold in every mode, slew, capacitance and fanout, clock
-slew, the port skews, IR drop, bench, coverage and mutants all pass.
+`SIGNOFF OPEN chinook_acq (not signed off)` with only slack open. Two
+setup checks are left, both at the slow corner and both on the pending list:
+one endpoint of copy B's histogram update misses by 0.039 ns, and three host
+link outputs by 0.005 ns. Routing, LVS, DRC with density, antennas, hold in
+every mode, slew, capacitance and fanout, clock slew, the port skews, IR drop,
+bench, coverage and mutants all pass.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run eighth-4 |
-| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run eighth-4 |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run ninth-5 |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run ninth-5 |
 | windows at one per 16 cycles | none dropped; sooner ones dropped and counted | none dropped with synchronisers on time (run `workload`); with late synchronisers 0 to 2 of 2,183 dropped and counted, each while both engines held a window (run `metastable`, seeds 1 to 9) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run eighth-4 |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run ninth-5 |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and eighth-4 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and eighth-4 |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and ninth-5 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and ninth-5 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run eighth-4 |
-| chip setup, extracted, slow | at least 0 | -0.0008 ns at one endpoint of copy B's histogram update; host link outputs -0.013 ns (3 of 20); spi_miso in shift +0.021 ns | sign-off, run eighth-4 |
-| chip hold, extracted | at least 0 | +0.064 ns, every mode | sign-off, run eighth-4 |
-| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run eighth-4 |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.13 ns at slow; slew 135 ps | sign-off, run eighth-4 |
-| chip slew, capacitance, fanout | kit limits | pass | sign-off, run eighth-4 |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run eighth-4 |
-| flat timing, final netlists | at least 0 | setup -0.215 ns in func and bist (the copy B endpoint that the level reads at -0.0008 ns) and -0.005 ns at spi_miso in shift (+0.021 ns at the level); hold passes in every mode; paths across the engines' edges +0.426 / +0.266 ns | `flat_timing.sh`, run eighth-4 |
-| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run eighth-4 |
-| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run eighth-4 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and eighth-4 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run eighth-4; survivors in `tb/README.rst` |
-| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine passes | sign-off, run eighth-4 |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run ninth-5 |
+| chip setup, extracted, slow | at least 0 | -0.039 ns at one endpoint of copy B's histogram update; host link outputs -0.005 ns (3 of 20); spi_miso in shift +0.030 ns | sign-off, run ninth-5 |
+| chip hold, extracted | at least 0 | +0.044 ns, every mode | sign-off, run ninth-5 |
+| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run ninth-5 |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1999 ns at slow (a copy B register on the late side); slew 135 ps | sign-off, run ninth-5 |
+| chip slew, capacitance, fanout | kit limits | pass | sign-off, run ninth-5 |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run ninth-5 |
+| flat timing, final netlists | at least 0 | setup -0.039 ns in func and bist (the level's copy B endpoint and host link outputs, TNS -0.053 ns, as at the level); spi_miso in shift +0.030 ns; hold passes in every mode (+0.044 ns); paths across the engines' edges +0.463 / +0.216 ns. On the kit's own cell Liberty (`--liberty kit`): -0.230 ns at func, slow | `flat_timing.sh`, run ninth-5 |
+| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run ninth-5 |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run ninth-5 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and ninth-5 |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run ninth-5; survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | sign-off, run ninth-5 |
 
-The figures come from run eighth-4, a clean `make signoff THREADS=8` on a
-fresh clone (`runs/eighth_pass.rst`): the engine and the chip built from
-synthesis to sealed GDS, sign-off run on each, and the project's checks. The clone
-was started at commit `56ea9e3` and took commit `9e7e5f7`, a change to the
-ECO script alone, while its chip was in detailed routing, so every stage it
-ran from the ECO on is `9e7e5f7`'s. Its chip sign-off failed only on two
-pending rows with nothing left under them; with them removed, sign-off ran
-again on the same build (`runs/signoff.csv`), which gives the chip's figures. The
-chip's databases up to the detailed route are byte for byte run seventh-4's.
-The engine's sign-off figures are unchanged from run fifth-0.
+The figures come from run ninth-5 (`runs/ninth_pass.rst`). It began as
+`make signoff THREADS=8` on a fresh clone of commit `cf69818`. Commits
+`4395084` and `5a261d5` (the ECO's Liberty back to the kit's, routed passes
+off, comments) were pulled into the clone while its chip was in global
+routing, but the running `make` had already read `cf69818`'s Makefile, so
+its chip ECO ran on the platform's Liberty, as trial ninth-2 had. That run
+was stopped. In the same tree, at `5a261d5`, the chip's ECO and the stages
+after it were made again (`make eco gds` with the routed stages given as
+old), and the remaining steps of `make signoff` ran: sign-off of each level
+and the project's checks. The engine's databases in that tree were made
+twice (at `cf69818`, and again at `5a261d5` for the changed comments in the
+flow's common script) and came out byte for byte the same both times and the
+same as eighth-4's, and the chip's databases up to the detailed route are
+byte for byte run seventh-4's. The chip's ECO database is byte for byte trial
+ninth-1's, made at six threads. A single uninterrupted `make signoff` at
+`5a261d5` has not been run.
 
 ## Status
 
 Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
-with spare cells and the ECO stage, one clean `make signoff` of both levels,
-the engine's whole sign-off run and its release run, a portrait chip die
-within the specification's die area at 52% of its content, and at the chip:
-routing, LVS, DRC with density, antennas, hold in every mode, slew,
-capacitance and fanout, clock slew and the port skews, IR drop, bench
-(the late-synchroniser run included), coverage, mutants, equivalence, the
-hand-off views and the gate-level BIST, scan, workload and four-state runs on
-the final netlists (`runs/handoff/`).
+with spare cells and the ECO stage, the engine's whole sign-off run and its
+release run, a portrait chip die within the specification's die area at 52%
+of its content, and at the chip: routing, LVS, DRC with density, antennas,
+hold in every mode, slew, capacitance and fanout, clock slew and the port
+skews, IR drop, bench (the late-synchroniser run included), coverage,
+mutants, equivalence, the hand-off views (built by `make handoff-views` on
+run eighth-4's build, not yet on ninth-5's) and the gate-level BIST, scan,
+workload and four-state runs on the final netlists (`runs/handoff/`). The
+flat timing check's gap to the level is explained (the Liberty revision,
+below) and gone.
 
-Open: setup at one endpoint of copy B's histogram update (0.8 ps) and at
-three host link outputs (0.013 ns), flat timing (the flat session reads the same copy B path 0.21 ns worse than the level, and spi_miso in shift at -0.005 ns), and so the chip's sign-off and
-release 1.0. `signoff/pending` lists every open item with its figure.
+Open: setup at one endpoint of copy B's histogram update (0.039 ns) and at
+three host link outputs (0.005 ns), flat timing, which now reads the same two
+misses as the level, and so the chip's sign-off and release 1.0.
+`signoff/pending` lists every open item with its figure.
+
+The flow, from synthesis to the ECO, times the standard cells on the kit's
+own Liberty (revision 0.1.4); sign-off reads the copy that the kit's
+OpenROAD platform carries (revision 0.1.3), whose tables read copy B's
+paths about 0.2 ns faster. Sign-off also extracts the slow corner with 1.12
+times the nominal capacitance. The ECO now reads each corner's extraction
+as sign-off does and keeps the kit's Liberty, whose pessimism on copy B
+stands as margin (`runs/ninth_pass.rst`).
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -106,10 +125,11 @@ RTL changes after freeze:
 ## Release
 
 Release 1.0 is not made, because the chip is not signed off. The release
-bars were run on run eighth-4's build at both levels: `signoff run
+bars were run on run ninth-5's build at both levels: `signoff run
 --release` gives `SIGNOFF PASS fit_engine` (29 checks passed) and
 `SIGNOFF FAIL chinook_acq (not signed off): 30 passed; failed: slack` for the
-chip, on the two setup misses (`runs/eighth_pass.rst`). The pending rows that stand are those of
+chip, on the two setup misses
+(`runs/ninth_pass.rst`). The pending rows that stand are those of
 `signoff/pending`: `chinook_acq:slack` (the two setup misses above),
 `host_link_window` and `flat_timing`.
 
@@ -133,7 +153,9 @@ The tools the project needs are installed on the build machine: `signoff`
 (the sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 `$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`, whose
-stream-out script and KLayout technology the GDS stage uses where they lie.
+stream-out script and KLayout technology the GDS stage uses where they lie,
+and whose copy of the standard cells' Liberty sign-off and the flat timing
+check read.
 
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine
     make views LEVEL=fit_engine      # its LEF and Liberty for each corner, one session each

@@ -381,6 +381,34 @@ for {set pass 1} {$routed_repairs && $pass <= $routed_passes
     }
 }
 
+# Last changes
+# The changes that a level names from its own timing of the routed result (eco_bypass_buffers,
+# eco_pin_buffers in eco_repairs.tcl) are made last, so that the repairs above and their route
+# stay as they were, and only the nets on the changed cells are routed again.
+set bypass_buffers [expr {[info exists eco_bypass_buffers] ? $eco_bypass_buffers : {}}]
+set pin_buffers [expr {[info exists eco_pin_buffers] ? $eco_pin_buffers : {}}]
+if {[llength $bypass_buffers] > 0 || [llength $pin_buffers] > 0} {
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    global_route -start_incremental
+    foreach name $bypass_buffers {
+        bypass_buffer $name
+    }
+    foreach {pin cell name} $pin_buffers {
+        buffer_pin $pin $cell $name
+    }
+    route_eco_changes $before
+    set violations [detailed_route_num_drvs]
+    puts "eco last changes route violations: $violations"
+    write_checkpoint $build/10_eco.odb
+    extract_keeping_wires $build/eco_after.spef
+    read_corner_parasitics $build/eco_after.spef
+    report_eco_timing "after the last changes" a
+}
+
 if {$violations > 0} {
     if {[info exists route_allow_violations] && $route_allow_violations} {
         puts "the ECO route left $violations violations, see $reports/eco_drc.rpt; the level allows it"

@@ -698,3 +698,76 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
     }
     return $changed
 }
+
+# Last changes on the routed result
+# A level may name changes that its own timing of the routed result found (eco_bypass_buffers,
+# eco_pin_buffers); each stops the ECO if its cell or pin is not there.
+#
+# A named buffer is taken out: its loads move to its input net, and the buffer and its output
+# net go.
+proc bypass_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to take out"
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        error "eco: $name ([[$inst getMaster] getName]) is not a connected buffer"
+    }
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {[llength [$out_net getBTerms]] > 0 || [$out_net isDoNotTouch] || [$in_net isDoNotTouch]} {
+        error "eco: $name drives a port or sits on a net held as built"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    puts "eco: $name taken out, [llength $loads] loads moved to [$in_net getName]"
+}
+
+# A named pin is moved behind a new buffer of the named cell, placed at the pin's cell. A net
+# held as built is released for the change and held again.
+proc buffer_pin {pin cell name} {
+    set block [ord::get_db_block]
+    set split [string last / $pin]
+    set owner [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $owner]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no cell $owner for a buffer in front of $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set master [[ord::get_db] findMaster $cell]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $master eq "NULL" || [$block findInst $name] ne "NULL"} {
+        error "eco: can't put $cell $name in front of $pin"
+    }
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm X] connect $buffered
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch $held
+    $buffered setDoNotTouch $held
+    puts "eco: $pin behind $name ($cell) on [$net getName]"
+}

@@ -231,3 +231,20 @@ set eco_cell_sizes {host_link_select_leaf_2 sg13g2_buf_16}
 # spi_miso 0.30 ns inside its strobe. Their tap becomes a delay cell, of about 0.2 ns more at
 # slow. In func and bist the mux takes spi_sclk, and the tap times nothing.
 set eco_driver_sizes {u_clock_reset.u_spi_clock_mux.u_cell/A1 sg13g2_dlygate4sd2_1}
+# Last changes on the routed result, from a timing of run ninth-5's final database on
+# sign-off's inputs (the platform's standard-cell Liberty and the per-corner extraction):
+# - Copy B's update selects reach u3_data[0] through a tree whose last branches end in a chain
+#   of one or two buffers, each driving only the next cell at 8 to 10 fF. At slow each cost
+#   about 0.11 ns on paths that missed by up to 0.039 ns; place15160 (buf_2 on 5 fF in front of
+#   the D input of u3_data[0][0]) cost 0.24 ns. With the six taken out the worst copy B
+#   endpoint came to +0.077 ns on that timing, and no hold path of any mode came within the
+#   worst dozen.
+# - The host link missed its window by 0.005 ns at slow (out_data[12], data rising against
+#   out_clk falling) with 0.143 ns of hold margin (out_data[8], falling against rising): the
+#   output pad is 0.67 ns slower rising than falling, which both checks meet from opposite
+#   sides. A small buffer in front of out_clk's own edge mux select moves out_clk later than
+#   every data bit by about 0.1 ns: +0.086 ns setup and +0.038 ns hold at slow, +0.20 and
+#   +0.20 ns at typical, +0.30 and +0.31 ns at fast. A smaller out_clk test mux instead came
+#   to +0.012 and +0.007 ns at slow, since its slower edge widens the pad's asymmetry.
+set eco_bypass_buffers {rebuffer23693 rebuffer23686 rebuffer23691 rebuffer23689 rebuffer23688 place15160}
+set eco_pin_buffers {{u_out_ddr.g_pad[18].u_edge_mux.u_cell/S} sg13g2_buf_1 out_clk_select_delay}

@@ -223,13 +223,14 @@ from the chip's sign-off run that the README names.
        the final GDS.
      - Sign-off DRC.
 
-Results of the covering runs on the routed chip of run ninth-5 (``make signoff`` with the chip's
-ECO and later stages made again in its tree, its sign-off and the project's checks on its final
-databases, ``runs/ninth_pass.rst``), row by row:
+Results of the covering runs on the routed chip of run tenth-2 (``make signoff`` on a fresh
+clone, its sign-off and the project's checks on its final databases, ``runs/tenth_pass.rst``),
+row by row:
 
-- Copy B's read data: setup in func at the slow corner misses by 0.039 ns at one endpoint of
-  copy B's histogram update (``u_copy_b.w1_data[0][1]`` to ``u_copy_b.u3_data[0][20]``, an
-  adder chain inside the copy); the host link outputs miss by 0.005 ns at 3 of 20.
+- Copy B's read data: setup in func at the slow corner passes by 0.064 ns at copy B's worst
+  update endpoint (``u_copy_b.w1_data[0][1]`` to ``u_copy_b.u3_data[0][20]``, an adder chain
+  inside the copy), after the ECO's last changes took out six single-load buffers at the ends
+  of its select tree; the host link outputs pass by 0.091 ns.
 - Content and corridors: the floorplan stage held the corridors at 95 um; ``die_area_um2``
   (8.19 mm2) and ``die_portrait_um`` (120 um) pass.
 - Portrait die: ``die_portrait_um`` passes, and the floorplan check in CI passes.
@@ -238,7 +239,7 @@ databases, ``runs/ninth_pass.rst``), row by row:
   the template macros' pins, each with a buffer beside it where the route goes round a macro.
 - Passage counts and band gaps: global routing ended without overflow, and the detailed route,
   LVS, DRC and antennas are clean.
-- core_clk's path: port skew of core_clk in shift is 1.1999 ns at slow against 1.2 ns; hold passes
+- core_clk's path: port skew of core_clk in shift is 1.1998 ns at slow against 1.2 ns; hold passes
   in every mode; adc_clk's port skew passes (0.35 ns).
 - IR drop: 0.72% at the chip and 0.054% in the engine, both pass.
 - ADC window: setup and hold pass on every path from the ADC inputs in func. Simultaneous

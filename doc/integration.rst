@@ -136,18 +136,19 @@ Pad types and board loads
 
 Every input uses sg13g2_IOPadIn. The 19 east outputs use sg13g2_IOPadOut30mA, each with its
 flop pair and mux at the pad. Into 10 pF this pad takes about 4.1 ns rising and 3.9 ns falling
-at the slow corner, and ``out_clk`` takes the same path as its data. The ±1.0 ns alignment is
-not met yet. Sign-off read -0.005 ns at the slow corner in run ninth-5 (3 of 20 outputs,
-``out_data[12]`` worst; -0.045 ns in run seventh-4), where a rising word meets a falling
-``out_clk``: the pads' rise and fall delays differ by about 0.7 ns, and the 5% OCV acts on the
-whole clock path, since the timer gives no credit for a path where the clock is data. Hold
-at the link passes with 0.14 ns at slow. The board traces of ``out_clk`` and the other east
-outputs should be matched in length so that the alignment holds at the FPGA too. ``irq`` uses
+at the slow corner, and ``out_clk`` takes the same path as its data, with one buffer more in
+front of its edge mux select. The ±1.0 ns alignment is met with +0.091 ns of setup and +0.025 ns
+of hold at the slow corner in run tenth-2 (+0.21 and +0.19 ns at typical, +0.31 and +0.30 ns at
+fast). Both checks meet the same asymmetry from opposite sides: the pads' rise and fall delays
+differ by about 0.7 ns, and the 5% OCV acts on the whole clock path, since the timer gives no
+credit for a path where the clock is data. The buffer moves ``out_clk`` about 0.1 ns later than
+its data, from -0.005 ns of setup and +0.143 ns of hold in run ninth-5. The board traces of
+``out_clk`` and the other east outputs should be matched in length so that the alignment holds at the FPGA too. ``irq`` uses
 sg13g2_IOPadOut16mA, whose delay tables reach 15 pF, so a 10 pF load lies well inside them.
 ``spi_miso`` uses the 30 mA pad, because in scan shift it leaves on the falling core_clk edge
 and the 16 mA pad's 5.2 ns into 10 pF missed the tester's strobe by 0.8 ns. In shift the SPI's
 registers take core_clk through a delay cell, which keeps their clock within core_clk's spread,
-and spi_miso then meets the strobe by 0.030 ns at slow (run ninth-5), so the tester's strobe
+and spi_miso then meets the strobe by 0.030 ns at slow (run tenth-2), so the tester's strobe
 must not come earlier than the interface specification gives. The 4 mA pad's
 tables end at 10 pF, where its edges already take 14 ns.
 
@@ -265,7 +266,7 @@ fit_engine (each)       35       210    70
 chinook_acq             45       270    130
 ======================= ======== ====== ==========
 
-The figures come from the final engine (runs fifth-0, eighth-4 and ninth-5) and the chip's final database in runs eighth-4 and ninth-5,
+The figures come from the final engine (runs fifth-0, eighth-4, ninth-5 and tenth-2) and the chip's final database in runs eighth-4, ninth-5 and tenth-2,
 where the spare flops that moved to clock tree leaves have tie cells of their own. The spares
 take 4,636 um2 in each engine and about 6,300 um2 at the chip, and they are counted in
 utilisation.
@@ -282,7 +283,7 @@ across the die (run fifth-2). A spare flop further than 100 um from that leaf mo
 with a tie cell of its own (``spare_C_5_tie`` on the net ``spare_C_5_low``), since its wire
 would load the leaf: left in place, spare flops up to 1,100 um away slowed leaves of the record
 FIFO's clock gates by up to 1.7 ns (run fifth-6). At the chip, 40 of the 45 spare flops
-therefore sit beside clock tree leaves and not in their clusters (runs seventh-4, eighth-4 and ninth-5). They are not
+therefore sit beside clock tree leaves and not in their clusters (runs seventh-4 to tenth-2). They are not
 marked dont_touch, since the clock tree builder stops on a dont_touch flop (ODB-0370).
 
 A metal-only change takes the nearest spare of the right kind to the logic that it mends. The
@@ -319,22 +320,22 @@ pin map ``LEVEL_pins.csv``                                           pad, side, 
 Open items
 ----------
 
-The chip is not signed off, and release 1.0 is not made. What integration must know, from run
-ninth-5 and ``signoff/pending``:
+Both levels pass sign-off and release 1.0 is made, with nothing on the pending list. What
+integration must know, from run tenth-2:
 
 ============================ ===============================================================
 item                         state
 ============================ ===============================================================
-host link alignment          3 of 20 east outputs miss the ±1.0 ns window by 0.005 ns at slow
-copy B's histogram update    one endpoint misses setup by 0.039 ns at slow, at 117.5 MHz
+host link alignment          met with +0.091 ns of setup and +0.025 ns of hold at slow
+copy B's histogram update    meets setup by 0.064 ns at slow, at 117.5 MHz
 spi_miso in shift            meets the tester's strobe by 0.030 ns at slow
-core_clk's spread in shift   1.1999 ns against the limit of 1.2 ns at slow, at a copy B
+core_clk's spread in shift   1.1998 ns against the limit of 1.2 ns at slow, at a copy B
                              register on the late side
-flat timing                  reads the same two setup misses as the levels' sign-off
 standard-cell Liberty        sign-off and these figures use the copy of the kit's Liberty
                              that its OpenROAD platform carries (revision 0.1.3); on the
-                             kit's own revision 0.1.4 copy B's paths read about 0.2 ns
-                             slower (flat timing with ``--liberty kit``, run ninth-5)
+                             kit's own revision 0.1.4 copy B's update misses setup by
+                             0.129 ns at slow (flat timing with ``--liberty kit``, trial
+                             tenth-1, whose chip databases are tenth-2's byte for byte)
 window drops                 with late synchronisers, 0 to 2 of 2,183 windows of the rated
                              train are dropped and counted (bench run ``metastable``)
 ============================ ===============================================================

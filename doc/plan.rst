@@ -423,7 +423,7 @@ pins, with VDDARRAY! on VDD. ``fit_engine`` has its own grid with supply pins on
 which the chip's TopMetal2 straps join. The static drop limit of 3% per rail is divided
 between the levels because their drops add. The chip grid gets 2.0% (24 mV at 1.2 V) and the
 engine 1.0% (12 mV). Strap widths and pitches are sized by the IR check on the sustained
-workload. Measured at sign-off, the chip's own drop is 0.72% (8.7 mV, runs seventh-4 and eighth-4) and the engine's 0.054% (run fifth-0), so the two
+workload. Measured at sign-off, the chip's own drop is 0.72% (8.7 mV, runs seventh-4, eighth-4 and tenth-2) and the engine's 0.054% (run fifth-0), so the two
 together stay well inside the 3% limit.
 
 Signal routing

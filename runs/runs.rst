@@ -62,6 +62,9 @@ ninth-3      chinook_acq    ECO        -0.102    -0.102  +0.033   \-         0  
 ninth-4      chinook_acq    ECO        -0.309    -1.389  +0.046   \-         0      \-           ninth_pass.rst
 ninth-5      fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      ninth_pass.rst
 ninth-5      chinook_acq    sign-off   -0.039    -0.053  +0.044   0          0      616,945      ninth_pass.rst
+tenth-1      chinook_acq    sign-off   +0.030    0.000   +0.025   0          0      616,793      tenth_pass.rst
+tenth-2      fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      tenth_pass.rst
+tenth-2      chinook_acq    sign-off   +0.030    0.000   +0.025   0          0      616,793      tenth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -111,3 +114,9 @@ extraction after a routed pass (ninth-3 on sign-off's Liberty, ninth-4 on the ki
 figures read about 0.2 ns worse than sign-off's on copy B); neither was signed off. ninth-5
 is the pass's ``make signoff``, whose chip ECO and later stages were made again in its tree
 (``ninth_pass.rst``); its chip row gives setup TNS over both setup checks in func.
+The tenth pass's trial tenth-1 starts from seventh-4's routed chip and runs the ECO stage, with
+its last changes, and the stages after it; tenth-2 is the pass's ``make signoff`` on a fresh
+clone, in one run, whose chip came out byte for byte as tenth-1's. Their chip rows are the whole
+run's own figures: setup at spi_miso in shift, hold at the host link outputs at the slow corner
+(+0.044 ns at fast, in shift). tenth-1's sign-off failed only on a pending row with nothing left
+under it, which was then removed; tenth-2's passed (``tenth_pass.rst``).

@@ -89,3 +89,44 @@ settings; the engine is ninth-5's, with its sign-off record.
 
 The ECO's own view still reads -0.129 ns, about 0.19 ns below sign-off, which is the kit's
 Liberty revision 0.1.4 against sign-off's 0.1.3 (``runs/ninth_pass.rst``).
+
+Run tenth-2
+-----------
+
+``make signoff THREADS=12`` on a fresh clone of commit ``3355148`` (the last changes, and the
+pending list emptied), from an empty build folder, in one run from 00:01 to 02:38 UTC on 26 December (the chip's layout 92 minutes, its sign-off
+28).
+
+* The engine's databases came out byte for byte those of runs eighth-4 and ninth-5, the chip's
+  up to the detailed route byte for byte ninth-5's, and the chip's ECO and final databases byte
+  for byte trial tenth-1's, made at six threads. The ECO stage's report is tenth-1's: -0.230 ns
+  after its route and -0.129 ns after the last changes on its own view, hold +0.045 ns.
+* ``SIGNOFF PASS fit_engine: 28 passed``, with setup +0.469 ns and hold +0.090 ns, as before.
+* ``SIGNOFF PASS chinook_acq: 30 passed``, with tenth-1's figures: setup +0.0301 ns (spi_miso in
+  shift at slow), copy B +0.0637 ns, the link outputs +0.0908 ns; hold +0.0246 ns (the link at
+  slow), +0.0444 ns in shift at fast; core_clk's spread in shift 1.1998 ns against 1.2; IR drop
+  0.72% / 0.64%; power 57.39 mW; cell area 616,793 um2. The figures are in ``runs/signoff.csv``.
+* The project's checks all pass on the final databases: flat timing in all six sessions (setup
+  +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 ns in func and bist, +0.044 ns in
+  shift; across the engines' edges +0.463 ns setup and +0.216 ns hold), utilisation 51.95%, the
+  scan chains (860 to 878 flops, 2.1%) and their shift and capture on the final netlists, the
+  routed layers, memory BIST (10,244 cycles, a fault flagged on each of the ten macros), the
+  sustained workload (interval 16.00, latency 42) and the four-state power-up, and every
+  self-test. The gate-level summaries in ``runs/handoff/`` are this run's.
+
+Release run
+-----------
+
+The release bars ran on tenth-2's build, each with its own output folder and without
+``--record``: ``signoff run signoff/fit_engine.toml --release`` gave ``SIGNOFF PASS fit_engine:
+29 passed``, and ``signoff run signoff/chinook_acq.toml --release`` gave ``SIGNOFF PASS
+chinook_acq: 31 passed``, with the same figures as the run's own sign-off. The chip's release run
+started while tenth-2's project checks were still running; it read only the final databases and
+the engine's sign-off record, which were complete by then. ``make handoff-views`` then wrote both
+levels' views from the same build (GDS, netlists, SPEF of each corner, the SDC of every mode, the
+engine's LEF and Liberty, and the pin maps); they are not committed.
+
+Left as they are: core_clk's spread in shift (1.1998 ns against 1.2 ns) and the link's hold at
+slow (+0.025 ns) are the thinnest margins; the ECO's own view still reads copy B at -0.129 ns on
+the kit's Liberty revision 0.1.4.
+

@@ -11,91 +11,94 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run ninth-5: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4 and ninth-5).*
+*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5 and tenth-2).*
 
-The design is **not signed off**. Run ninth-5 (`make signoff` on a fresh
-clone, its chip's ECO and the stages after it made again at commit `5a261d5`;
-see below) gives `SIGNOFF PASS fit_engine`, also as `--release`. `chinook_acq`
-is routed to sealed GDS on its portrait die of 2,802 x 2,922 um (8.19 mm2,
-within the specification's 8.33 mm2). Its sign-off on that build ends
-`SIGNOFF OPEN chinook_acq (not signed off)` with only slack open. Two
-setup checks are left, both at the slow corner and both on the pending list:
-one endpoint of copy B's histogram update misses by 0.039 ns, and three host
-link outputs by 0.005 ns. Routing, LVS, DRC with density, antennas, hold in
-every mode, slew, capacitance and fanout, clock slew, the port skews, IR drop,
-bench, coverage and mutants all pass.
+The design is **signed off** at both levels and released as 1.0. Run
+tenth-2, `make signoff THREADS=12` on a fresh clone of commit `3355148`,
+gives `SIGNOFF PASS fit_engine` and `SIGNOFF PASS chinook_acq`, and
+`signoff run --release` on its build passes at both levels (Release, below).
+`chinook_acq` is routed to sealed GDS on its portrait die of 2,802 x 2,922
+um (8.19 mm2, within the specification's 8.33 mm2). Setup, hold, routing,
+LVS, DRC with density, antennas, slew, capacitance and fanout, clock slew,
+the port skews, IR drop, bench, coverage and mutants all pass, and the
+pending list is empty. Two margins are thin: core_clk's spread in scan shift
+is 1.1998 ns against its limit of 1.2 ns, and the host link's hold is
++0.025 ns at slow. Sign-off reads the standard cells from the copy of the
+kit's Liberty that the kit's OpenROAD platform carries (revision 0.1.3); on
+the kit's own revision 0.1.4 copy B's update misses setup by 0.129 ns
+(Status, below).
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run ninth-5 |
-| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run ninth-5 |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run tenth-2 |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run tenth-2 |
 | windows at one per 16 cycles | none dropped; sooner ones dropped and counted | none dropped with synchronisers on time (run `workload`); with late synchronisers 0 to 2 of 2,183 dropped and counted, each while both engines held a window (run `metastable`, seeds 1 to 9) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run ninth-5 |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run tenth-2 |
 | fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and ninth-5 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and ninth-5 |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and tenth-2 |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and tenth-2 |
 | `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run ninth-5 |
-| chip setup, extracted, slow | at least 0 | -0.039 ns at one endpoint of copy B's histogram update; host link outputs -0.005 ns (3 of 20); spi_miso in shift +0.030 ns | sign-off, run ninth-5 |
-| chip hold, extracted | at least 0 | +0.044 ns, every mode | sign-off, run ninth-5 |
-| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run ninth-5 |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1999 ns at slow (a copy B register on the late side); slew 135 ps | sign-off, run ninth-5 |
-| chip slew, capacitance, fanout | kit limits | pass | sign-off, run ninth-5 |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run ninth-5 |
-| flat timing, final netlists | at least 0 | setup -0.039 ns in func and bist (the level's copy B endpoint and host link outputs, TNS -0.053 ns, as at the level); spi_miso in shift +0.030 ns; hold passes in every mode (+0.044 ns); paths across the engines' edges +0.463 / +0.216 ns. On the kit's own cell Liberty (`--liberty kit`): -0.230 ns at func, slow | `flat_timing.sh`, run ninth-5 |
-| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run ninth-5 |
-| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run ninth-5 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and ninth-5 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run ninth-5; survivors in `tb/README.rst` |
-| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | sign-off, run ninth-5 |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run tenth-2 |
+| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's histogram update +0.064 ns; host link outputs +0.091 ns | sign-off, run tenth-2 |
+| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns elsewhere (shift, fast) | sign-off, run tenth-2 |
+| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run tenth-2 |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns at slow (a copy B register on the late side); slew 135 ps | sign-off, run tenth-2 |
+| chip slew, capacitance, fanout | kit limits | pass | sign-off, run tenth-2 |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run tenth-2 |
+| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist (copy B's update, as at the level), +0.030 ns in shift (spi_miso); hold +0.060 ns in func and bist, +0.044 ns in shift; paths across the engines' edges +0.463 / +0.216 ns. On the kit's own cell Liberty (`--liberty kit`): -0.129 ns at func, slow (trial tenth-1) | `flat_timing.sh`, run tenth-2 |
+| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run tenth-2 |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run tenth-2 |
+| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and tenth-2 |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run tenth-2; survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | sign-off, run tenth-2 |
 
-The figures come from run ninth-5 (`runs/ninth_pass.rst`). It began as
-`make signoff THREADS=8` on a fresh clone of commit `cf69818`. Commits
-`4395084` and `5a261d5` (the ECO's Liberty back to the kit's, routed passes
-off, comments) were pulled into the clone while its chip was in global
-routing, but the running `make` had already read `cf69818`'s Makefile, so
-its chip ECO ran on the platform's Liberty, as trial ninth-2 had. That run
-was stopped. In the same tree, at `5a261d5`, the chip's ECO and the stages
-after it were made again (`make eco gds` with the routed stages given as
-old), and the remaining steps of `make signoff` ran: sign-off of each level
-and the project's checks. The engine's databases in that tree were made
-twice (at `cf69818`, and again at `5a261d5` for the changed comments in the
-flow's common script) and came out byte for byte the same both times and the
-same as eighth-4's, and the chip's databases up to the detailed route are
-byte for byte run seventh-4's. The chip's ECO database is byte for byte trial
-ninth-1's, made at six threads. A single uninterrupted `make signoff` at
-`5a261d5` has not been run.
+The figures come from run tenth-2 (`runs/tenth_pass.rst`): `make signoff
+THREADS=12` on a fresh clone of commit `3355148`, from an empty build
+folder, in one run. Its engine databases are byte for byte those of runs
+eighth-4 and ninth-5, its chip databases up to the detailed route byte for
+byte ninth-5's, and its chip ECO and final databases byte for byte those of
+trial tenth-1, made at six threads. Later commits change documents and add
+`scripts/eco_whatif.tcl`, which no stage reads.
 
 ## Status
 
 Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
-with spare cells and the ECO stage, the engine's whole sign-off run and its
-release run, a portrait chip die within the specification's die area at 52%
-of its content, and at the chip: routing, LVS, DRC with density, antennas,
-hold in every mode, slew, capacitance and fanout, clock slew and the port
-skews, IR drop, bench (the late-synchroniser run included), coverage,
-mutants, equivalence, the hand-off views (built by `make handoff-views` on
-run eighth-4's build, not yet on ninth-5's) and the gate-level BIST, scan,
-workload and four-state runs on the final netlists (`runs/handoff/`). The
-flat timing check's gap to the level is explained (the Liberty revision,
-below) and gone.
+with spare cells and the ECO stage, a portrait chip die within the
+specification's die area at 52% of its content, sign-off and the release
+run at both levels, and at the chip: setup and hold in every mode and
+corner, routing, LVS, DRC with density, antennas, slew, capacitance and
+fanout, clock slew and the port skews, IR drop, bench (the late-synchroniser
+run included), coverage, mutants, equivalence, flat timing, the hand-off
+views (`make handoff-views` on run tenth-2's build) and the gate-level BIST,
+scan, workload and four-state runs on the final netlists (`runs/handoff/`).
+The last two setup misses of run ninth-5 were closed by changes that the
+ECO stage makes last on the routed chip: six single-load buffers at the ends
+of copy B's update select tree taken out, and a buffer in front of out_clk's
+edge mux select, which moves out_clk about 0.1 ns later than its data inside
+the link's window (`runs/tenth_pass.rst`).
 
-Open: setup at one endpoint of copy B's histogram update (0.039 ns) and at
-three host link outputs (0.005 ns), flat timing, which now reads the same two
-misses as the level, and so the chip's sign-off and release 1.0.
-`signoff/pending` lists every open item with its figure.
+Open: nothing on the pending list. Left for integration to know
+(`doc/integration.rst`, Open items): core_clk's spread in scan shift is
+1.1998 ns against its limit of 1.2 ns; the host link keeps +0.091 ns of
+setup and +0.025 ns of hold against the ±1.0 ns window at slow; spi_miso
+meets the tester's strobe in shift by 0.030 ns; and the Liberty revision
+below.
 
 The flow, from synthesis to the ECO, times the standard cells on the kit's
 own Liberty (revision 0.1.4); sign-off reads the copy that the kit's
 OpenROAD platform carries (revision 0.1.3), whose tables read copy B's
 paths about 0.2 ns faster. Sign-off also extracts the slow corner with 1.12
-times the nominal capacitance. The ECO now reads each corner's extraction
-as sign-off does and keeps the kit's Liberty, whose pessimism on copy B
-stands as margin (`runs/ninth_pass.rst`).
+times the nominal capacitance. The ECO reads each corner's extraction as
+sign-off does and keeps the kit's Liberty. On the final netlists the flat
+timing check with the kit's revision 0.1.4 (`--liberty kit`) reads copy B's
+update at -0.129 ns at slow (trial tenth-1, whose chip databases are byte for
+byte tenth-2's), where sign-off reads +0.064 ns. The chip is signed off on
+revision 0.1.3, which the sign-off command reads; on revision 0.1.4 copy
+B's update would miss setup at slow by that 0.129 ns.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -124,14 +127,18 @@ RTL changes after freeze:
 
 ## Release
 
-Release 1.0 is not made, because the chip is not signed off. The release
-bars were run on run ninth-5's build at both levels: `signoff run
---release` gives `SIGNOFF PASS fit_engine` (29 checks passed) and
-`SIGNOFF FAIL chinook_acq (not signed off): 30 passed; failed: slack` for the
-chip, on the two setup misses
-(`runs/ninth_pass.rst`). The pending rows that stand are those of
-`signoff/pending`: `chinook_acq:slack` (the two setup misses above),
-`host_link_window` and `flat_timing`.
+Release 1.0 is the design at commit `3355148`. The tag `v1.0` is on the
+commit that records the release, whose flow, constraints, RTL and settings
+are `3355148`'s. The release's figures come from run tenth-2, the clean
+`make signoff` of `3355148` (above and `runs/tenth_pass.rst`), which gave `SIGNOFF PASS fit_engine: 28 passed` and
+`SIGNOFF PASS chinook_acq: 30 passed`. The release bars, `signoff run
+--release` on run tenth-2's build, each with its own output folder, gave
+`SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF PASS chinook_acq: 31
+passed`. The pending list (`signoff/pending`) is empty. The hand-off views
+were built from the same build by `make handoff-views`; they are not
+committed, and `make signoff` followed by `make handoff-views` on a clean
+checkout of `v1.0` builds them again. The gate-level summaries of that build
+are in `runs/handoff/`.
 
 ## Layout of the repository
 
@@ -166,8 +173,9 @@ check read.
     python3 model/gen_cases.py       # regenerate tests/cases
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
-8) is part of that content, so a run repeats exactly only with the same
-count.
+8) is part of that content, so changing it remakes every stage; the
+databases themselves came out byte for byte the same at six, eight, twelve
+and fourteen threads (runs seventh-4, ninth-5, tenth-1 and tenth-2).
 
 The test command, which CI runs on every landing:
 

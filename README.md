@@ -174,8 +174,9 @@ check read.
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) is part of that content, so changing it remakes every stage; the
-databases themselves came out byte for byte the same at six, eight, twelve
-and fourteen threads (runs seventh-4, ninth-5, tenth-1 and tenth-2).
+databases themselves came out byte for byte the same at eight threads (run
+ninth-5) and twelve (run tenth-2), and the chip's ECO at six (trial
+tenth-1) and twelve.
 
 The test command, which CI runs on every landing:
 

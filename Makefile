@@ -39,12 +39,6 @@ else
   LEVEL_VIEWS :=
   FLOORPLAN_SCRIPTS := $(FLOW)/fit_engine/floorplan.tcl
 endif
-# The ECO's standard-cell Liberty (flow/common.tcl): the kit's own revision, as every other stage,
-# or with ECO_LIBERTY=platform the copy that sign-off reads. Timed on sign-off's copy, the
-# chip's ECO came out worse at sign-off (run ninth-2: setup -0.098 ns and core_clk's spread in
-# shift over its limit) than on the kit's (ninth-1: -0.039 ns), whose tables read copy B's paths
-# about 0.2 ns slower and so leave that much margin.
-ECO_LIBERTY ?= kit
 
 export LEVEL BUILD THREADS RTL_FILES ENGINE_VIEWS
 export FLOW_DIR := $(FLOW)
@@ -94,7 +88,7 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_pla
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS) $(ECO_LIBERTY)))
+$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,final,$(BUILD)/10_eco.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 
@@ -142,7 +136,7 @@ $(BUILD)/9_route.odb: $(BUILD)/route.hash
 
 # The ECO times the test modes in sessions of their own, started from its script.
 $(BUILD)/10_eco.odb: $(BUILD)/eco.hash
-	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" LIBERTY_SOURCE=$(ECO_LIBERTY) $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
+	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)

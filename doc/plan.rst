@@ -182,8 +182,8 @@ Memories
 instance                 contents                       FAIL bit place                       orientation
 ======================== ============================== ======== =========================== ===========
 ``u_hist_a_0``           copy A, even bins 0 to 1022    0        north band, upper row, west R0
-``u_hist_a_1``           copy A, even bins 1024 to 2046 1        north band, upper row, east R0
-``u_hist_a_2``           copy A, odd bins 1 to 1023     2        north band, lower row, west MX
+``u_hist_a_1``           copy A, even bins 1024 to 2046 1        north band, lower row, west MX
+``u_hist_a_2``           copy A, odd bins 1 to 1023     2        north band, upper row, east R0
 ``u_hist_a_3``           copy A, odd bins 1025 to 2047  3        north band, lower row, east MX
 ``u_hist_b_0`` to ``_3`` copy B, in the same order      4 to 7   south band, as copy A       as copy A
 ``u_tpl_0``              template row bits 63:0         8        stack, above its channel    R0
@@ -350,8 +350,14 @@ east end        x 1788 to 2121 beside the bands, 2055 on   record and frame FIFO
 
 A macro channel opens at its ends and at the band gap, since signals can't cross a macro north
 to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
-read-out and BIST collars. With the core 2,121 um wide, each band leaves 317 and 333 um free at
-its ends, so a channel now also opens onto the ADC logic in the west and the host logic in
+read-out and BIST collars. The two halves of each bank face each other across the channel, the
+even bank in the west column and the odd bank in the east one. A macro's data pins run along
+its edge in bit order, so the pins of one bit line up in x on both halves, and the bank's read
+capture, forwarding add and write data for that bit sit in one short slice of the channel.
+With the halves side by side in one row (run tenth-2), each bank's add sat around the
+band gap between two macros 785 um apart, and copy B's update path from a forwarding register
+to its write register hopped over about 1,570 um of channel. With the core 2,121 um wide, each
+band leaves 317 and 333 um free at its ends, so a channel now also opens onto the ADC logic in the west and the host logic in
 the east, and the middle band's row keeps only 50 um at its ends. The 100 um gap between the two
 macros of each row lies over the middle of the template stack. The north band's gap lies over
 the middle band's logic, so the nets between that logic and copy A's channel run straight

@@ -25,17 +25,8 @@ foreach lef $lef_files {
 }
 
 # Timing corners
-# The standard cells' Liberty is the kit's (revision 0.1.4). Sign-off reads the copy that the
-# kit's OpenROAD platform carries (revision 0.1.3), whose tables differ: on run eighth-4's copy
-# B path the kit's revision reads 0.21 ns slower. A session started with LIBERTY_SOURCE=platform
-# times on sign-off's copy (the ECO with ECO_LIBERTY=platform, see the Makefile).
+# The standard cells' Liberty is the kit's own (revision 0.1.4), as in sign-off.
 set cell_libs $kit/sg13g2_stdcell/lib
-if {[info exists ::env(LIBERTY_SOURCE)] && $::env(LIBERTY_SOURCE) ne "kit"} {
-    if {$::env(LIBERTY_SOURCE) ne "platform"} {
-        error "LIBERTY_SOURCE is $::env(LIBERTY_SOURCE), neither kit nor platform"
-    }
-    set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-}
 set corner_libs(slow) [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib]
 set corner_libs(fast) [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set corner_libs(typ) [list $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib]
@@ -331,4 +322,26 @@ proc split_tie_cells {} {
         set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
         repair_tie_fanout -separation 2 $library/$cell/$port
     }
+}
+
+# Global routing congestion report
+# The router keeps a pointer to the name given with -congestion_report_file, not a copy, so a
+# later incremental route wrote its report under whatever the freed string had become (a file
+# named "\005" or "_..._p_odb__dbRow" in the working folder). The name is set once a session
+# from a variable that lives as long as the session. The router writes the report only where
+# usage exceeds capacity, so a report that lists anything is an overflow.
+proc set_congestion_report {name} {
+    set ::congestion_report $::reports/$name
+    file delete -force $::congestion_report
+    grt::set_congestion_report_file $::congestion_report
+}
+
+proc congestion_overflows {} {
+    if {![file exists $::congestion_report]} {
+        return 0
+    }
+    set channel [open $::congestion_report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
 }

@@ -299,6 +299,52 @@ if {$select_buffer ne "NULL"} {
     $select_input connect $root
 }
 
+# Root buffers at the clock pads
+# The taps above join each tree's root net after the tree builder has repaired it, so the
+# pad's input cell drives them across the die. On run tenth-2's chip the builder's own repair
+# had put a buf_16 on that net, which then drove the taps at 0.40 ns of slew; on the eleventh
+# pass's first trial it had not, and the pad drove eight taps over 1.5 pF at 3.8 ns of slew
+# after global routing. A level names each clock port whose pad gets a buffer of its own
+# beside it (clock_pad_roots), which takes every load of the pad's net.
+if {[info exists clock_pad_roots]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach {port master} $clock_pad_roots {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "clock pad roots: no port $port"
+        }
+        set pad ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+                set pad [$iterm getInst]
+            }
+        }
+        if {$pad eq ""} {
+            error "clock pad roots: no pad on $port"
+        }
+        set pad_output [$pad findITerm p2c]
+        set net [$pad_output getNet]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_pad_root]
+        set root_net [odb::dbNet_create $block ${port}_pad_root]
+        $root_net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $root_net
+            }
+        }
+        [$root findITerm A] connect $net
+        [$root findITerm X] connect $root_net
+        set box [$pad_output getBBox]
+        $root setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}] \
+            [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+        $root setPlacementStatus PLACED
+        puts "clock pad root: $port behind [$root getName] ($master), [llength [$root_net getITerms]] pins"
+    }
+    global_connect
+}
+
 # Wide tree nets
 # The tree builder can hang more buffers on one net than the kit's fanout limit of 8 allows: at
 # the chip, the SPI clock's root drove its sixteen level-4 buffers (run seventh-2). Such a net's

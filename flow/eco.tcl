@@ -280,7 +280,29 @@ proc route_eco_changes {before} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -congestion_report_file $::reports/congestion_eco.rpt
+    set_congestion_report congestion_eco.rpt
+    global_route -end_incremental
+    # An overflow that the ECO's route leaves stops the stage; the nets that it lists are
+    # first routed once more on their own.
+    if {[congestion_overflows] > 0} {
+        set channel [open $::congestion_report]
+        set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+        close $channel
+        puts "eco: [congestion_overflows] overflows after the ECO's global route, routing [join $nets] again"
+        file rename -force $::congestion_report $::reports/congestion_eco_first.rpt
+        set_congestion_report congestion_eco.rpt
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$::block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        if {[congestion_overflows] > 0} {
+            error "eco: the ECO's global route left [congestion_overflows] overflows, see $::congestion_report"
+        }
+    }
 
     filler_placement $::filler_cells
     global_connect
@@ -382,23 +404,21 @@ for {set pass 1} {$routed_repairs && $pass <= $routed_passes
 }
 
 # Last changes
-# The changes that a level names from its own timing of the routed result (eco_bypass_buffers,
-# eco_pin_buffers in eco_repairs.tcl) are made last, so that the repairs above and their route
-# stay as they were, and only the nets on the changed cells are routed again.
-set bypass_buffers [expr {[info exists eco_bypass_buffers] ? $eco_bypass_buffers : {}}]
-set pin_buffers [expr {[info exists eco_pin_buffers] ? $eco_pin_buffers : {}}]
-if {[llength $bypass_buffers] > 0 || [llength $pin_buffers] > 0} {
+# Single-load buffers on the paths still below eco_bypass_margin are taken out last
+# (short_buffers in eco_repairs.tcl), so that the repairs above and their route stay as they
+# were, and only the nets on the changed cells are routed again.
+set short [expr {[info exists eco_bypass_margin]
+    ? [short_buffers $eco_bypass_margin $eco_bypass_reach $eco_bypass_hold_room 200] : {}}]
+puts "eco: [llength $short] single-load buffers to take out"
+if {[llength $short] > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
     }
     global_route -start_incremental
-    foreach name $bypass_buffers {
-        bypass_buffer $name
-    }
-    foreach {pin cell name} $pin_buffers {
-        buffer_pin $pin $cell $name
+    foreach inst $short {
+        bypass_buffer $inst
     }
     route_eco_changes $before
     set violations [detailed_route_num_drvs]
@@ -407,6 +427,80 @@ if {[llength $bypass_buffers] > 0 || [llength $pin_buffers] > 0} {
     extract_keeping_wires $build/eco_after.spef
     read_corner_parasitics $build/eco_after.spef
     report_eco_timing "after the last changes" a
+}
+
+# Host link window
+# The output pads are about 0.67 ns slower rising than falling into their 10 pF, and the link's
+# setup (data rising against out_clk falling) and hold (falling against rising) meet that from
+# opposite sides, which leaves a window of about 0.06 ns at slow. out_clk's select delay and
+# edge mux place it: each pair of link_clock_delays and link_clock_muxes is timed at slow and
+# fast on the routed result, in sessions of its own (eco_link.tcl), and the pair whose least
+# setup or hold margin is largest is kept. Its cells are then routed again.
+if {[info exists link_clock_delays] && [llength [link_clock_now]] > 0} {
+    set pairs {}
+    foreach delay $link_clock_delays {
+        foreach mux $link_clock_muxes {
+            lappend pairs [list $delay $mux]
+        }
+    }
+    set sessions {}
+    foreach pair $pairs {
+        foreach corner {slow fast} {
+            lappend sessions [list {*}$pair $corner]
+        }
+    }
+    for {set first 0} {$first < [llength $sessions]} {incr first 6} {
+        set jobs {}
+        foreach session [lrange $sessions $first [expr {$first + 5}]] {
+            lassign $session delay mux corner
+            set log $build/logs/10_eco_link_${delay}_${mux}_$corner.log
+            file delete -force $log
+            lappend jobs [exec env ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef CORNER=$corner \
+                LINK_DELAY=$delay LINK_MUX=$mux THREADS=1 openroad -no_init -no_splash -exit -threads 1 \
+                $::env(FLOW_DIR)/eco_link.tcl >& $log &]
+        }
+        wait_for_jobs $jobs
+    }
+    set best {}
+    set best_margin -1e9
+    set report [open $reports/eco_link.rpt w]
+    foreach pair $pairs {
+        set least 1e9
+        foreach corner {slow fast} {
+            set log $build/logs/10_eco_link_[join $pair _]_$corner.log
+            set channel [open $log]
+            set found [regexp -line {^link \S+ \S+ \S+ setup (\S+) hold (\S+)$} [read $channel] -> setup hold]
+            close $channel
+            if {!$found} {
+                error "eco: the link session for $pair at $corner printed no result, see $log"
+            }
+            puts $report [format "%-16s %-14s %-5s setup %8.4f hold %8.4f" {*}$pair $corner $setup $hold]
+            set least [expr {min($least, $setup, $hold)}]
+        }
+        if {$least > $best_margin + 0.001} {
+            set best $pair
+            set best_margin $least
+        }
+    }
+    puts $report "kept: $best, least margin [format %.4f $best_margin] ns (as routed: [link_clock_now])"
+    close $report
+    puts "eco: host link cells $best, least margin [format %.4f $best_margin] ns, as routed [link_clock_now]"
+    if {$best ne [link_clock_now]} {
+        remove_fillers
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [cell_state $inst]
+        }
+        global_route -start_incremental
+        link_clock_cells {*}$best
+        route_eco_changes $before
+        set violations [detailed_route_num_drvs]
+        puts "eco link cells route violations: $violations"
+        write_checkpoint $build/10_eco.odb
+        extract_keeping_wires $build/eco_after.spef
+        read_corner_parasitics $build/eco_after.spef
+        report_eco_timing "after the link cells" a
+    }
 }
 
 if {$violations > 0} {

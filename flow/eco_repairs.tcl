@@ -700,27 +700,52 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
 }
 
 # Last changes on the routed result
-# A level may name changes that its own timing of the routed result found (eco_bypass_buffers,
-# eco_pin_buffers); each stops the ECO if its cell or pin is not there.
-#
-# A named buffer is taken out: its loads move to its input net, and the buffer and its output
-# net go.
-proc bypass_buffer {name} {
+# On the paths still below the margin, a buffer whose one load sits close beside it only adds
+# its own delay: at the end of copy B's update select tree such buffers drove the next cell at
+# 5 to 10 fF for 0.11 to 0.24 ns each at slow (run ninth-5). Each such buffer is taken out, and
+# its load moves to the net in front of it. Hold repair's buffers, clock buffers, cells held as
+# built and buffers on a path whose endpoint has less than hold_room of hold slack stay.
+proc short_buffers {margin reach hold_room max_paths} {
     set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name to take out"
+    set unit [$block getDbUnitsPerMicron]
+    set chosen {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set pins [[$path_end path] pins]
+        if {[get_property [lindex $pins 0] slack_min] < $hold_room} continue
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[string match */CLK $name] || [string match */GCLK $name]} break
+            if {![string match */X $name]} continue
+            set inst [db_inst_of $pin]
+            if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+            set in_net [[$inst findITerm A] getNet]
+            set out_net [[$inst findITerm X] getNet]
+            if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} continue
+            if {[$out_net getSigType] eq "CLOCK" || [llength [$out_net getBTerms]] > 0} continue
+            set loads {}
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} continue
+            lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+            lassign [$inst getLocation] x0 y0
+            if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit) > $reach} continue
+            dict set chosen [$inst getName] $inst
+        }
     }
+    return [dict values $chosen]
+}
+
+proc bypass_buffer {inst} {
+    set name [$inst getName]
     set input [$inst findITerm A]
     set output [$inst findITerm X]
-    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
-        error "eco: $name ([[$inst getMaster] getName]) is not a connected buffer"
-    }
     set in_net [$input getNet]
     set out_net [$output getNet]
-    if {[llength [$out_net getBTerms]] > 0 || [$out_net isDoNotTouch] || [$in_net isDoNotTouch]} {
-        error "eco: $name drives a port or sits on a net held as built"
-    }
     set loads {}
     foreach iterm [$out_net getITerms] {
         if {[$iterm getInst] ne $inst} {
@@ -738,36 +763,56 @@ proc bypass_buffer {name} {
     puts "eco: $name taken out, [llength $loads] loads moved to [$in_net getName]"
 }
 
-# A named pin is moved behind a new buffer of the named cell, placed at the pin's cell. A net
-# held as built is released for the change and held again.
-proc buffer_pin {pin cell name} {
+# Host link window
+# out_clk's select delay (host_link_clock_delay, from global placement) becomes the given
+# master or is taken out (none), and out_clk's edge mux becomes the given master. The nets
+# around them are held as built and are released for the change only.
+proc link_clock_cells {delay mux} {
     set block [ord::get_db_block]
-    set split [string last / $pin]
-    set owner [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst $owner]
+    set buffer [$block findInst host_link_clock_delay]
+    if {$buffer eq "NULL"} {
+        error "eco: no host_link_clock_delay in front of out_clk's edge mux"
     }
-    if {$inst eq "NULL"} {
-        error "eco: no cell $owner for a buffer in front of $pin"
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            set select $iterm
+        }
     }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set master [[ord::get_db] findMaster $cell]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $master eq "NULL" || [$block findInst $name] ne "NULL"} {
-        error "eco: can't put $cell $name in front of $pin"
+    set edge_mux [$select getInst]
+    if {[[$edge_mux getMaster] getName] ne $mux} {
+        $edge_mux swapMaster [[ord::get_db] findMaster $mux]
     }
-    set net [$iterm getNet]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    set buffer [odb::dbInst_create $block $master $name]
-    set buffered [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $buffered
-    [$buffer findITerm X] connect $buffered
-    [$buffer findITerm A] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    $net setDoNotTouch $held
-    $buffered setDoNotTouch $held
-    puts "eco: $pin behind $name ($cell) on [$net getName]"
+    if {$delay eq "none"} {
+        set held [$in_net isDoNotTouch]
+        $in_net setDoNotTouch 0
+        $out_net setDoNotTouch 0
+        $buffer setDoNotTouch 0
+        $select disconnect
+        $select connect $in_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        $in_net setDoNotTouch $held
+    } elseif {[[$buffer getMaster] getName] ne $delay} {
+        $buffer setDoNotTouch 0
+        $buffer swapMaster [[ord::get_db] findMaster $delay]
+        $buffer setDoNotTouch 1
+    }
+}
+
+proc link_clock_now {} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst host_link_clock_delay]
+    if {$buffer eq "NULL"} {
+        return {}
+    }
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            return [list [[$buffer getMaster] getName] [[[$iterm getInst] getMaster] getName]]
+        }
+    }
 }

@@ -107,6 +107,7 @@ if {$level eq "fit_engine"} {
 # the tree builder and the repairs leave alone, so that the bits see the same select arrival.
 if {[info exists pad_launch_ports]} {
     set select_pins {}
+    set delayed_pins {}
     foreach port [get_ports $pad_launch_ports] {
         set pad [pad_of_port [get_name $port]]
         foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
@@ -119,8 +120,14 @@ if {[info exists pad_launch_ports]} {
         foreach iterm [[[$test_mux findITerm A0] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend select_pins [[$iterm getInst] findITerm S]
+                if {[info exists link_clock_port] && [get_name $port] eq $link_clock_port} {
+                    lappend delayed_pins [[$iterm getInst] findITerm S]
+                }
             }
         }
+    }
+    if {[info exists link_clock_port] && [llength $delayed_pins] != 1} {
+        error "host link select: $link_clock_port has [llength $delayed_pins] edge mux selects, not one"
     }
     set host_clock_net [[lindex $select_pins 0] getNet]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $link_select_buffer] host_link_select_buffer]
@@ -159,6 +166,25 @@ if {[info exists pad_launch_ports]} {
         $leaf setLocation $x [expr {$sum / [llength $members]}]
         $leaf setPlacementStatus PLACED
         $leaf_net setDoNotTouch 1
+    }
+
+    # The forwarded clock's own select comes a little after its leaf (link_clock_delay).
+    foreach iterm $delayed_pins {
+        set leaf_net [$iterm getNet]
+        $leaf_net setDoNotTouch 0
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $link_clock_delay] host_link_clock_delay]
+        set delay_net [odb::dbNet_create $block host_link_clock_select]
+        $iterm disconnect
+        $iterm connect $delay_net
+        [$delay findITerm A] connect $leaf_net
+        [$delay findITerm X] connect $delay_net
+        $delay setLocation {*}[[$iterm getInst] getLocation]
+        $delay setPlacementStatus PLACED
+        global_connect
+        $delay setDoNotTouch 1
+        $delay_net setDoNotTouch 1
+        $leaf_net setDoNotTouch 1
+        puts "host link select: $link_clock_port's select behind $link_clock_delay"
     }
     global_connect
     $select_net setDoNotTouch 1

@@ -49,8 +49,13 @@ set congestion_flags {}
 if {[info exists route_allow_congestion] && $route_allow_congestion} {
     set congestion_flags -allow_congestion
 }
-global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags \
-    -congestion_report_file $reports/congestion.rpt -verbose
+set_congestion_report congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags -verbose
+if {[congestion_overflows] > 0} {
+    error "global routing left [congestion_overflows] overflows, see $congestion_report"
+}
+# The incremental routes below report into a file of their own.
+set_congestion_report congestion_incremental.rpt
 
 # The router of this kit's OpenROAD can stop an incremental route with GRT-0183 (heap underflow
 # in 3D maze routing) on a net that an incremental window has left without a way out; run
@@ -87,7 +92,7 @@ if {![info exists route_repair_timing] || $route_repair_timing} {
 # leaves the guides at the old pin, and the detailed router then runs the net over the macro.
 global_route -start_incremental
 detailed_placement
-end_incremental_route {*}$congestion_flags -congestion_report_file $reports/congestion_repair.rpt
+end_incremental_route {*}$congestion_flags
 
 # Sizing on the legalized routes
 # Nets whose buffers moved now take the longer way round, so a level may size again on their
@@ -123,6 +128,21 @@ if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30} messa
 check_placement -verbose
 global_connect
 check_supply_pins
+
+# Overflow at the end
+# The incremental routes after the repairs can leave an overflow that the full route had
+# cleared: in run tenth-2 one unit at a gcell of capacity 0 at the corner of a band macro, where
+# a BIST data net meets its 64 pins along the macro's edge. Where an incremental route reported
+# one, every net is routed again in full, and an overflow left after that stops the stage.
+if {[congestion_overflows] > 0} {
+    puts "global routing: [congestion_overflows] overflows after an incremental route ($congestion_report), routing every net again"
+    set_congestion_report congestion_final.rpt
+    global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags
+    if {[congestion_overflows] > 0} {
+        error "global routing left [congestion_overflows] overflows, see $congestion_report"
+    }
+}
+puts "global routing: no overflow"
 
 write_checkpoint $build/8_global_route.odb
 # The guides are written for reading only; the detailed router takes them from the database.

@@ -1,17 +1,14 @@
 # What-if timing of the chip's last ECO changes
 #
-# Times a final chip database on the inputs that sign-off's timing sessions read (the standard
-# cells from the kit platform's Liberty, the pads and SRAMs from the kit, the engine's Liberty
-# view, sign-off's per-corner SPEF and the mode's SDC, every clock propagated), once as built
-# or once with the level's last ECO changes made first (eco_bypass_buffers and eco_pin_buffers
-# in flow/chinook_acq/settings.tcl, made by the ECO stage's own procedures). A changed cell
-# keeps the extracted nets around it; a net that a change creates or extends has no wire, so
-# a figure is an estimate until the changes are routed and extracted.
+# Times a final chip database on the inputs that sign-off's timing sessions read (the kit's
+# standard cells, pads and SRAMs, the engine's Liberty view, sign-off's per-corner SPEF and the
+# mode's SDC, every clock propagated), once as built or once with the ECO stage's last changes
+# made first (the single-load buffers that short_buffers in flow/eco_repairs.tcl finds with the
+# chip's eco_bypass_* settings, taken out by its bypass_buffer). A changed cell keeps the
+# extracted nets around it; a net that a change extends has no wire, so a figure is an
+# estimate until the changes are routed and extracted.
 #
-# This is an analysis, not a check: it prints figures and passes no judgement. It reads
-# sign-off's outputs of a run made before the changes went in (ninth-5's, for the list that
-# stands), since on a database that already has them the named cells are gone and the
-# changes stop with an error.
+# This is an analysis, not a check: it prints figures and passes no judgement.
 #
 #   WHATIF_CORNER=slow|typ|fast WHATIF_MODE=func|shift|bist [WHATIF_CHANGES=1] \
 #       openroad -no_init -no_splash -exit scripts/eco_whatif.tcl
@@ -30,11 +27,12 @@ array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m5
 if {![info exists cell_corner($corner)]} {
     error "WHATIF_CORNER must be slow, typ or fast"
 }
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Sign-off keeps its own copy of the template macro's Liberty, under the path it read it from.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set spef $signoff_out/parasitics/$cell_corner($corner).spef
 set libraries [list \
-    $platform/sg13g2_stdcell_$cell_corner($corner).lib \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
     $kit/sg13g2_io/lib/sg13g2_io_$pad_corner($corner).lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner($corner).lib \
     $signoff_out/liberty$platform/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner($corner).lib \
@@ -54,22 +52,18 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
-# The changes go in before the constraints are read, so that the forwarded clock's latency is
-# found through them.
+set ::clock_tree_built 1
+read_sdc constraints/chinook_acq.$mode.sdc
+set_propagated_clock [all_clocks]
+
 if {$changes} {
     set level chinook_acq
     source flow/chinook_acq/settings.tcl
     source flow/eco_repairs.tcl
-    foreach name $eco_bypass_buffers {
-        bypass_buffer $name
-    }
-    foreach {pin cell name} $eco_pin_buffers {
-        buffer_pin $pin $cell $name
+    foreach inst [short_buffers $eco_bypass_margin $eco_bypass_reach $eco_bypass_hold_room 200] {
+        bypass_buffer $inst
     }
 }
-set ::clock_tree_built 1
-read_sdc constraints/chinook_acq.$mode.sdc
-set_propagated_clock [all_clocks]
 
 puts "eco_whatif: $mode $corner [expr {$changes ? {with the last changes} : {as built}}], $odb"
 puts [format "worst setup %.4f ns, worst hold %.4f ns" [worst_slack -max] [worst_slack -min]]

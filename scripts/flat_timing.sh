@@ -4,15 +4,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/flat_timing.sh [--placed] [--chip-out DIR] [--engine-out DIR] [--corner slow|fast]
-       [--mode func|shift|bist] [--liberty platform|kit] [--self-test]"
+       [--mode func|shift|bist] [--self-test]"
 placed=0
 chip_out=build/signoff/chinook_acq
 engine_out=build/signoff/fit_engine
 self_test=0
 corners="slow fast"
 modes="func shift bist"
-# The standard cells' Liberty: sign-off's copy (platform) or the kit's own revision (kit)
-liberty=platform
 while [ $# -gt 0 ]; do
     case "$1" in
         --placed) placed=1 ;;
@@ -20,7 +18,6 @@ while [ $# -gt 0 ]; do
         --engine-out) engine_out="${2:?$usage}"; shift ;;
         --corner) corners="${2:?$usage}"; shift ;;
         --mode) modes="${2:?$usage}"; shift ;;
-        --liberty) liberty="${2:?$usage}"; shift ;;
         --self-test) self_test=1 ;;
         *) echo "$usage"; exit 2 ;;
     esac
@@ -112,7 +109,7 @@ set_inputs() {
 session() {
     local mode=$1 corner=$2 log=$3
     shift 3
-    env FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_LIBERTY="$liberty" FLAT_REPORTS="$reports" FLAT_PROPAGATE="$propagate" \
+    env FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_REPORTS="$reports" FLAT_PROPAGATE="$propagate" \
         FLAT_CHIP_NETLIST="$chip_netlist" FLAT_ENGINE_NETLIST="$engine_netlist" \
         FLAT_CHIP_SPEF="$chip_spef" FLAT_ENGINE_SPEF="$engine_spef" "$@" \
         timeout 1800 sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > "$log" 2>&1

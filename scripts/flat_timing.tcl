@@ -118,22 +118,10 @@ set chip_spef [readable $::env(FLAT_CHIP_SPEF) "chip parasitics"]
 set engine_spef [readable $::env(FLAT_ENGINE_SPEF) "engine parasitics"]
 
 # Liberty of the corner
-# The standard cells are read as sign-off's level sessions read them, from the copy that the
-# kit's OpenROAD platform carries (revision 0.1.3), so that the flat session differs from the
-# levels only in the engines, linked here as their netlists. FLAT_LIBERTY=kit reads the kit's
-# own revision 0.1.4 instead, whose tables differ (on run eighth-4's chip the copy B update
-# read -0.215 ns with them and -0.001 ns with sign-off's).
+# The standard cells are the kit's own (revision 0.1.4), as sign-off reads them, so that the
+# flat session differs from the levels only in the engines, linked here as their netlists.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-if {![info exists ::env(FLOW_HOME)]} {
-    fail "FLOW_HOME is not set, so sign-off's Liberty can't be found"
-}
-set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-if {[info exists ::env(FLAT_LIBERTY)] && $::env(FLAT_LIBERTY) ne "platform"} {
-    if {$::env(FLAT_LIBERTY) ne "kit"} {
-        fail "FLAT_LIBERTY is $::env(FLAT_LIBERTY), neither platform nor kit"
-    }
-    set cell_libs $kit/sg13g2_stdcell/lib
-}
+set cell_libs $kit/sg13g2_stdcell/lib
 switch $corner {
     slow {
         set core_corner slow_1p08V_125C

@@ -8,19 +8,23 @@ synth = "build/chinook_acq/1_synth.v"
 odb = "build/chinook_acq/final.odb"
 gds = "build/chinook_acq/final.gds"
 
-# Pads at each corner, beside the kit's cells
+# Each corner's standard cells from the kit's own Liberty (revision 0.1.4, libs.ref), the files
+# that the flow, the ECO stage, the views and the flat timing check read; pads beside them
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 role = "slow"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 role = "typical"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 

@@ -7,6 +7,23 @@ synth = "build/fit_engine/1_synth.v"
 odb = "build/fit_engine/final.odb"
 gds = "build/fit_engine/final.gds"
 
+# Each corner's standard cells from the kit's own Liberty (revision 0.1.4, libs.ref), the files
+# that the flow, the views and the flat timing check read
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fit_engine.func.sdc"]

@@ -136,11 +136,17 @@ set band_east [expr {$band_west + $band_width + $band_gap}]
 set north_upper [expr {$core_height - $band_height}]
 set north_lower [expr {$north_upper - $band_channel - $band_height}]
 set south_upper [expr {$band_height + $band_channel}]
+# Each bank's two halves face each other across the channel, the even bank in the west column
+# and the odd bank in the east one. The pins of one bit then line up in x on both macros, so the
+# bank's read capture, forwarding add and write data for that bit sit in one short slice of the
+# channel. With the halves side by side in one row (run tenth-2), copy B's add from a forwarding
+# register to its write register hopped over about 1,570 um of channel between two macros 785 um
+# apart.
 foreach {key x y orientation} [list \
-        a0 $band_west $north_upper R0  a1 $band_east $north_upper R0 \
-        a2 $band_west $north_lower MX  a3 $band_east $north_lower MX \
-        b0 $band_west $south_upper R0  b1 $band_east $south_upper R0 \
-        b2 $band_west 0 MX             b3 $band_east 0 MX] {
+        a0 $band_west $north_upper R0  a2 $band_east $north_upper R0 \
+        a1 $band_west $north_lower MX  a3 $band_east $north_lower MX \
+        b0 $band_west $south_upper R0  b2 $band_east $south_upper R0 \
+        b1 $band_west 0 MX             b3 $band_east 0 MX] {
     place_at [dict get $histogram_macros $key] $x $y $orientation
 }
 
@@ -168,7 +174,7 @@ foreach inst [$block getInsts] {
 }
 check_macro_placement
 dict for {key inst} $histogram_macros {
-    set expected [expr {[string index $key 1] < 2 ? "R0" : "MX"}]
+    set expected [expr {[string index $key 1] % 2 == 0 ? "R0" : "MX"}]
     if {[$inst getOrient] ne $expected} {
         error "floorplan: [$inst getName] is [$inst getOrient], not $expected"
     }

@@ -94,6 +94,15 @@ set pad_launch_ports {out_data[*] out_valid out_frame out_clk}
 set link_select_buffer sg13g2_buf_16
 set link_select_leaf sg13g2_buf_8
 set link_select_group 7
+# out_clk's own select takes a buffer of its own at its edge mux, which the ECO sizes or takes
+# out to place the link's window (link_clock_delays and link_clock_muxes, flow/eco.tcl). On the
+# kit's Liberty a buf_8 there gave the most even start on run tenth-2's chip (setup +0.062 ns,
+# hold +0.002 ns at slow, against -0.055 and +0.119 ns without it).
+set link_clock_port out_clk
+set link_clock_delay sg13g2_buf_8
+set link_data_ports {out_data[*] out_valid out_frame}
+set link_clock_delays {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set link_clock_muxes {sg13g2_mux2_1 sg13g2_mux2_2}
 set host_clock_root_buffer sg13g2_buf_16
 set clock_gate_min_sinks 80
 # Spare cells for metal-only changes, about 1% of the cells, in clusters spread over the rows
@@ -135,6 +144,7 @@ set early_clock_pins {
     u_clock_reset.u_host_clock_mux.u_cell/A1
 }
 set early_clock_tap sg13g2_buf_8
+set clock_pad_roots {core_clk sg13g2_buf_16}
 set inverted_clock_group 8
 set inverted_clock_buffer sg13g2_buf_8
 set inverted_clock_inverter sg13g2_inv_4
@@ -188,8 +198,7 @@ set eco_repair_design 1
 # Each corner reads the extraction as sign-off does: capacitance 1.12 times the nominal at slow
 # and 0.88 at fast. On the nominal extraction, run eighth-4's ECO read copy B's worst path at
 # +0.037 ns after its route, where sign-off read -0.0008 ns; with the slow corner's capacitance
-# and sign-off's Liberty the same database reads as sign-off does to the picosecond (the ECO
-# itself keeps the kit's Liberty, see ECO_LIBERTY in the Makefile).
+# and the same Liberty the same database read as sign-off does to the picosecond.
 set eco_rc_scale {slow 1.12 fast 0.88}
 # Margins inside the electrical limits, in percent. On the nominal extraction they had to
 # cover the slow corner's 12% (run seventh-3: 28 slew and 20 capacitance misses at sign-off;
@@ -231,20 +240,11 @@ set eco_cell_sizes {host_link_select_leaf_2 sg13g2_buf_16}
 # spi_miso 0.30 ns inside its strobe. Their tap becomes a delay cell, of about 0.2 ns more at
 # slow. In func and bist the mux takes spi_sclk, and the tap times nothing.
 set eco_driver_sizes {u_clock_reset.u_spi_clock_mux.u_cell/A1 sg13g2_dlygate4sd2_1}
-# Last changes on the routed result, from a timing of run ninth-5's final database on
-# sign-off's inputs (the platform's standard-cell Liberty and the per-corner extraction):
-# - Copy B's update selects reach u3_data[0] through a tree whose last branches end in a chain
-#   of one or two buffers, each driving only the next cell at 8 to 10 fF. At slow each cost
-#   about 0.11 ns on paths that missed by up to 0.039 ns; place15160 (buf_2 on 5 fF in front of
-#   the D input of u3_data[0][0]) cost 0.24 ns. With the six taken out the worst copy B
-#   endpoint came to +0.077 ns on that timing, and no hold path of any mode came within the
-#   worst dozen.
-# - The host link missed its window by 0.005 ns at slow (out_data[12], data rising against
-#   out_clk falling) with 0.143 ns of hold margin (out_data[8], falling against rising): the
-#   output pad is 0.67 ns slower rising than falling, which both checks meet from opposite
-#   sides. A small buffer in front of out_clk's own edge mux select moves out_clk later than
-#   every data bit by about 0.1 ns: +0.086 ns setup and +0.038 ns hold at slow, +0.20 and
-#   +0.20 ns at typical, +0.30 and +0.31 ns at fast. A smaller out_clk test mux instead came
-#   to +0.012 and +0.007 ns at slow, since its slower edge widens the pad's asymmetry.
-set eco_bypass_buffers {rebuffer23693 rebuffer23686 rebuffer23691 rebuffer23689 rebuffer23688 place15160}
-set eco_pin_buffers {{u_out_ddr.g_pad[18].u_edge_mux.u_cell/S} sg13g2_buf_1 out_clk_select_delay}
+# Single-load buffers on the paths within 0.05 ns of setup after the ECO's route are taken out
+# when their load sits within 40 um and their endpoint keeps 0.1 ns of hold. On run ninth-5's
+# final chip the six such buffers in copy B's update select tree took its worst endpoint from
+# -0.039 to +0.077 ns (sign-off's inputs), and no hold path of any mode came within the worst
+# dozen.
+set eco_bypass_margin 0.05
+set eco_bypass_reach 40
+set eco_bypass_hold_room 0.1

@@ -709,9 +709,15 @@ proc short_buffers {margin reach hold_room max_paths} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set chosen {}
+    # The paths are read in full before any hold slack is asked for, since the timer's search
+    # for it frees the path ends that find_timing_paths returned (a crash in the ECO of the
+    # eleventh pass's first trial).
+    set paths {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 \
             -slack_max $margin] {
-        set pins [[$path_end path] pins]
+        lappend paths [[$path_end path] pins]
+    }
+    foreach pins $paths {
         if {[get_property [lindex $pins 0] slack_min] < $hold_room} continue
         foreach pin $pins {
             set name [get_full_name $pin]

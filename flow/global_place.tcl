@@ -200,6 +200,12 @@ if {[info exists pad_launch_ports]} {
             set mux [$iterm getInst]
         }
     }
+    # The mux moves beside the select buffer at the host_clk pad. The placer had left it beside
+    # the pad in run tenth-2 but 560 um into the core in the eleventh pass's first trial, where
+    # the pad and the mux then drove 0.32 and 0.31 pF, the host clock came 1.5 ns later, and
+    # 5% OCV on that delay closed the link's window (-0.17 ns setup and -0.04 ns hold at one
+    # output on the ECO's extraction).
+    $mux setLocation [expr {$x - 20000}] [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]
     set root [odb::dbInst_create $block [[ord::get_db] findMaster $host_clock_root_buffer] host_clock_root]
     set root_net [odb::dbNet_create $block host_clock_root]
     $root_net setSigType CLOCK

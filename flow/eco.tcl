@@ -429,6 +429,37 @@ if {[llength $short] > 0} {
     report_eco_timing "after the last changes" a
 }
 
+# Electrical limits on the route
+# The hold repair and the route can leave a net over its limits after the repair on the first
+# extraction: in the eleventh pass's first trial a buf_1 from placement drove 577 fF at slow
+# (limit 300 fF) behind two buffers of the hold repair. The same repair runs once more on the
+# routed result, by sizing alone, since the resizer inserts no buffer on parasitics read over
+# its estimate (EST-0104), and the cells it changes are routed again.
+if {$routed_repairs} {
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    global_route -start_incremental
+    set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
+        $eco_macro_buffer 1]
+    puts "eco: $changed drivers sized on the route"
+    if {$changed > 0} {
+        route_eco_changes $before
+        set violations [detailed_route_num_drvs]
+        puts "eco electrical repair route violations: $violations"
+        write_checkpoint $build/10_eco.odb
+        extract_keeping_wires $build/eco_after.spef
+        read_corner_parasitics $build/eco_after.spef
+        report_eco_timing "after the electrical repair on the route" a
+    } else {
+        global_route -end_incremental
+        filler_placement $filler_cells
+        global_connect
+    }
+}
+
 # Host link window
 # The output pads are about 0.67 ns slower rising than falling into their 10 pF, and the link's
 # setup (data rising against out_clk falling) and hold (falling against rising) meet that from

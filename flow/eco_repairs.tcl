@@ -576,7 +576,7 @@ proc liberty_cap_limits {file} {
     return $limits
 }
 
-proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limit buffer_cell macro_buffer_cell} {
+proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limit buffer_cell macro_buffer_cell {size_only 0}} {
     set block [ord::get_db_block]
     set factor [expr {1.0 - $margin / 100.0}]
     set cap_factor [expr {1.0 - $cap_margin / 100.0}]
@@ -646,6 +646,10 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        if {$size_only && ([string match RM_IHPSG13_* $master] || [$inst isFixed])} {
+            puts "eco electrical $name: driven by $master, left to sizing alone"
+            continue
+        }
         if {[string match RM_IHPSG13_* $master]} {
             set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
             insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [macro_pin_location $driver] \
@@ -679,6 +683,8 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
             puts "eco electrical $name: synchroniser flop $master, left"
         } elseif {$stronger eq $master} {
             puts "eco electrical $name: $master is the largest, left"
+        } elseif {$size_only} {
+            puts "eco electrical $name: $master has no stronger size, left"
         } else {
             set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
             insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [inst_centre $inst] \
@@ -686,6 +692,9 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
             puts "eco electrical $name: $buffer_cell after $master"
             incr changed
         }
+    }
+    if {$size_only} {
+        set macro_pins {}
     }
     foreach name $macro_pins {
         set pin [pin_named $name]

@@ -429,12 +429,16 @@ if {[llength $short] > 0} {
     report_eco_timing "after the last changes" a
 }
 
-# Electrical limits on the route
+# Electrical limits and hold on the route
 # The hold repair and the route can leave a net over its limits after the repair on the first
 # extraction: in the eleventh pass's first trial a buf_1 from placement drove 577 fF at slow
 # (limit 300 fF) behind two buffers of the hold repair. The same repair runs once more on the
 # routed result, by sizing alone, since the resizer inserts no buffer on parasitics read over
-# its estimate (EST-0104), and the cells it changes are routed again.
+# its estimate (EST-0104). The hold repair also runs again, since the route moves hold as well:
+# in that trial one scan path went from +0.008 ns after the repair to -0.095 ns at fast after
+# the route. The cells that either changes are routed again. The placement estimate is taken
+# again once the fillers are out, as before the first hold repair: the resizer refuses to work
+# on parasitics that the database has changed under (EST-0104).
 if {$routed_repairs} {
     remove_fillers
     set before {}
@@ -442,17 +446,22 @@ if {$routed_repairs} {
         dict set before [$inst getName] [cell_state $inst]
     }
     global_route -start_incremental
+    estimate_parasitics -placement
+    read_corner_parasitics $build/eco_after.spef
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    set added [expr {[llength [$block getInsts]] - $cells}]
     set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
         $eco_macro_buffer 1]
-    puts "eco: $changed drivers sized on the route"
-    if {$changed > 0} {
+    puts "eco: $changed drivers sized and $added hold buffers added on the route"
+    if {$changed + $added > 0} {
         route_eco_changes $before
         set violations [detailed_route_num_drvs]
-        puts "eco electrical repair route violations: $violations"
+        puts "eco route violations after the repairs on the route: $violations"
         write_checkpoint $build/10_eco.odb
         extract_keeping_wires $build/eco_after.spef
         read_corner_parasitics $build/eco_after.spef
-        report_eco_timing "after the electrical repair on the route" a
+        report_eco_timing "after the repairs on the route" a
     } else {
         global_route -end_incremental
         filler_placement $filler_cells

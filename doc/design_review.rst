@@ -237,8 +237,11 @@ row by row:
 - Utilisation: 51.95% by ``scripts/check_utilisation.py``.
 - Template row: setup from ``u_tpl_*`` to the engines passes, and so do slew and capacitance at
   the template macros' pins, each with a buffer beside it where the route goes round a macro.
-- Passage counts and band gaps: global routing ended without overflow, and the detailed route,
-  LVS, DRC and antennas are clean.
+- Passage counts and band gaps: the full global route ended without overflow, and the detailed
+  route, LVS, DRC and antennas are clean. The incremental routes after the repairs left one unit
+  of overflow at a gcell of capacity 0 at the corner of ``u_hist_b_1``, on a BIST data net
+  (``net17428``), which only a report written under a garbled file name showed; since the
+  eleventh pass such an overflow makes the stage route again and then stop.
 - core_clk's path: port skew of core_clk in shift is 1.1998 ns at slow against 1.2 ns; hold passes
   in every mode; adc_clk's port skew passes (0.35 ns).
 - IR drop: 0.72% at the chip and 0.054% in the engine, both pass.
@@ -248,3 +251,64 @@ row by row:
   RTL bench, with late synchronisers too.
 - Core height and seal ring: sign-off DRC passes on the sealed and filled GDS, seal ring
   included.
+
+Histogram macro placement review
+--------------------------------
+
+The eleventh pass swaps the places of each copy's macros so that each bank's two halves face
+each other across the channel (the specification's Memories table and Floorplan section). The
+change was given to a reviewer with the requirements, those sections, ``hist_copy.sv``, the
+macro wrapper and the floorplan script, who worked the cases below through the trial's
+databases and the macros' LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The trial's update figures quoted for the change (copy B +0.129 ns against -0.806 ns,
+       copy A +0.069 against +0.106) are placement estimates on the global-route database. On
+       global-route estimates both copies still fail: copy B -0.796 against -1.192 ns, copy A
+       -0.708 against -1.130 ns. The change gains about 0.4 ns on both.
+     - medium
+     - The pass record gives before and after on one estimator, and the claim rests on the
+       sign-off of a routed run.
+     - Sign-off setup in func and bist at slow, run eleventh-2.
+   * - In the trial's clock tree the core_clk pad drove its eight taps directly: 1.525 pF and
+       3.84 ns of slew at slow after global routing, and the template clock gate's enable at
+       -4.757 ns. In run tenth-2 the tree builder's own repair had put a buf_16 there; the
+       taps join the root net after that repair.
+     - high
+     - The clock tree stage puts a root buffer of its own beside the core_clk pad, which takes
+       every load of the pad's net (``clock_pad_roots``).
+     - Sign-off clock slew, slew and capacitance, and setup, run eleventh-2.
+   * - The specification's new text said a bit's add sits in one short slice of the channel.
+       The add couples all 32 bits (the carry selects bits 31:16 and saturation forces 15:0),
+       and a macro's data pins span about 670 um.
+     - low
+     - The text now says that the add still spans the macro's width, and that only the choice
+       between the low and high half no longer crosses between macros 785 um apart.
+     - The specification's Floorplan section.
+
+Cases checked without a fault: pin sides and orientation (every signal pin on the south edge in
+R0, MX flips y only, so bit i has one x on both halves), the floorplan script's orientation
+check, the floorplan rule script (orientation by master only), the BIST FAIL bit order (it
+follows the instance, not its place), the read-out mux (it crossed between the columns before
+too), the update inputs (even bank west, odd bank east, with the two halves' address pins at
+one x), the clock gates and BIST buses, copy A mirrored as copy B, and the benches and scripts,
+which name the macros only for their contents. Hold repair at the clock tree stage added 1,202
+buffers in the trial against 867 in tenth-2, which the shorter nets from ``u3_data`` to the
+macros' data pins explain in part.
+
+Results of the covering runs (run eleventh-2, ``make signoff`` on a fresh clone, sign-off on the
+kit's cell Liberty revision 0.1.4, ``runs/eleventh_pass.rst``), row by row:
+
+- Update figures: copy A's update passes setup by 0.211 ns at slow and copy B's misses by
+  0.504 ns, behind a read capture register that also drives the read-out path through a
+  buf_1; setup inside the chip misses by 1.408 ns in the frame FIFO. Not met.
+- core_clk's pad: it drives the root buffer alone, and no slew or capacitance miss is left at
+  the pad or the taps; the clock slew check fails at one lock-up latch (194 ps at typical).
+- The specification's text: changed as the row says.

@@ -320,22 +320,25 @@ pin map ``LEVEL_pins.csv``                                           pad, side, 
 Open items
 ----------
 
-Both levels pass sign-off and release 1.0 is made, with nothing on the pending list. What
-integration must know, from run tenth-2:
+Release 1.0 passes sign-off at both levels with the standard cells read from the copy of the
+cell Liberty that the kit's OpenROAD platform carries (revision 0.1.3), with nothing on the
+pending list (run tenth-2). Sign-off and the flow now read the kit's own revision 0.1.4 from
+its ``libs.ref``, and on it the chip is not signed off (run eleventh-2). What integration must
+know:
 
 ============================ ===============================================================
 item                         state
 ============================ ===============================================================
-host link alignment          met with +0.091 ns of setup and +0.025 ns of hold at slow
-copy B's histogram update    meets setup by 0.064 ns at slow, at 117.5 MHz
-spi_miso in shift            meets the tester's strobe by 0.030 ns at slow
-core_clk's spread in shift   1.1998 ns against the limit of 1.2 ns at slow, at a copy B
-                             register on the late side
-standard-cell Liberty        sign-off and these figures use the copy of the kit's Liberty
-                             that its OpenROAD platform carries (revision 0.1.3); on the
-                             kit's own revision 0.1.4 copy B's update misses setup by
-                             0.129 ns at slow (flat timing with ``--liberty kit``, trial
-                             tenth-1, whose chip databases are tenth-2's byte for byte)
+standard-cell Liberty        release 1.0 is signed off on revision 0.1.3; on revision 0.1.4
+                             its build misses setup by 0.129 ns in copy B's update and the
+                             link's hold by 0.015 ns at slow (run eleventh-0)
+host link alignment          release 1.0: +0.091 ns of setup and +0.025 ns of hold at slow
+                             (revision 0.1.3). On revision 0.1.4 the window between setup and
+                             hold at slow is about 0.03 to 0.06 ns, set by the output pads'
+                             rise and fall asymmetry into 10 pF and OCV on the pad delay
+copy B's histogram update    release 1.0 meets setup by 0.064 ns at slow (revision 0.1.3)
+spi_miso in shift            release 1.0 meets the tester's strobe by 0.030 ns at slow
+core_clk's spread in shift   release 1.0: 1.1998 ns against the limit of 1.2 ns at slow
 window drops                 with late synchronisers, 0 to 2 of 2,183 windows of the rated
                              train are dropped and counted (bench run ``metastable``)
 ============================ ===============================================================

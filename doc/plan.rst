@@ -281,10 +281,17 @@ link, so a word that left on the wrong edge would fail the packet checks.
 The nineteen selects hang on three leaf buffers, each taking the six or seven bits nearest to
 it along the east row, and the leaves hang on one buffer beside the host_clk pad. That keeps
 the selects' edges sharp and within the kit's fanout limit of 8. The host_clk flops sit behind
-a root buffer of their own beside the clock mux, so the mux drives only that buffer and the
-select buffer. The tree builder and the repairs leave the select nets and the mux-to-pad nets
-alone, so the words and ``out_clk`` differ only by the leaf buffers, the select wires and the
-pads' own spread.
+a root buffer of their own beside the clock mux, and the mux sits beside the select buffer at
+the host_clk pad, so it drives only those two buffers over a short net. The tree builder and the
+repairs leave the select nets and the mux-to-pad nets alone, so the words and ``out_clk`` differ
+only by the leaf buffers, the select wires and the pads' own spread.
+
+The output pad is about 0.67 ns slower rising than falling into 10 pF. Setup (a word rising
+against ``out_clk`` falling) and hold (a word falling against ``out_clk`` rising) meet that
+asymmetry from opposite sides, and with 5% OCV on about 4 ns of pad delay the window left
+between them at slow is about 0.05 to 0.06 ns. ``out_clk``'s own select therefore passes one
+more buffer at its edge mux, and the ECO times each size of that buffer (or none) with each
+size of the edge mux on the routed chip and keeps the pair with the largest least margin.
 
 Floorplan
 ---------
@@ -352,11 +359,12 @@ A macro channel opens at its ends and at the band gap, since signals can't cross
 to south. Each band's two macro rows face a 160 um channel that holds the copy's update,
 read-out and BIST collars. The two halves of each bank face each other across the channel, the
 even bank in the west column and the odd bank in the east one. A macro's data pins run along
-its edge in bit order, so the pins of one bit line up in x on both halves, and the bank's read
-capture, forwarding add and write data for that bit sit in one short slice of the channel.
-With the halves side by side in one row (run tenth-2), each bank's add sat around the
-band gap between two macros 785 um apart, and copy B's update path from a forwarding register
-to its write register hopped over about 1,570 um of channel. With the core 2,121 um wide, each
+its edge in bit order over about 670 um, so the pins of one bit line up in x on both halves,
+and a bit's read capture registers and write data sit together. The add still couples all 32
+bits across the macro's width, but the choice between the low and the high half no longer
+crosses from one macro to another 785 um away. With the halves side by side in one row (run
+tenth-2), each bank's add sat around the band gap between its two macros, and copy B's update
+path from a forwarding register to its write register hopped over about 1,570 um of channel. With the core 2,121 um wide, each
 band leaves 317 and 333 um free at its ends, so a channel now also opens onto the ADC logic in the west and the host logic in
 the east, and the middle band's row keeps only 50 um at its ends. The 100 um gap between the two
 macros of each row lies over the middle of the template stack. The north band's gap lies over

@@ -65,6 +65,11 @@ ninth-5      chinook_acq    sign-off   -0.039    -0.053  +0.044   0          0  
 tenth-1      chinook_acq    sign-off   +0.030    0.000   +0.025   0          0      616,793      tenth_pass.rst
 tenth-2      fit_engine     sign-off   +0.469    0.000   +0.090   0          0      271,119      tenth_pass.rst
 tenth-2      chinook_acq    sign-off   +0.030    0.000   +0.025   0          0      616,793      tenth_pass.rst
+eleventh-0   fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      eleventh_pass.rst
+eleventh-0   chinook_acq    sign-off   -0.129    -0.510  -0.015   0          0      616,793      eleventh_pass.rst
+eleventh-1   chinook_acq    sign-off   -0.173    -2.298  -0.110   0          0      613,456      eleventh_pass.rst
+eleventh-2   fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      eleventh_pass.rst
+eleventh-2   chinook_acq    sign-off   -1.408    -56.09  -0.091   0          0      623,021      eleventh_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -120,3 +125,10 @@ clone, in one run, whose chip came out byte for byte as tenth-1's. Their chip ro
 run's own figures: setup at spi_miso in shift, hold at the host link outputs at the slow corner
 (+0.044 ns at fast, in shift). tenth-1's sign-off failed only on a pending row with nothing left
 under it, which was then removed; tenth-2's passed (``tenth_pass.rst``).
+The eleventh pass reads the kit's standard-cell Liberty (revision 0.1.4) at sign-off.
+eleventh-0 is sign-off with those corners on run tenth-2's build; eleventh-1 is the chip from
+tenth-2's netlist with the histogram banks in columns, in a copy of the tree. Their chip rows
+give the whole run's worst setup and hold, both at the host link outputs at slow in eleventh-1,
+whose setup inside the chip was +0.155 ns. eleventh-2 is the pass's ``make signoff`` on a fresh
+clone; its chip row gives setup in the frame FIFO and hold in shift at fast
+(``eleventh_pass.rst``).

@@ -11,56 +11,56 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5 and tenth-2).*
+*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2 and eleventh-2). Run eleventh-2's chip, with each bank's macros in a column, is `runs/chinook_acq_eleventh_final.png`.*
 
-The design is **signed off** at both levels and released as 1.0. Run
-tenth-2, `make signoff THREADS=12` on a fresh clone of commit `3355148`,
-gives `SIGNOFF PASS fit_engine` and `SIGNOFF PASS chinook_acq`, and
-`signoff run --release` on its build passes at both levels (Release, below).
+Release 1.0 is **signed off** at both levels, with the standard cells read
+from the copy of the cell Liberty that the kit's OpenROAD platform carries
+(revision 0.1.3): run tenth-2, `make signoff THREADS=12` on a fresh clone of
+commit `3355148`, gives `SIGNOFF PASS fit_engine` and `SIGNOFF PASS
+chinook_acq`, and `signoff run --release` on its build passes at both levels
+(Release, below). It stays the signed-off release.
+
+Release 1.1, the same function signed off on the kit's own cell Liberty
+(revision 0.1.4), is **not made**: the chip is not signed off on it. Every corner of both sign-off
+configurations and every stage of the flow now read that revision, from
+the kit's `libs.ref`. On it, run eleventh-2 (`make signoff THREADS=12` on a
+fresh clone of commit `8a8e1fe`) gives `SIGNOFF PASS fit_engine: 28 passed`
+and `SIGNOFF FAIL chinook_acq: 27 passed; failed: slack, clocks,
+electrical`. The misses stand in `signoff/pending` with their figures and
+causes, and the Status section below lists them.
+
 `chinook_acq` is routed to sealed GDS on its portrait die of 2,802 x 2,922
-um (8.19 mm2, within the specification's 8.33 mm2). Setup, hold, routing,
-LVS, DRC with density, antennas, slew, capacitance and fanout, clock slew,
-the port skews, IR drop, bench, coverage and mutants all pass, and the
-pending list is empty. Two margins are thin: core_clk's spread in scan shift
-is 1.1998 ns against its limit of 1.2 ns, and the host link's hold is
-+0.025 ns at slow. Sign-off reads the standard cells from the copy of the
-kit's Liberty that the kit's OpenROAD platform carries (revision 0.1.3); on
-the kit's own revision 0.1.4 copy B's update misses setup by 0.129 ns
-(Status, below).
+um (8.19 mm2, within the specification's 8.33 mm2).
 
 ## Targets and results
 
-| target | limit | result | from |
-| --- | --- | --- | --- |
-| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py`, run tenth-2 |
-| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py`, run tenth-2 |
-| windows at one per 16 cycles | none dropped; sooner ones dropped and counted | none dropped with synchronisers on time (run `workload`); with late synchronisers 0 to 2 of 2,183 dropped and counted, each while both engines held a window (run `metastable`, seeds 1 to 9) | chip bench |
-| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn (`runs/handoff/bist_summary.txt`) | `bist_gate.py`, run tenth-2 |
-| fit iteration | 8 cycles | 8 | engine bench, every run |
-| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | sign-off, runs fifth-0 and tenth-2 |
-| `fit_engine` DRC, LVS, antennas, routing | no error | clean | sign-off, runs fifth-0 and tenth-2 |
-| `fit_engine` static IR drop | 1.0% | 0.054% | sign-off, run fifth-0 |
-| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 (goals pass) | sign-off, run tenth-2 |
-| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's histogram update +0.064 ns; host link outputs +0.091 ns | sign-off, run tenth-2 |
-| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns elsewhere (shift, fast) | sign-off, run tenth-2 |
-| chip routing, LVS, DRC, antennas | no error | clean | sign-off, run tenth-2 |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns at slow (a copy B register on the late side); slew 135 ps | sign-off, run tenth-2 |
-| chip slew, capacitance, fanout | kit limits | pass | sign-off, run tenth-2 |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | sign-off, run tenth-2 |
-| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist (copy B's update, as at the level), +0.030 ns in shift (spi_miso); hold +0.060 ns in func and bist, +0.044 ns in shift; paths across the engines' edges +0.463 / +0.216 ns. On the kit's own cell Liberty (`--liberty kit`): -0.129 ns at func, slow (trial tenth-1) | `flat_timing.sh`, run tenth-2 |
-| core utilisation | 52% | 51.95% by the project's count (engine outlines and fill left out) | `check_utilisation.py`, run tenth-2 |
-| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py`, run tenth-2 |
-| spare cells | about 1% per level | 210 per engine, 270 at the chip | runs fifth-0 and tenth-2 |
-| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | sign-off, run tenth-2; survivors in `tb/README.rst` |
-| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | sign-off, run tenth-2 |
+The release 1.0 column comes from run tenth-2 (commit `3355148`, cell
+Liberty revision 0.1.3), the head column from run eleventh-2 (commit
+`8a8e1fe`, revision 0.1.4); both are whole `make signoff` runs from an
+empty build folder.
 
-The figures come from run tenth-2 (`runs/tenth_pass.rst`): `make signoff
-THREADS=12` on a fresh clone of commit `3355148`, from an empty build
-folder, in one run. Its engine databases are byte for byte those of runs
-eighth-4 and ninth-5, its chip databases up to the detailed route byte for
-byte ninth-5's, and its chip ECO and final databases byte for byte those of
-trial tenth-1, made at six threads. Later commits change documents and add
-`scripts/eco_whatif.tcl`, which no stage reads.
+| target | limit | release 1.0, run tenth-2 | head, run eleventh-2 | from |
+| --- | --- | --- | --- | --- |
+| window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py` |
+| record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | 43 (RTL); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py` |
+| windows at one per 16 cycles | none dropped; sooner ones dropped and counted | none dropped with synchronisers on time; with late synchronisers 0 to 2 of 2,183 dropped and counted (run `metastable`, seeds 1 to 9) | as 1.0 (the RTL is unchanged) | chip bench |
+| memory BIST, ten macros | at most 12,000 cycles | 10,244 on the final netlist, a fault flagged on each macro in turn | 10,244 on the final netlist, a fault flagged on each macro in turn | `bist_gate.py` |
+| fit iteration | 8 cycles | 8 | 8 | engine bench |
+| `fit_engine` setup / hold, extracted, slow / fast | at least 0 | +0.469 / +0.090 ns | +0.313 / +0.062 ns | sign-off |
+| `fit_engine` DRC, LVS, antennas, routing | no error | clean | clean | sign-off |
+| `fit_engine` static IR drop | 1.0% | 0.054% | 0.054% | sign-off |
+| die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | the same | sign-off |
+| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's update +0.064 ns; host link +0.091 ns | **-1.408 ns** (frame FIFO, 82 endpoints); copy B's update -0.504 ns, copy A's +0.211 ns; spi_miso +0.592 ns; host link +0.036 ns | sign-off |
+| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns in shift (fast) | **-0.037 ns** at the host link outputs (slow); **-0.091 ns** in shift (fast) | sign-off |
+| chip routing, LVS, DRC, antennas | no error | clean | clean | sign-off |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns; slew 135 ps | adc_clk 0.37 ns; **core_clk in shift 1.708 ns**; **slew 194 ps** at a lock-up latch | sign-off |
+| chip slew, capacitance, fanout | kit limits | pass | **slew at two macro pins of `u_hist_b_0` and 65.6 fF at one of `u_tpl_0`** | sign-off |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | 0.80% | sign-off |
+| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 / +0.044 ns | **setup -1.408 ns** in func and bist (the frame FIFO, as at the level), +0.592 ns in shift; hold +0.051 ns in func and bist, **-0.091 ns in shift** | `flat_timing.sh` |
+| core utilisation | 52% | 51.95% by the project's count | **52.08%** by the project's count, 0.08% over (ECO and hold buffers) | `check_utilisation.py` |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py` |
+| mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | as 1.0 (the RTL and benches are unchanged) | sign-off; survivors in `tb/README.rst` |
+| coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | the same | sign-off |
 
 ## Status
 
@@ -68,37 +68,50 @@ Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
 with spare cells and the ECO stage, a portrait chip die within the
-specification's die area at 52% of its content, sign-off and the release
-run at both levels, and at the chip: setup and hold in every mode and
-corner, routing, LVS, DRC with density, antennas, slew, capacitance and
-fanout, clock slew and the port skews, IR drop, bench (the late-synchroniser
-run included), coverage, mutants, equivalence, flat timing, the hand-off
-views (`make handoff-views` on run tenth-2's build) and the gate-level BIST,
-scan, workload and four-state runs on the final netlists (`runs/handoff/`).
-The last two setup misses of run ninth-5 were closed by changes that the
-ECO stage makes last on the routed chip: six single-load buffers at the ends
-of copy B's update select tree taken out, and a buffer in front of out_clk's
-edge mux select, which moves out_clk about 0.1 ns later than its data inside
-the link's window (`runs/tenth_pass.rst`).
+specification's die area at 52% of its content, and release 1.0, signed off
+at both levels on the cell Liberty revision 0.1.3
+(`runs/tenth_pass.rst`).
 
-Open: nothing on the pending list. Left for integration to know
-(`doc/integration.rst`, Open items): core_clk's spread in scan shift is
-1.1998 ns against its limit of 1.2 ns; the host link keeps +0.091 ns of
-setup and +0.025 ns of hold against the ±1.0 ns window at slow; spi_miso
-meets the tester's strobe in shift by 0.030 ns; and the Liberty revision
-below.
+The eleventh pass (`runs/eleventh_pass.rst`) moved sign-off and the flow to
+the kit's own cell Liberty, revision 0.1.4, named in each sign-off corner and
+in `flow/common.tcl`; the ECO stage, the engine's views, the flat timing
+check and the what-if script read the same files. On it, release 1.0's build
+fails setup by 0.129 ns in copy B's histogram update and the host link's hold
+by 0.015 ns at slow (run eleventh-0). What changed, and what it gave:
 
-The flow, from synthesis to the ECO, times the standard cells on the kit's
-own Liberty (revision 0.1.4); sign-off reads the copy that the kit's
-OpenROAD platform carries (revision 0.1.3), whose tables read copy B's
-paths about 0.2 ns faster. Sign-off also extracts the slow corner with 1.12
-times the nominal capacitance. The ECO reads each corner's extraction as
-sign-off does and keeps the kit's Liberty. On the final netlists the flat
-timing check with the kit's revision 0.1.4 (`--liberty kit`) reads copy B's
-update at -0.129 ns at slow (trial tenth-1, whose chip databases are byte for
-byte tenth-2's), where sign-off reads +0.064 ns. The chip is signed off on
-revision 0.1.3, which the sign-off command reads; on revision 0.1.4 copy
-B's update would miss setup at slow by that 0.129 ns.
+- Copy B's update, measured: the failing stage is the one-cycle add inside
+  the copy, from the forwarding and read capture registers to the write
+  register, spread over about 1,570 um of channel between the two macros of
+  one bank, 785 um apart. Each bank's two halves now face each other across
+  the channel (even bank west, odd bank east), so a bit's pins line up. In
+  trial eleventh-1 setup inside the chip passed with +0.155 ns and neither
+  copy's update was among the worst paths; in run eleventh-2 copy A's update
+  passes with +0.211 ns and copy B's misses by 0.504 ns, behind a read
+  capture register whose output also drives the read-out path to the east
+  end through a buf_1.
+- The ECO stage no longer names instances. It takes out single-load buffers
+  on paths below 0.05 ns by rule, repairs hold and electrical limits again on
+  its routed result, and places the host link's window by timing each size
+  of out_clk's select buffer and edge mux on the routed chip.
+- Global routing's congestion report, which runs wrote as `\005` and
+  `_..._p_odb__dbRow` in the working folder, lands under the level's
+  reports, and an overflow left by an incremental route makes the stage route
+  again in full and then stop. Run eleventh-2 ended global routing without
+  overflow.
+- The host clock mux is placed beside the host_clk pad, and core_clk's pad
+  drives a root buffer of its own. Both had been left to the placer and the
+  tree builder, and trial eleventh-1 lost both.
+
+Open (`signoff/pending`, run eleventh-2): setup -1.408 ns in the frame FIFO
+(hold delay cells of the earlier stages on the path and a clock branch across
+copy B's macro row), copy B's update -0.504 ns, the host link's hold
+-0.037 ns (its window at slow is about 0.03 ns on revision 0.1.4, finer than
+the ECO's steps), hold in shift -0.091 ns, core_clk's spread in shift
+1.708 ns, clock slew 194 ps at a lock-up latch, and slew and capacitance at
+three macro pins. The project's flat timing fails on the same setup and shift
+hold misses, and utilisation is 52.08% against 52%. Two attempts were made
+on the new library (trial eleventh-1 and run eleventh-2); a third did not fit
+in the pass. Release 1.0 remains the signed-off release, on revision 0.1.3.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -126,6 +139,10 @@ RTL changes after freeze:
 | `a18eca2` | `sync_2ff` and `reset_sync` include the model's package under the same define | the coverage run builds the RTL alone with the bench's define and stopped on the missing package; the synthesised netlist is unchanged byte for byte |
 
 ## Release
+
+Release 1.1 is not made: its sign-off on the kit's cell Liberty revision
+0.1.4 fails at the chip (run eleventh-2, Status above), so no `v1.1` tag
+exists and the commits after `v1.0` are work towards it.
 
 Release 1.0 is the design at commit `3355148`. The tag `v1.0` is on the
 commit that records the release, whose flow, constraints, RTL and settings
@@ -160,9 +177,11 @@ The tools the project needs are installed on the build machine: `signoff`
 (the sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 `$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`, whose
-stream-out script and KLayout technology the GDS stage uses where they lie,
-and whose copy of the standard cells' Liberty sign-off and the flat timing
-check read.
+stream-out script, KLayout technology, bond pad view and extraction rules
+the flow uses where they lie. The standard cells' Liberty is the kit's own,
+revision 0.1.4, in `$PDK_ROOT/ihp-sg13g2/libs.ref`, for sign-off and every
+stage alike; the v1.0 checkout signs off on the platform's copy, revision
+0.1.3.
 
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine
     make views LEVEL=fit_engine      # its LEF and Liberty for each corner, one session each

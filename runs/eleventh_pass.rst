@@ -202,6 +202,12 @@ trial showed the host clock mux's place and the ECO's hold and electrical misses
   a least margin of -0.037 ns at slow: no pair of the candidates met both setup and hold.
 * ``SIGNOFF FAIL chinook_acq (not signed off): 27 passed; failed: slack, clocks, electrical``.
   Routing, LVS, DRC with density, antennas, IR drop (0.80%), bench, coverage and mutants pass.
+* The project's checks on the final databases: scan shift and capture through all eight chains
+  (860 to 878 flops), memory BIST (10,244 cycles, a fault flagged on each macro), the workload
+  (interval 16.00, latency 42), the four-state power-up, the chain order and the routed layers
+  pass. Flat timing fails in func and bist at slow (-1.408 ns) and in shift at fast (-0.091 ns),
+  and utilisation reads 52.08% against 52%. Every self-test passes. The run ended at 09:49 UTC
+  (the chip's layout 80 minutes, its sign-off 27).
 
 ::
 

@@ -88,7 +88,7 @@ $(eval $(call stamp,global_place,$(BUILD)/4_pdn.odb $(COMMON) $(FLOW)/global_pla
 $(eval $(call stamp,cts,$(BUILD)/6_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/cts_modes.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb $(COMMON) $(FLOW)/global_route.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,route,$(BUILD)/8_global_route.odb $(COMMON) $(FLOW)/detail_route.tcl $(SDC_FUNC),$(THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(SDC_MODES),$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/9_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_repairs.tcl $(FLOW)/eco_modes.tcl $(FLOW)/eco_link.tcl $(SDC_MODES),$(THREADS)))
 $(eval $(call stamp,final,$(BUILD)/10_eco.odb $(COMMON) $(FLOW)/final.tcl $(SDC_FUNC),$(THREADS)))
 $(eval $(call stamp,place,$(BUILD)/5_global_place.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/check_mode.tcl $(FLOW)/layout_image.py $(SDC_MODES),$(THREADS)))
 

@@ -168,9 +168,18 @@ read_corner_parasitics $build/eco_before.spef
 # Sign-off extracts the slow corner with the capacitance 1.12 times the nominal, so a level
 # that reads the nominal extraction may repair slew and capacitance with a margin
 # (eco_electrical_margin, in percent).
+# A level that sets eco_max_fanout (its SDC's limit) has the fanout repaired without the
+# antenna diodes, which sign-off does not count (repair_signal_fanout in eco_repairs.tcl).
 if {$repair_electrical} {
     set margin [expr {[info exists eco_electrical_margin] ? $eco_electrical_margin : 0}]
-    repair_design -slew_margin $margin -cap_margin $margin
+    if {[info exists eco_max_fanout]} {
+        set_max_fanout 1000000 [current_design]
+        repair_design -slew_margin $margin -cap_margin $margin
+        set_max_fanout $eco_max_fanout [current_design]
+        puts "eco: [repair_signal_fanout $eco_max_fanout $eco_drive_buffer $antenna_diode] buffers for fanout"
+    } else {
+        repair_design -slew_margin $margin -cap_margin $margin
+    }
 }
 # After the repairs on the extraction the resizer's setup repair is left out: it judges the
 # nets it touches on placement estimates, and on run eighth-1 it took setup on the extraction
@@ -439,7 +448,19 @@ if {[llength $short] > 0} {
 # the route. The cells that either changes are routed again. The placement estimate is taken
 # again once the fillers are out, as before the first hold repair: the resizer refuses to work
 # on parasitics that the database has changed under (EST-0104).
+#
+# The test modes' hold is listed again on the routed result too, each mode in a session of
+# its own at fast, and gets delay cells as before the route: in run eleventh-2 a shift path
+# from the SPI's command register to the template row register came to -0.091 ns at fast
+# after the route, where the list before it had not named it.
 if {$routed_repairs} {
+    set route_jobs {}
+    foreach mode $hold_modes {
+        file delete -force $build/eco_hold_$mode.txt
+        lappend route_jobs [exec env SDC=$mode_sdc($mode) MODE=$mode CORNER=fast THREADS=2 \
+            ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef openroad -no_init -no_splash -exit -threads 2 \
+            $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_fast_route.log &]
+    }
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -450,10 +471,17 @@ if {$routed_repairs} {
     read_corner_parasitics $build/eco_after.spef
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-    set added [expr {[llength [$block getInsts]] - $cells}]
     set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
         $eco_macro_buffer 1]
-    puts "eco: $changed drivers sized and $added hold buffers added on the route"
+    wait_for_jobs $route_jobs
+    foreach mode $hold_modes {
+        if {![file exists $build/eco_hold_$mode.txt]} {
+            error "the $mode session on the route wrote no hold list, see $build/logs/10_eco_${mode}_fast_route.log"
+        }
+    }
+    insert_mode_hold_delays $hold_modes $eco_hold_delay_cell $eco_hold_delay_fast $eco_hold_delay_room eco_route_hold
+    set added [expr {[llength [$block getInsts]] - $cells}]
+    puts "eco: $changed drivers sized and $added hold buffers and delay cells added on the route"
     if {$changed + $added > 0} {
         route_eco_changes $before
         set violations [detailed_route_num_drvs]
@@ -472,66 +500,81 @@ if {$routed_repairs} {
 # Host link window
 # The output pads are about 0.67 ns slower rising than falling into their 10 pF, and the link's
 # setup (data rising against out_clk falling) and hold (falling against rising) meet that from
-# opposite sides, which leaves a window of about 0.06 ns at slow. out_clk's select delay and
-# edge mux place it: each pair of link_clock_delays and link_clock_muxes is timed at slow and
-# fast on the routed result, in sessions of its own (eco_link.tcl), and the pair whose least
-# setup or hold margin is largest is kept. Its cells are then routed again.
+# opposite sides, which leaves a window of about 0.06 to 0.10 ns per pad at slow. out_clk's
+# select delay and edge mux place it, and the sizes of the select leaves in front of the data
+# pads' edge muxes line the pads up: in run eleventh-2 the northern leaf's five pads and
+# out_frame sat 0.07 ns early against the rest (setup +0.11 to +0.13 ns, hold -0.035 ns), where
+# the pads of the other leaves met both by +0.016 to +0.07 ns. Each pair of link_clock_delays
+# and link_clock_muxes is timed at slow on the routed result in a session of its own
+# (eco_link.tcl), which also picks the data leaves' sizes from link_leaf_sizes; each pair is
+# then timed at fast with those sizes. The pair whose least setup or hold margin is largest is
+# kept, with its leaves, and the changed cells are routed again.
 if {[info exists link_clock_delays] && [llength [link_clock_now]] > 0} {
+    set routed_link [link_clock_now]
+    set routed_leaves [link_leaves_now]
     set pairs {}
     foreach delay $link_clock_delays {
         foreach mux $link_clock_muxes {
             lappend pairs [list $delay $mux]
         }
     }
-    set sessions {}
-    foreach pair $pairs {
-        foreach corner {slow fast} {
-            lappend sessions [list {*}$pair $corner]
+    proc link_session_result {pair corner} {
+        set log $::build/logs/10_eco_link_[join $pair _]_$corner.log
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^link \S+ \S+ \S+ setup (\S+) hold (\S+)$} $text -> setup hold]
+                || ![regexp -line {^link leaves(.*)$} $text -> leaves]} {
+            error "eco: the link session for $pair at $corner printed no result, see $log"
         }
+        return [list $setup $hold [string trim $leaves]]
     }
-    for {set first 0} {$first < [llength $sessions]} {incr first 6} {
-        set jobs {}
-        foreach session [lrange $sessions $first [expr {$first + 5}]] {
-            lassign $session delay mux corner
-            set log $build/logs/10_eco_link_${delay}_${mux}_$corner.log
-            file delete -force $log
-            lappend jobs [exec env ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef CORNER=$corner \
-                LINK_DELAY=$delay LINK_MUX=$mux THREADS=1 openroad -no_init -no_splash -exit -threads 1 \
-                $::env(FLOW_DIR)/eco_link.tcl >& $log &]
+    foreach corner {slow fast} {
+        for {set first 0} {$first < [llength $pairs]} {incr first 6} {
+            set jobs {}
+            foreach pair [lrange $pairs $first [expr {$first + 5}]] {
+                lassign $pair delay mux
+                set log $build/logs/10_eco_link_${delay}_${mux}_$corner.log
+                file delete -force $log
+                set leaves_env {}
+                if {$corner eq "fast"} {
+                    set leaves_env [list LINK_LEAVES=[lindex [link_session_result $pair slow] 2]]
+                }
+                lappend jobs [exec env ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef CORNER=$corner \
+                    LINK_DELAY=$delay LINK_MUX=$mux {*}$leaves_env THREADS=1 openroad -no_init -no_splash -exit \
+                    -threads 1 $::env(FLOW_DIR)/eco_link.tcl >& $log &]
+            }
+            wait_for_jobs $jobs
         }
-        wait_for_jobs $jobs
     }
     set best {}
+    set best_leaves {}
     set best_margin -1e9
     set report [open $reports/eco_link.rpt w]
     foreach pair $pairs {
         set least 1e9
         foreach corner {slow fast} {
-            set log $build/logs/10_eco_link_[join $pair _]_$corner.log
-            set channel [open $log]
-            set found [regexp -line {^link \S+ \S+ \S+ setup (\S+) hold (\S+)$} [read $channel] -> setup hold]
-            close $channel
-            if {!$found} {
-                error "eco: the link session for $pair at $corner printed no result, see $log"
-            }
-            puts $report [format "%-16s %-14s %-5s setup %8.4f hold %8.4f" {*}$pair $corner $setup $hold]
+            lassign [link_session_result $pair $corner] setup hold leaves
+            puts $report [format "%-16s %-14s %-5s setup %8.4f hold %8.4f  leaves %s" {*}$pair $corner $setup $hold $leaves]
             set least [expr {min($least, $setup, $hold)}]
         }
         if {$least > $best_margin + 0.001} {
             set best $pair
+            set best_leaves $leaves
             set best_margin $least
         }
     }
-    puts $report "kept: $best, least margin [format %.4f $best_margin] ns (as routed: [link_clock_now])"
+    puts $report "kept: $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns (as routed: $routed_link, leaves $routed_leaves)"
     close $report
-    puts "eco: host link cells $best, least margin [format %.4f $best_margin] ns, as routed [link_clock_now]"
-    if {$best ne [link_clock_now]} {
+    puts "eco: host link cells $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns, as routed $routed_link, leaves $routed_leaves"
+    if {$best ne $routed_link || $best_leaves ne $routed_leaves} {
         remove_fillers
         set before {}
         foreach inst [$block getInsts] {
             dict set before [$inst getName] [cell_state $inst]
         }
         global_route -start_incremental
+        set_link_leaves $best_leaves
         link_clock_cells {*}$best
         route_eco_changes $before
         set violations [detailed_route_num_drvs]

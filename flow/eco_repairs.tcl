@@ -123,7 +123,7 @@ proc apply_level_sizes {} {
 # Each test mode's hold misses come from a session of its own (eco_modes.tcl). A miss gets
 # delay cells in front of its endpoint where the functional setup slack at that pin leaves
 # room for them. Output ports are left to the repair of their own stage.
-proc insert_mode_hold_delays {modes delay_cell delay_fast room} {
+proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}} {
     set worst {}
     foreach mode $modes {
         set channel [open $::build/eco_hold_$mode.txt]
@@ -150,9 +150,16 @@ proc insert_mode_hold_delays {modes delay_cell delay_fast room} {
             continue
         }
         set inst [db_inst_of $pin]
+        # At a macro pin the delay cells go beside the pin, so that the wire across the macro
+        # stays with its driver: in run eleventh-2 one placed at a histogram macro's centre
+        # drove its A_REN and A_MEN pins at 1.30 ns of slew (limit 0.595 ns at slow).
+        set location [inst_centre $inst]
+        if {[[$inst getMaster] isBlock]} {
+            set location [macro_pin_location [$inst findITerm [lindex [split $name /] end]]]
+        }
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [inst_centre $inst] \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
             incr added
         }
         puts "eco hold: $name at $slack ns, $count delay cells"
@@ -454,15 +461,23 @@ proc advance_late_clocks {file sizes margin slew_limit moves} {
 # Clock nets over the slew limit
 # A clock net whose registers lie far from its buffer (run seventh-4: a host tree net of
 # 1.5 mm from a level-4 buffer straight to six flops) gets a buffer beside each group of
-# distant sinks, and its driver is made the largest size.
+# distant sinks, and a buffer that drives it is made the largest size.
+# Only the register clock pins over the limit are grouped; the tree's own buffers on the net
+# stay on it. In run eleventh-2 a level-4 net of copy B's tree, with one register over the
+# limit and three leaf buffers, gave one leaf buffer a buffer of its own at its group's centre:
+# the net to it came to 0.86 pF, and that leaf's registers came 0.66 ns later at slow, the
+# latest of core_clk's spread in shift (1.708 ns against 1.2). A net driven by an inverter
+# (the lock-up latches' inverted clock) is split the same way, with its inverter as it is.
 proc split_slow_clock_nets {slew_limit buffer_cell root_cell group_size} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set nets {}
+    set slow_pins {}
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] > $slew_limit} {
             set sta_net [get_nets -of_objects $pin]
             dict set nets [get_full_name $sta_net] $sta_net
+            dict set slow_pins [get_full_name $pin] 1
         }
     }
     set added 0
@@ -473,17 +488,22 @@ proc split_slow_clock_nets {slew_limit buffer_cell root_cell group_size} {
         }
         set driver ""
         set sinks {}
+        set all_sinks 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } else {
-                lappend sinks $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr all_sinks
+                if {[dict exists $slow_pins [db_pin_name $iterm]]} {
+                    lappend sinks $iterm
+                }
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            puts "eco clock net $name: no buffer drives it, left"
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            puts "eco clock net $name: no buffer or inverter drives it, left"
             continue
         }
+        set inverter [string match sg13g2_inv_* [[$driver getMaster] getName]]
         lassign [inst_centre $driver] driver_x driver_y
         # Sinks grouped greedily, each group within group_size of its first sink
         set groups {}
@@ -525,9 +545,13 @@ proc split_slow_clock_nets {slew_limit buffer_cell root_cell group_size} {
             }
             incr added
         }
+        if {$inverter} {
+            puts "eco clock net $name: [llength $sinks] of $all_sinks sinks over the limit, in [llength $groups] groups, inverter as it is"
+            continue
+        }
         set driver_pin [pin_named [db_pin_name [$driver findITerm X]]]
         replace_cell [get_cells -of_objects $driver_pin] [lindex [get_lib_cells */$root_cell] 0]
-        puts "eco clock net $name: [llength $sinks] sinks in [llength $groups] groups, driver $root_cell"
+        puts "eco clock net $name: [llength $sinks] of $all_sinks sinks over the limit, in [llength $groups] groups, driver $root_cell"
     }
     return $added
 }
@@ -708,6 +732,69 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
     return $changed
 }
 
+# Fanout without antenna diodes
+# The resizer counts an antenna diode as a load, where sign-off counts it as capacitance and
+# not as fanout. After the route's antenna repair, nets of seven or fewer loads reach the limit
+# of 8 with their diodes: in run eleventh-2 the ECO's repair_design gave eleven such nets
+# buffers of the smallest drive, and two of them carried the chip's worst setup paths (a
+# place buffer's net of 7 loads and 4 diodes in the frame FIFO, -1.408 ns, and a copy B read
+# capture register of 5 loads and 4 diodes, -0.504 ns). The resizer therefore repairs slew and
+# capacitance with the fanout limit lifted, and a net whose loads other than diodes exceed the
+# limit gets one buffer here, at the centre of its loads farthest from the driver, so many that
+# the driver comes within the limit. Clock nets are the tree's and are left.
+proc repair_signal_fanout {limit buffer_cell diode_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set loads {}
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
+                set clock 1
+            }
+            lappend loads $iterm
+        }
+        if {[llength $loads] <= $limit} continue
+        set name [$net getName]
+        if {$driver eq "" || $clock} {
+            puts "eco fanout $name: [llength $loads] loads, [expr {$clock ? {a clock net} : {driven by a port}}], left"
+            continue
+        }
+        lassign [inst_centre [$driver getInst]] driver_x driver_y
+        set ranked {}
+        foreach iterm $loads {
+            lassign [inst_centre [$iterm getInst]] x y
+            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+        }
+        set moved [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] - $limit}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach item $moved {
+            lassign $item distance iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [pin_named [db_pin_name $iterm]]
+        }
+        set x [expr {$sum_x / [llength $moved]}]
+        set y [expr {$sum_y / [llength $moved]}]
+        set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_fanout_$added -net_name eco_fanout_net_$added
+        puts "eco fanout $name: [llength $loads] loads besides diodes, $buffer_cell for [llength $moved] of them"
+        incr added
+    }
+    return $added
+}
+
 # Last changes on the routed result
 # On the paths still below the margin, a buffer whose one load sits close beside it only adds
 # its own delay: at the end of copy B's update select tree such buffers drove the next cell at
@@ -815,6 +902,46 @@ proc link_clock_cells {delay mux} {
         $buffer setDoNotTouch 0
         $buffer swapMaster [[ord::get_db] findMaster $delay]
         $buffer setDoNotTouch 1
+    }
+}
+
+# The host link's select leaves that drive only data pads' edge muxes, by name; the leaf in
+# front of out_clk's select delay is left out.
+proc link_data_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match host_link_select_leaf_* [$inst getName]]} continue
+        set clock 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[[$iterm getInst] getName] eq "host_link_clock_delay"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            lappend leaves [$inst getName]
+        }
+    }
+    return [lsort $leaves]
+}
+
+# Data leaf sizes as pairs of name and master
+proc link_leaves_now {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach leaf [link_data_leaves] {
+        lappend leaves $leaf [[[$block findInst $leaf] getMaster] getName]
+    }
+    return $leaves
+}
+
+proc set_link_leaves {leaves} {
+    set block [ord::get_db_block]
+    foreach {leaf master} $leaves {
+        set inst [$block findInst $leaf]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
     }
 }
 

@@ -103,6 +103,7 @@ set link_clock_delay sg13g2_buf_8
 set link_data_ports {out_data[*] out_valid out_frame}
 set link_clock_delays {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set link_clock_muxes {sg13g2_mux2_1 sg13g2_mux2_2}
+set link_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set host_clock_root_buffer sg13g2_buf_16
 set clock_gate_min_sinks 80
 # Spare cells for metal-only changes, about 1% of the cells, in clusters spread over the rows
@@ -214,7 +215,12 @@ set eco_routed_repairs 1
 # -0.309 ns on the ECO's view and from -0.039 to -0.130 ns on sign-off's.
 set eco_routed_passes 0
 set eco_slew_margin 10
-set eco_cap_margin 5
+# Capacitance within 10% of each limit: with 5%, run eleventh-2's ECO left a template macro
+# output that its own last view read under 60.8 fF, and sign-off read 65.6 fF (limit 64).
+set eco_cap_margin 10
+# The SDC's fanout limit, which the ECO repairs without counting antenna diodes
+# (repair_signal_fanout in eco_repairs.tcl)
+set eco_max_fanout 8
 set eco_drive_buffer sg13g2_buf_8
 set eco_macro_buffer sg13g2_buf_4
 # Clock pins over 150 ps at typical read about 1.1 times that at slow (run seventh-4: 777 and
@@ -231,10 +237,10 @@ set eco_skew_watch 0.3
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 set eco_hold_delay_fast 0.25
 set eco_hold_delay_room 1.0
-# The host link's northern select leaf drives five output muxes along 600 um of the east pad
-# row, and its pads' data reached them 0.07 ns after the others' (run seventh-4, out_data[12]
-# to out_data[15] and out_frame at -0.045 to -0.024 ns against the link window).
-set eco_cell_sizes {host_link_select_leaf_2 sg13g2_buf_16}
+# The select leaves in front of the data pads' edge muxes take their sizes from the link step's
+# timing (flow/eco.tcl, eco_link.tcl). Named by hand, the northern leaf's buf_16 brought its
+# pads into line on run seventh-4's chip (0.07 ns late), and left them 0.07 ns early on
+# eleventh-2's, once the host clock mux had moved to its pad.
 # In shift, the SPI's registers take core_clk from a tap at the root, for spi_miso's strobe,
 # and came 1.31 ns before the mean of core_clk's registers (limit 1.2, run eighth-2), with
 # spi_miso 0.30 ns inside its strobe. Their tap becomes a delay cell, of about 0.2 ns more at

@@ -168,17 +168,21 @@ read_corner_parasitics $build/eco_before.spef
 # Sign-off extracts the slow corner with the capacitance 1.12 times the nominal, so a level
 # that reads the nominal extraction may repair slew and capacitance with a margin
 # (eco_electrical_margin, in percent).
-# A level that sets eco_max_fanout (its SDC's limit) has the fanout repaired without the
-# antenna diodes, which sign-off does not count (repair_signal_fanout in eco_repairs.tcl).
+# A level that sets eco_max_fanout (the limit of its SDC and of the kit's Liberty) has the
+# fanout repaired without the antenna diodes, which sign-off does not count: the resizer's
+# fanout buffers are taken out again and repair_signal_fanout (eco_repairs.tcl) buffers the
+# nets whose other loads exceed the limit. The Liberty's default_max_fanout of 8 holds the
+# resizer to 8 whatever the SDC says.
 if {$repair_electrical} {
     set margin [expr {[info exists eco_electrical_margin] ? $eco_electrical_margin : 0}]
+    set cells_before_resizer {}
+    foreach inst [$block getInsts] {
+        dict set cells_before_resizer [$inst getName] 1
+    }
+    repair_design -slew_margin $margin -cap_margin $margin
     if {[info exists eco_max_fanout]} {
-        set_max_fanout 1000000 [current_design]
-        repair_design -slew_margin $margin -cap_margin $margin
-        set_max_fanout $eco_max_fanout [current_design]
+        puts "eco: [take_out_fanout_buffers $cells_before_resizer] fanout buffers of the resizer taken out"
         puts "eco: [repair_signal_fanout $eco_max_fanout $eco_drive_buffer $antenna_diode] buffers for fanout"
-    } else {
-        repair_design -slew_margin $margin -cap_margin $margin
     }
 }
 # After the repairs on the extraction the resizer's setup repair is left out: it judges the

@@ -738,10 +738,22 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
 # of 8 with their diodes: in run eleventh-2 the ECO's repair_design gave eleven such nets
 # buffers of the smallest drive, and two of them carried the chip's worst setup paths (a
 # place buffer's net of 7 loads and 4 diodes in the frame FIFO, -1.408 ns, and a copy B read
-# capture register of 5 loads and 4 diodes, -0.504 ns). The resizer therefore repairs slew and
-# capacitance with the fanout limit lifted, and a net whose loads other than diodes exceed the
-# limit gets one buffer here, at the centre of its loads farthest from the driver, so many that
-# the driver comes within the limit. Clock nets are the tree's and are left.
+# capture register of 5 loads and 4 diodes, -0.504 ns). The buffers that the resizer adds for
+# fanout (its names begin with fanout) are therefore taken out again, and a net whose loads
+# other than diodes exceed the limit gets one buffer here, at the centre of its loads farthest
+# from the driver, so many that the driver comes within the limit. Clock nets are the tree's
+# and are left.
+proc take_out_fanout_buffers {cells_before} {
+    set taken 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $cells_before [$inst getName]] || ![string match fanout* [$inst getName]]
+                || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        bypass_buffer $inst
+        incr taken
+    }
+    return $taken
+}
+
 proc repair_signal_fanout {limit buffer_cell diode_cell} {
     set block [ord::get_db_block]
     set added 0

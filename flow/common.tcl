@@ -324,6 +324,57 @@ proc split_tie_cells {} {
     }
 }
 
+# Tie cells shared within a register
+# One tie cell a pin puts a tie beside every flop without a reset: 4,162 sg13g2_tiehi cells and
+# 30,206 um2 at the chip in run eleventh-2, 4.8% of its standard cell area, where its
+# utilisation came to 52.08% against the specification's 52%. A level that sets tie_share
+# gives the bits of one register a tie cell between each tie_share of them: the ties whose one
+# load is a standard cell's pin of the same name in instances named alike but for their
+# indices, in order of name. Macro and block pins keep a tie of their own.
+proc share_tie_cells {group_size} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+        set groups {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $cell} continue
+            set net [[$inst findITerm $port] getNet]
+            if {$net eq "NULL"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} continue
+            set load [lindex $loads 0]
+            if {![[[$load getInst] getMaster] isCore]} continue
+            set name [[$load getInst] getName]
+            set split [string last . $name]
+            set key "[string range $name 0 $split][regsub -all {\d+} [string range $name [expr {$split + 1}] end] {}]/[[$load getMTerm] getName]"
+            dict lappend groups $key [list $name $inst $load]
+        }
+        dict for {key members} $groups {
+            set members [lsort -index 0 $members]
+            for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+                set kept [lindex $members $first 1]
+                set kept_net [[$kept findITerm $port] getNet]
+                foreach member [lrange $members [expr {$first + 1}] [expr {$first + $group_size - 1}]] {
+                    lassign $member name inst load
+                    set net [$load getNet]
+                    $load disconnect
+                    $load connect $kept_net
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "tie cells: $removed shared with a neighbour's and removed"
+    return $removed
+}
+
 # Global routing congestion report
 # The router keeps a pointer to the name given with -congestion_report_file, not a copy, so a
 # later incremental route wrote its report under whatever the freed string had become (a file

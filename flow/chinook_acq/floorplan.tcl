@@ -9,6 +9,9 @@ read_constraints
 set block [ord::get_db_block]
 remove_synthesis_buffers
 split_tie_cells
+if {[info exists tie_share]} {
+    share_tie_cells $tie_share
+}
 # The new tie cells sit at their loads' unplaced origin, outside the rows, where the grid
 # check would count them as unconnected. Global placement places them.
 foreach inst [$block getInsts] {

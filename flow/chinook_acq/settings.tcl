@@ -110,6 +110,8 @@ set clock_gate_min_sinks 80
 set spare_fraction 0.01
 set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set spare_tie_fanout 8
+# Four bits of a register share a tie cell (share_tie_cells in common.tcl)
+set tie_share 4
 set spare_clock u_engine_0/clk
 set spare_clock_after_tree 1
 # A spare flop further than this (um, Manhattan) from the nearest leaf with room moves to it.

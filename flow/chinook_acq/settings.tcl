@@ -16,7 +16,11 @@ set spread_rows {west east}
 # The core ring takes 29 um beside the core (5 um offset, two 10 um rings 4 um apart). 40 um
 # leaves 11 um to the pads' core side, and each 5 um less takes about 0.06 mm2 off the die.
 set ring_space 40
-set utilisation 0.52
+# The specification's 52% is the most that the content may fill. The stage aims 0.5% below it:
+# its rows come out one row (0.17%) short of the height that it sizes the core with, and what
+# the stages after placement add varies from run to run, so that run eleventh-2, sized at 52.0%
+# on the stage's own figures, came to 52.08%.
+set utilisation 0.515
 # Clock tree, hold and repair buffers and antenna diodes took the chip's own cells from 0.430
 # mm2 after synthesis, with scan flops, to 0.599 mm2 after routing (run third-2).
 set cell_growth 1.40

@@ -112,15 +112,6 @@ check_placement -verbose
 # are congested (run seventh-4). The nets are then routed again in full and the repair goes on
 # from there. Should it stop a second time, the nets are routed once more and the antennas are
 # left to the detailed route's repair.
-# At the chip the repair inserts diodes alone. Its jumpers lift a net's wire to a higher layer
-# beside the pin; after a repair that stopped with GRT-0232 and started again on the full route,
-# run twelfth-1's chip took 261 and then 241 jumpers, and a tie net at a band macro's corner pin
-# (u_hist_b_2's A_BIST_BM[0]) came out through a gcell of capacity 0 on both axes, an overflow
-# that a full route kept.
-set antenna_flags {}
-if {$level eq "chinook_acq"} {
-    set antenna_flags -diode_only
-}
 proc antenna_repair_stopped {message} {
     if {![string match *GRT-0229* $message] && ![string match *GRT-0232* $message]} {
         error $message
@@ -128,9 +119,9 @@ proc antenna_repair_stopped {message} {
     puts "antenna repair stopped ($message), routing every net again"
     global_route -congestion_iterations $::route_congestion_iterations {*}$::congestion_flags
 }
-if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 {*}$antenna_flags} message]} {
+if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30} message]} {
     antenna_repair_stopped $message
-    if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 {*}$antenna_flags} message]} {
+    if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 30} message]} {
         antenna_repair_stopped $message
     }
 }

@@ -296,7 +296,10 @@ size of the edge mux on the routed chip and keeps the pair with the largest leas
 Floorplan
 ---------
 
-The die is portrait, and its core is as large as 52% utilisation of cells plus macros asks.
+The die is portrait, and its core is as large as 51.5% utilisation of cells plus macros asks,
+inside the 52% that the content may fill: the rows come out one row short of the height that
+the stage sizes the core with, and what the stages after placement add varies from run to run
+(run eleventh-2, sized at 52.0%, came to 52.08%).
 The first synthesis gave about 57,800 cells against the estimate of 33,400, so the core that
 52% needs is about 4.7 mm2. At the west pad row's minimum height (2,760 um of die, a 2,050 um
 core) that core would be about 2,300 um wide, so the die is made taller than the pad rows
@@ -312,12 +315,12 @@ quantity               derivation                                               
 ====================== ============================================================== ============
 macro area             8 x 685.49 x 219.77 + 2 x 784.48 x 64.36 um2 (kit LEF sizes)   1.306 mm2
 engine cells           2 x 0.271 mm2, from each routed engine's own cells             0.542 mm2
-chip cells             0.445 mm2 synthesised with scan flops, x 1.40                  0.624 mm2
-content                cells plus macros                                              2.472 mm2
-core area at 52%       2.472 mm2 / 0.52                                               4.754 mm2
+chip cells             0.429 mm2 synthesised with scan flops, x 1.40                  0.601 mm2
+content                cells plus macros                                              2.449 mm2
+core area at 51.5%     2.449 mm2 / 0.515                                              4.755 mm2
 band                   2 macro rows of 219.77 um, 160 um channel, 20 um halo          619.5 um
 core height            2 bands, engine 810 um, 2 x 95 um corridors, on the row grid   2,241.5 um
-core width at 52%      4.754 mm2 / 2,241.5 um, on the site grid                       2,121.1 um
+core width at 51.5%    4.755 mm2 / 2,241.5 um, on the site grid                       2,121.6 um
 middle band row        50 + 490 + 120 + 784.5 + 120 + 490 + 50 um, the least width    2,104.5 um
 die                    core, 2 x 40 um ring, 2 x 300 um of pad row and edge           2,802 x 2,922 um
 die area               within the specification's 8.33 mm2                            8.187 mm2
@@ -327,7 +330,8 @@ engine outline         routed engine, 71% of its core                           
 ====================== ============================================================== ============
 
 The factor of 1.40 on the chip's own cells covers the clock tree, hold and repair buffers, tie
-cells, spare cells and antenna diodes that the stages after placement add. It was measured
+cells, spare cells and antenna diodes that the stages after placement add. The synthesised
+cells include the tie cells, after four bits of one register have come to share each one. It was measured
 between synthesis and routing in run third-2 (0.430 to 0.599 mm2). The core ring takes 29 um
 beside the core (a 5 um offset and two 10 um rings 4 um apart), and 40 um of ring space leaves
 11 um to the pads. Each 5 um less of ring space takes about 0.06 mm2 off the die, and with 40 um

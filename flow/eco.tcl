@@ -294,9 +294,12 @@ proc route_eco_changes {before} {
         }
     }
     set_congestion_report congestion_eco.rpt
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     # An overflow that the ECO's route leaves stops the stage; the nets that it lists are
-    # first routed once more on their own.
+    # first routed once more on their own. One unit beside a macro pin of its net goes on to
+    # the detailed route, as in the global routing stage: run twelfth-1's ECO stopped with
+    # GRT-0116 on the tie net of u_hist_b_2's A_BIST_BM[0], which its global routing stage had
+    # passed on.
     if {[congestion_overflows] > 0} {
         set channel [open $::congestion_report]
         set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
@@ -311,9 +314,13 @@ proc route_eco_changes {before} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         if {[congestion_overflows] > 0} {
-            error "eco: the ECO's global route left [congestion_overflows] overflows, see $::congestion_report"
+            lassign [overflows_beside_macro_pins $::congestion_report] other passed
+            if {$other > 0} {
+                error "eco: the ECO's global route left [congestion_overflows] overflows, $other of them away from a macro pin of their net, see $::congestion_report"
+            }
+            puts "eco: [congestion_overflows] units of overflow beside a macro pin of their net ([join $passed {, }]), passed on to the detailed route"
         }
     }
 

@@ -135,46 +135,8 @@ check_supply_pins
 # a BIST data net meets its 64 pins along the macro's edge. Where an incremental route reported
 # one, every net is routed again in full, and an overflow left after that stops the stage.
 #
-# One kind is passed on to the detailed route, and named: a unit of overflow in a gcell of
-# capacity 0 within one gcell of a macro pin of the net that it lists. Run twelfth-1's chip
-# (and a repeat at four threads) ended so after a full route, on the tie net of u_hist_b_2's
-# A_BIST_BM[0] pin, which sits on the macro's lower edge across a gcell corner: the router
-# took the pin's gcell inside the macro, and each full route kept it. The detailed router
-# reaches such a pin from outside the macro, as it did on run eleventh-2's chip, where the
-# same pin's tie lay a few um east, and its violations stop the flow as before.
-proc overflows_beside_macro_pins {report} {
-    set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set other 0
-    set passed {}
-    foreach {match net capacity usage x1 y1 x2 y2} [regexp -all -inline \
-            {srcs: net:(\S+)\s+comment: capacity:(\d+) usage:(\d+) overflow:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-        set beside 0
-        set db_net [$block findNet $net]
-        if {$capacity == 0 && $usage == 1 && $db_net ne "NULL"} {
-            set reach [expr {$x2 - $x1}]
-            foreach iterm [$db_net getITerms] {
-                if {![[[$iterm getInst] getMaster] isBlock]} continue
-                set box [$iterm getBBox]
-                if {[$box xMax] / double($unit) >= $x1 - $reach && [$box xMin] / double($unit) <= $x2 + $reach
-                        && [$box yMax] / double($unit) >= $y1 - $reach && [$box yMin] / double($unit) <= $y2 + $reach} {
-                    set beside 1
-                    lappend passed "$net at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                }
-            }
-        }
-        if {!$beside} {
-            incr other
-        }
-    }
-    if {[regexp -all {violation type:} $text] != [regexp -all {srcs: net:\S+\s+comment:} $text]} {
-        error "global routing: $report has entries that the overflow rule does not read"
-    }
-    return [list $other [lsort -unique $passed]]
-}
+# One kind is passed on to the detailed route, and named (overflows_beside_macro_pins in
+# common.tcl).
 
 if {[congestion_overflows] > 0} {
     puts "global routing: [congestion_overflows] overflows after an incremental route ($congestion_report), routing every net again"

@@ -323,7 +323,8 @@ Open items
 Release 1.0 passes sign-off at both levels with the standard cells read from the copy of the
 cell Liberty that the kit's OpenROAD platform carries (revision 0.1.3), with nothing on the
 pending list (run tenth-2). Sign-off and the flow now read the kit's own revision 0.1.4 from
-its ``libs.ref``, and on it the chip is not signed off (run eleventh-2). What integration must
+its ``libs.ref``, and on it the chip is not signed off after three attempts (run eleventh-2,
+the last whole run; run twelfth-1 stopped in the chip's ECO stage). What integration must
 know:
 
 ============================ ===============================================================
@@ -333,9 +334,11 @@ standard-cell Liberty        release 1.0 is signed off on revision 0.1.3; on rev
                              its build misses setup by 0.129 ns in copy B's update and the
                              link's hold by 0.015 ns at slow (run eleventh-0)
 host link alignment          release 1.0: +0.091 ns of setup and +0.025 ns of hold at slow
-                             (revision 0.1.3). On revision 0.1.4 the window between setup and
-                             hold at slow is about 0.03 to 0.06 ns, set by the output pads'
-                             rise and fall asymmetry into 10 pF and OCV on the pad delay
+                             (revision 0.1.3). On revision 0.1.4 each output's window between
+                             setup and hold at slow is about 0.06 to 0.10 ns, set by the output
+                             pads' rise and fall asymmetry into 10 pF and OCV on the pad delay;
+                             the select leaves' sizes line the outputs up (on run eleventh-2's
+                             chip the ECO's link step found +0.014 / +0.011 ns)
 copy B's histogram update    release 1.0 meets setup by 0.064 ns at slow (revision 0.1.3)
 spi_miso in shift            release 1.0 meets the tester's strobe by 0.030 ns at slow
 core_clk's spread in shift   release 1.0: 1.1998 ns against the limit of 1.2 ns at slow

@@ -70,6 +70,9 @@ eleventh-0   chinook_acq    sign-off   -0.129    -0.510  -0.015   0          0  
 eleventh-1   chinook_acq    sign-off   -0.173    -2.298  -0.110   0          0      613,456      eleventh_pass.rst
 eleventh-2   fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      eleventh_pass.rst
 eleventh-2   chinook_acq    sign-off   -1.408    -56.09  -0.091   0          0      623,021      eleventh_pass.rst
+twelfth-0    chinook_acq    sign-off   -1.354    -52.24  -0.499   0          0      623,854      twelfth_pass.rst
+twelfth-1    fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      twelfth_pass.rst
+twelfth-1    chinook_acq    ECO        +0.023    0.000   -0.061   2          0      \-           twelfth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -132,3 +135,10 @@ give the whole run's worst setup and hold, both at the host link outputs at slow
 whose setup inside the chip was +0.155 ns. eleventh-2 is the pass's ``make signoff`` on a fresh
 clone; its chip row gives setup in the frame FIFO and hold in shift at fast
 (``eleventh_pass.rst``).
+The twelfth pass is the third attempt on that revision. twelfth-0 is the ECO stage and the stages
+after it on eleventh-2's routed chip, with the ECO's new rules but the fanout buffers' removal and
+the link leaves' sizing;
+its chip row gives setup in the frame FIFO and hold in shift at typical.
+twelfth-1 is the pass's ``make signoff`` on a fresh clone, whose chip stopped in its ECO stage;
+its chip row is the ECO's own view after its route, before its repairs on the route, with the
+two units of global routing overflow that the stage named and passed on (``twelfth_pass.rst``).

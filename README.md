@@ -11,7 +11,7 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2 and eleventh-2). Run eleventh-2's chip, with each bank's macros in a column, is `runs/chinook_acq_eleventh_final.png`.*
+*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2 and twelfth-1). Run eleventh-2's chip, with each bank's macros in a column, is `runs/chinook_acq_eleventh_final.png`.*
 
 Release 1.0 is **signed off** at both levels, with the standard cells read
 from the copy of the cell Liberty that the kit's OpenROAD platform carries
@@ -21,13 +21,16 @@ chinook_acq`, and `signoff run --release` on its build passes at both levels
 (Release, below). It stays the signed-off release.
 
 Release 1.1, the same function signed off on the kit's own cell Liberty
-(revision 0.1.4), is **not made**: the chip is not signed off on it. Every corner of both sign-off
-configurations and every stage of the flow now read that revision, from
-the kit's `libs.ref`. On it, run eleventh-2 (`make signoff THREADS=12` on a
-fresh clone of commit `8a8e1fe`) gives `SIGNOFF PASS fit_engine: 28 passed`
-and `SIGNOFF FAIL chinook_acq: 27 passed; failed: slack, clocks,
-electrical`. The misses stand in `signoff/pending` with their figures and
-causes, and the Status section below lists them.
+(revision 0.1.4), is **not made**: the chip is not signed off on it after
+three attempts (trial eleventh-1 and run eleventh-2 in the eleventh pass,
+run twelfth-1 and its trials in the twelfth). Every corner of both sign-off
+configurations and every stage of the flow read that revision, from the
+kit's `libs.ref`. The last whole run, eleventh-2 (`make signoff THREADS=12`
+on a fresh clone of commit `8a8e1fe`), gives `SIGNOFF PASS fit_engine: 28
+passed` and `SIGNOFF FAIL chinook_acq: 27 passed; failed: slack, clocks,
+electrical`; run twelfth-1, of the current flow, stopped in the chip's ECO
+stage (Status, below). The misses stand in `signoff/pending` with their best
+figures and causes.
 
 `chinook_acq` is routed to sealed GDS on its portrait die of 2,802 x 2,922
 um (8.19 mm2, within the specification's 8.33 mm2).
@@ -35,11 +38,12 @@ um (8.19 mm2, within the specification's 8.33 mm2).
 ## Targets and results
 
 The release 1.0 column comes from run tenth-2 (commit `3355148`, cell
-Liberty revision 0.1.3), the head column from run eleventh-2 (commit
-`8a8e1fe`, revision 0.1.4); both are whole `make signoff` runs from an
-empty build folder.
+Liberty revision 0.1.3), the other from run eleventh-2 (commit `8a8e1fe`,
+revision 0.1.4); both are whole `make signoff` runs from an empty build
+folder. No whole run of the current flow finished in the twelfth pass; its
+figures are in the Status section and `runs/twelfth_pass.rst`.
 
-| target | limit | release 1.0, run tenth-2 | head, run eleventh-2 | from |
+| target | limit | release 1.0, run tenth-2 | run eleventh-2 | from |
 | --- | --- | --- | --- | --- |
 | window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py` |
 | record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | 43 (RTL); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py` |
@@ -102,16 +106,53 @@ by 0.015 ns at slow (run eleventh-0). What changed, and what it gave:
   drives a root buffer of its own. Both had been left to the placer and the
   tree builder, and trial eleventh-1 lost both.
 
-Open (`signoff/pending`, run eleventh-2): setup -1.408 ns in the frame FIFO
-(hold delay cells of the earlier stages on the path and a clock branch across
-copy B's macro row), copy B's update -0.504 ns, the host link's hold
--0.037 ns (its window at slow is about 0.03 ns on revision 0.1.4, finer than
-the ECO's steps), hold in shift -0.091 ns, core_clk's spread in shift
-1.708 ns, clock slew 194 ps at a lock-up latch, and slew and capacitance at
-three macro pins. The project's flat timing fails on the same setup and shift
-hold misses, and utilisation is 52.08% against 52%. Two attempts were made
-on the new library (trial eleventh-1 and run eleventh-2); a third did not fit
-in the pass. Release 1.0 remains the signed-off release, on revision 0.1.3.
+The twelfth pass (`runs/twelfth_pass.rst`) is the third attempt on
+revision 0.1.4. Read again on run eleventh-2's databases, its setup misses
+(the frame FIFO, -1.408 ns, and copy B's update, -0.504 ns) came from buf_1
+chains that the ECO's resizer put on nets which reach the fanout limit of 8
+only with their antenna diodes, which sign-off does not count; its spread in
+shift from a leaf buffer that the ECO's clock net split gave a buffer of its
+own; its host link hold from a select leaf sized buf_16 by name; and its
+utilisation from a core sized at 52.0% whose rows come out one row short.
+What changed:
+
+- ECO: the resizer's fanout buffers are taken out again and nets over the
+  limit without their diodes get one buffer each; the clock net split moves
+  only the registers over the slew limit, also behind an inverter; the test
+  modes' hold is listed again on the routed result, with delay cells beside
+  macro pins; capacitance is held 10% inside its limits; the host link's
+  data select leaves are sized by timing every combination at slow for each
+  out_clk pair.
+- Floorplan: four bits of a register share a tie cell (2,270 of 4,706 tie
+  cells go), and the core is sized at 51.5%.
+- Global routing: one unit of overflow in a gcell of capacity 0 beside a
+  macro pin of its net (the tie net of `u_hist_b_2`'s A_BIST_BM[0], at the
+  macro's corner) is named and passed on to the detailed route; any other
+  overflow stops the stage.
+
+Run twelfth-1 (`make signoff THREADS=12` on a fresh clone of `2c89f93`)
+built the engine byte for byte as before, and the chip with its new
+floorplan (content 2.449 mm2, the same die) through its detailed route,
+which left 503 violations at the template stack's west corners that the
+ECO's route then cleared. On the ECO's own view setup read +0.350 ns
+before it and +0.023 ns after its route. The stage then stopped with
+GRT-0116: the route of its repairs on the route met the unit of overflow
+that global routing had passed on, before the ECO's own rule was read. The
+ECO's routes now take the same rule (`49cde2c`). Run twelfth-1 has no final
+chip database, so neither the chip's sign-off nor the project's checks on
+it ran. Trial twelfth-2, that ECO on twelfth-1's routed chip, passed the same
+overflow on to its detailed routes, which ended without violations, and
+read setup +0.341 ns and hold +0.006 ns on its own view after the repairs
+on the route; its link step, the stages after it and sign-off did not
+finish within the pass.
+
+Open (`signoff/pending`): the chip's sign-off on the current flow; core_clk's
+spread in shift (1.443 ns on eleventh-2's chip with the new ECO rules, trial
+twelfth-0, where the ECO's route of a split copy B clock net doubled its
+capacitance); hold in shift where the ECO's delay cell rule leaves a path
+(-0.437 ns in twelfth-0); the project's flat timing and utilisation on a
+final database of the current flow. Three attempts were made on revision
+0.1.4; release 1.0 remains the signed-off release, on revision 0.1.3.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -141,8 +182,9 @@ RTL changes after freeze:
 ## Release
 
 Release 1.1 is not made: its sign-off on the kit's cell Liberty revision
-0.1.4 fails at the chip (run eleventh-2, Status above), so no `v1.1` tag
-exists and the commits after `v1.0` are work towards it.
+0.1.4 fails at the chip after three attempts (runs eleventh-2 and
+twelfth-1, Status above), so no `v1.1` tag exists and the commits after
+`v1.0` are work towards it.
 
 Release 1.0 is the design at commit `3355148`. The tag `v1.0` is on the
 commit that records the release, whose flow, constraints, RTL and settings

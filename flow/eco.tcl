@@ -109,10 +109,13 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $electrical == 0} {
 }
 
 # Cells as they stand
-# A cell is kept with its master, place and the net on each pin, so that pin swaps and the
-# loads that a new buffer takes over count as changes too.
+# A cell is kept with its master, place, orientation and the net on each pin, so that pin
+# swaps and the loads that a new buffer takes over count as changes too. The first four
+# fields are the cell's own (eco_cell_fields); the rest are its pins' nets, in the master's
+# order.
+set eco_cell_fields 4
 proc cell_state {inst} {
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -265,23 +268,46 @@ proc route_eco_changes {before} {
     check_placement -verbose
 
     # Nets to reroute
-    # Every net on a cell that was resized, swapped, added or moved loses its wires, and the
-    # router takes it again.
+    # Every net on a cell that was added, resized or moved loses its wires, and the router
+    # takes it again. On a cell that kept its master and place, only the pins whose net
+    # changed count: the net that a pin left and the net that it joined are routed again, and
+    # the cell's other nets keep their wires. Taken whole, a delay cell at one histogram
+    # macro pin rerouted every net of the macro, and one at a register's data pin its clock
+    # net: run twelfth-1's routed repairs rerouted 1,551 nets for 36 cells, and in trial
+    # twelfth-0 the reroute of copy B's level-4 clock net clknet_4_14_0_u_copy_b.copy_clk
+    # took it from 0.34 to 0.73 pF and core_clk's spread in shift to 1.443 ns.
     set touched {}
     set added 0
     set changed 0
+    set fields $::eco_cell_fields
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set now [cell_state $inst]
+        set pins_only 0
         if {![dict exists $before $name]} {
             incr added
         } elseif {[dict get $before $name] eq $now} {
             continue
         } else {
             incr changed
+            set was [dict get $before $name]
+            set pins_only [expr {[lrange $was 0 [expr {$fields - 1}]] eq [lrange $now 0 [expr {$fields - 1}]]}]
         }
+        set index $fields
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
+            if {$pins_only} {
+                set old [lindex $was $index]
+                incr index
+                set new [expr {$net eq "NULL" ? "" : [$net getName]}]
+                if {$old eq $new} continue
+                if {$old ne ""} {
+                    set left [$::block findNet $old]
+                    if {$left ne "NULL" && ![$left isSpecial]} {
+                        dict set touched $old $left
+                    }
+                }
+            }
             if {$net eq "NULL" || [$net isSpecial]} continue
             dict set touched [$net getName] $net
         }

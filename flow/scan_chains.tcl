@@ -102,13 +102,21 @@ proc location_order {flops row_height} {
     return $ordered
 }
 
-# A chain must not end on the first stage of a synchroniser, so such a flop moves one place up.
+# The first stage of a synchroniser feeds its second stage and no other cell but the next
+# flop's scan input, so it must not end a chain, where the scan output's buffer follows it,
+# nor a clock tree's group of flops, where a lock-up latch may follow it. The last flop that
+# is not such a stage moves to the end. In run twelfth-1's chip u_spi.u_ack_sync.stage_1
+# ended its tree's group and fed scan_lockup_4, which sign-off's crossings check failed.
 proc avoid_synchroniser_end {chain} {
-    set last [lindex $chain end]
-    if {[llength $chain] > 1 && [regexp {(sync|reset_sync).*stage_1} [$last getName]]} {
-        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    set count [llength $chain]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp {(sync|reset_sync).*stage_1} [[lindex $chain $index] getName]]} break
     }
-    return $chain
+    if {$index < 0 || $index == $count - 1} {
+        return $chain
+    }
+    set flop [lindex $chain $index]
+    return [concat [lreplace $chain $index $index] [list $flop]]
 }
 
 proc lockup_latch {from_flop index} {
@@ -324,7 +332,7 @@ proc stitch_scan_chains {by_location} {
         if {$by_location} {
             set members [location_order $members $row_height]
         }
-        lappend ordered {*}$members
+        lappend ordered {*}[avoid_synchroniser_end $members]
     }
 
     set chains [llength $inputs]

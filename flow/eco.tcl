@@ -480,7 +480,8 @@ if {[llength $short] > 0} {
 # extraction: in the eleventh pass's first trial a buf_1 from placement drove 577 fF at slow
 # (limit 300 fF) behind two buffers of the hold repair. The same repair runs once more on the
 # routed result, by sizing alone, since the resizer inserts no buffer on parasitics read over
-# its estimate (EST-0104). The hold repair also runs again, since the route moves hold as well:
+# its estimate (EST-0104); a macro input over its limit still gets its buffer beside the pin,
+# placed by insert_buffer as the test modes' delay cells are. The hold repair also runs again, since the route moves hold as well:
 # in that trial one scan path went from +0.008 ns after the repair to -0.095 ns at fast after
 # the route. The cells that either changes are routed again. The placement estimate is taken
 # again once the fillers are out, as before the first hold repair: the resizer refuses to work
@@ -490,13 +491,16 @@ if {[llength $short] > 0} {
 # its own at fast, and gets delay cells as before the route: in run eleventh-2 a shift path
 # from the SPI's command register to the template row register came to -0.091 ns at fast
 # after the route, where the list before it had not named it.
-if {$routed_repairs} {
+proc repairs_on_route {name prefix} {
+    global build block hold_modes mode_sdc hold_margin filler_cells violations
+    global eco_slew_margin eco_cap_margin eco_drive_buffer eco_macro_buffer
+    global eco_hold_delay_cell eco_hold_delay_fast eco_hold_delay_room
     set route_jobs {}
     foreach mode $hold_modes {
         file delete -force $build/eco_hold_$mode.txt
         lappend route_jobs [exec env SDC=$mode_sdc($mode) MODE=$mode CORNER=fast THREADS=2 \
             ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef openroad -no_init -no_splash -exit -threads 2 \
-            $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_fast_route.log &]
+            $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_fast_$name.log &]
     }
     remove_fillers
     set before {}
@@ -509,29 +513,32 @@ if {$routed_repairs} {
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
     set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
-        $eco_macro_buffer 1]
+        $eco_macro_buffer 1 eco_${name}_macro]
     wait_for_jobs $route_jobs
     foreach mode $hold_modes {
         if {![file exists $build/eco_hold_$mode.txt]} {
-            error "the $mode session on the route wrote no hold list, see $build/logs/10_eco_${mode}_fast_route.log"
+            error "the $mode session on the route wrote no hold list, see $build/logs/10_eco_${mode}_fast_$name.log"
         }
     }
-    insert_mode_hold_delays $hold_modes $eco_hold_delay_cell $eco_hold_delay_fast $eco_hold_delay_room eco_route_hold
+    insert_mode_hold_delays $hold_modes $eco_hold_delay_cell $eco_hold_delay_fast $eco_hold_delay_room $prefix
     set added [expr {[llength [$block getInsts]] - $cells}]
-    puts "eco: $changed drivers sized and $added hold buffers and delay cells added on the route"
+    puts "eco $name: $changed drivers sized or buffered and $added cells added"
     if {$changed + $added > 0} {
         route_eco_changes $before
         set violations [detailed_route_num_drvs]
-        puts "eco route violations after the repairs on the route: $violations"
+        puts "eco route violations after the repairs on the $name: $violations"
         write_checkpoint $build/10_eco.odb
         extract_keeping_wires $build/eco_after.spef
         read_corner_parasitics $build/eco_after.spef
-        report_eco_timing "after the repairs on the route" a
+        report_eco_timing "after the repairs on the $name" a
     } else {
         global_route -end_incremental
         filler_placement $filler_cells
         global_connect
     }
+}
+if {$routed_repairs} {
+    repairs_on_route route eco_route_hold
 }
 
 # Host link window
@@ -546,65 +553,80 @@ if {$routed_repairs} {
 # (eco_link.tcl), which also picks the data leaves' sizes from link_leaf_sizes; each pair is
 # then timed at fast with those sizes. The pair whose least setup or hold margin is largest is
 # kept, with its leaves, and the changed cells are routed again.
+# The route of a changed leaf or clock cell moves the window again, since each leaf hangs on
+# the select buffer's net, which is routed again with it: in trial thirteenth-0 the step kept
+# a least margin of +0.0035 ns at slow, and after its route the link read -0.0326 ns, in the
+# step's own timing and at sign-off alike. The step therefore runs again on its own routed
+# result, up to three times in all (a level may set link_rounds), and ends when the timing of
+# the routed result keeps the cells as they are.
+proc link_session_result {pair corner} {
+    set log $::build/logs/10_eco_link_[join $pair _]_$corner.log
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^link \S+ \S+ \S+ setup (\S+) hold (\S+)$} $text -> setup hold]
+            || ![regexp -line {^link leaves(.*)$} $text -> leaves]} {
+        error "eco: the link session for $pair at $corner printed no result, see $log"
+    }
+    return [list $setup $hold [string trim $leaves]]
+}
+set link_rounds_done 0
+set link_changed 0
 if {[info exists link_clock_delays] && [llength [link_clock_now]] > 0} {
-    set routed_link [link_clock_now]
-    set routed_leaves [link_leaves_now]
     set pairs {}
     foreach delay $link_clock_delays {
         foreach mux $link_clock_muxes {
             lappend pairs [list $delay $mux]
         }
     }
-    proc link_session_result {pair corner} {
-        set log $::build/logs/10_eco_link_[join $pair _]_$corner.log
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
-        if {![regexp -line {^link \S+ \S+ \S+ setup (\S+) hold (\S+)$} $text -> setup hold]
-                || ![regexp -line {^link leaves(.*)$} $text -> leaves]} {
-            error "eco: the link session for $pair at $corner printed no result, see $log"
-        }
-        return [list $setup $hold [string trim $leaves]]
-    }
-    foreach corner {slow fast} {
-        for {set first 0} {$first < [llength $pairs]} {incr first 6} {
-            set jobs {}
-            foreach pair [lrange $pairs $first [expr {$first + 5}]] {
-                lassign $pair delay mux
-                set log $build/logs/10_eco_link_${delay}_${mux}_$corner.log
-                file delete -force $log
-                set leaves_env {}
-                if {$corner eq "fast"} {
-                    set leaves_env [list LINK_LEAVES=[lindex [link_session_result $pair slow] 2]]
-                }
-                lappend jobs [exec env ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef CORNER=$corner \
-                    LINK_DELAY=$delay LINK_MUX=$mux {*}$leaves_env THREADS=1 openroad -no_init -no_splash -exit \
-                    -threads 1 $::env(FLOW_DIR)/eco_link.tcl >& $log &]
-            }
-            wait_for_jobs $jobs
-        }
-    }
-    set best {}
-    set best_leaves {}
-    set best_margin -1e9
+    set rounds [expr {[info exists link_rounds] ? $link_rounds : 3}]
     set report [open $reports/eco_link.rpt w]
-    foreach pair $pairs {
-        set least 1e9
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set routed_link [link_clock_now]
+        set routed_leaves [link_leaves_now]
         foreach corner {slow fast} {
-            lassign [link_session_result $pair $corner] setup hold leaves
-            puts $report [format "%-16s %-14s %-5s setup %8.4f hold %8.4f  leaves %s" {*}$pair $corner $setup $hold $leaves]
-            set least [expr {min($least, $setup, $hold)}]
+            for {set first 0} {$first < [llength $pairs]} {incr first 6} {
+                set jobs {}
+                foreach pair [lrange $pairs $first [expr {$first + 5}]] {
+                    lassign $pair delay mux
+                    set log $build/logs/10_eco_link_${delay}_${mux}_$corner.log
+                    file delete -force $log
+                    set leaves_env {}
+                    if {$corner eq "fast"} {
+                        set leaves_env [list LINK_LEAVES=[lindex [link_session_result $pair slow] 2]]
+                    }
+                    lappend jobs [exec env ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef CORNER=$corner \
+                        LINK_DELAY=$delay LINK_MUX=$mux {*}$leaves_env THREADS=1 openroad -no_init -no_splash -exit \
+                        -threads 1 $::env(FLOW_DIR)/eco_link.tcl >& $log &]
+                }
+                wait_for_jobs $jobs
+            }
         }
-        if {$least > $best_margin + 0.001} {
-            set best $pair
-            set best_leaves $leaves
-            set best_margin $least
+        set best {}
+        set best_leaves {}
+        set best_margin -1e9
+        puts $report "round $round"
+        foreach pair $pairs {
+            set least 1e9
+            foreach corner {slow fast} {
+                lassign [link_session_result $pair $corner] setup hold leaves
+                puts $report [format "%-16s %-14s %-5s setup %8.4f hold %8.4f  leaves %s" {*}$pair $corner $setup $hold $leaves]
+                set least [expr {min($least, $setup, $hold)}]
+            }
+            if {$least > $best_margin + 0.001} {
+                set best $pair
+                set best_leaves $leaves
+                set best_margin $least
+            }
         }
-    }
-    puts $report "kept: $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns (as routed: $routed_link, leaves $routed_leaves)"
-    close $report
-    puts "eco: host link cells $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns, as routed $routed_link, leaves $routed_leaves"
-    if {$best ne $routed_link || $best_leaves ne $routed_leaves} {
+        puts $report "kept: $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns (as routed: $routed_link, leaves $routed_leaves)"
+        puts "eco link round $round: host link cells $best, leaves $best_leaves, least margin [format %.4f $best_margin] ns, as routed $routed_link, leaves $routed_leaves"
+        set link_rounds_done $round
+        if {$best eq $routed_link && $best_leaves eq $routed_leaves} {
+            puts $report "round $round keeps the routed cells"
+            break
+        }
+        set link_changed 1
         remove_fillers
         set before {}
         foreach inst [$block getInsts] {
@@ -619,8 +641,22 @@ if {[info exists link_clock_delays] && [llength [link_clock_now]] > 0} {
         write_checkpoint $build/10_eco.odb
         extract_keeping_wires $build/eco_after.spef
         read_corner_parasitics $build/eco_after.spef
-        report_eco_timing "after the link cells" a
+        report_eco_timing "after the link cells, round $round" a
+        if {$round == $rounds} {
+            puts $report "round $round changed the cells; the rounds are spent, and the routed result is not timed by the sessions again"
+        }
     }
+    close $report
+}
+
+# Hold and electrical limits once more on the final route
+# The link step's route moves hold too, and the test modes' hold list before it is then out of
+# date: in run thirteenth-1 (the ECO of 1d4e5cc) the shift path from the frame FIFO to
+# u_out_ddr.rise_q[7] was over 0.05 ns of hold when the list was taken and -0.024 ns at fast at
+# sign-off, after the link step had changed its cells. The repairs on the route run once more,
+# on the link step's result, where it changed anything.
+if {$routed_repairs && $link_changed} {
+    repairs_on_route final eco_final_hold
 }
 
 if {$violations > 0} {

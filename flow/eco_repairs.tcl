@@ -581,6 +581,21 @@ proc macro_pin_location {iterm} {
     return [list [expr {$x / $unit}] [expr {$y / $unit}]]
 }
 
+# The I/O Liberty's default_max_transition at slow, in ns, which holds at the pads' core outputs
+proc pad_slew_limit {} {
+    foreach lib $::corner_libs(slow) {
+        if {![string match *sg13g2_io_* $lib]} continue
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {[regexp {default_max_transition\s*:\s*([\d.]+)} $text -> value]} {
+            return $value
+        }
+        error "eco: $lib names no default_max_transition"
+    }
+    error "eco: no I/O Liberty at slow in corner_libs"
+}
+
 # Each cell's output capacitance limit in a Liberty file, in pF
 proc liberty_cap_limits {file} {
     set channel [open $file]
@@ -600,7 +615,8 @@ proc liberty_cap_limits {file} {
     return $limits
 }
 
-proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limit buffer_cell macro_buffer_cell {size_only 0}} {
+proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limit buffer_cell macro_buffer_cell {size_only 0}
+        {prefix eco_macro}} {
     set block [ord::get_db_block]
     set factor [expr {1.0 - $margin / 100.0}]
     set cap_factor [expr {1.0 - $cap_margin / 100.0}]
@@ -628,6 +644,21 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
         if {$macro} {
             lappend macro_pins $name
         }
+    }
+    # The pads' core outputs against the I/O Liberty's default_max_transition (1.2 ns at slow),
+    # which is theirs and not the cells' limit: in trial thirteenth-0, with the resizer's fanout
+    # buffers taken out, u_pad_adc_data_7's p2c drove its loads directly at 1.392 ns, which the
+    # cells' limit above passed. Such a net gets a buffer beside the pad pin.
+    set pad_limit [pad_slew_limit]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm p2c]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [pin_named [db_pin_name $iterm]]
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew <= $factor * $pad_limit} continue
+        dict set nets [[$iterm getNet] getName] 1
+        puts [format "eco electrical: %s %.3f ns" [get_full_name $pin] $slew]
     }
     # Capacitance against each cell's own limit from the slow Liberty, with the same margin
     set cap_limits {}
@@ -670,7 +701,8 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {$size_only && ([string match RM_IHPSG13_* $master] || [$inst isFixed])} {
+        if {$size_only && ([string match RM_IHPSG13_* $master] || [string match sg13g2_IOPad* $master]
+                || [$inst isFixed])} {
             puts "eco electrical $name: driven by $master, left to sizing alone"
             continue
         }
@@ -679,6 +711,14 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
             insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [macro_pin_location $driver] \
                 -buffer_name eco_drive_$changed -net_name eco_drive_net_$changed
             puts "eco electrical $name: $buffer_cell beside the macro output"
+            incr changed
+            continue
+        }
+        if {[string match sg13g2_IOPad* $master]} {
+            set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
+            insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [macro_pin_location $driver] \
+                -buffer_name eco_drive_$changed -net_name eco_drive_net_$changed
+            puts "eco electrical $name: $buffer_cell beside the pad's core pin"
             incr changed
             continue
         }
@@ -717,15 +757,16 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
             incr changed
         }
     }
-    if {$size_only} {
-        set macro_pins {}
-    }
+    # A macro input over its limit gets its buffer on the route too, as the delay cells of the
+    # test modes' hold do there: in trial thirteenth-0 u_tpl_0's A_DIN[53] came to 0.62 ns at
+    # sign-off (limit 0.5952 ns), over its limit only after the ECO's first route, and the route's
+    # repair, by sizing alone, left it.
     foreach name $macro_pins {
         set pin [pin_named $name]
         set inst [db_inst_of $pin]
         set iterm [$inst findITerm [lindex [split $name /] end]]
         insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $pin] -location [macro_pin_location $iterm] \
-            -buffer_name eco_macro_$changed -net_name eco_macro_net_$changed
+            -buffer_name ${prefix}_$changed -net_name ${prefix}_net_$changed
         puts "eco electrical $name: $macro_buffer_cell beside the macro"
         incr changed
     }

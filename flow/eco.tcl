@@ -491,16 +491,27 @@ if {[llength $short] > 0} {
 # its own at fast, and gets delay cells as before the route: in run eleventh-2 a shift path
 # from the SPI's command register to the template row register came to -0.091 ns at fast
 # after the route, where the list before it had not named it.
+# The late registers of the modes that bound a clock's spread are listed on the route too, and
+# their clock buffers sized as before the route: in run thirteenth-2 the ECO's clock net split on
+# u_tpl_1's collar clock left u_tpl_1.u_collar.access_a 1.455 ns after core_clk's mean in shift
+# at slow (limit 1.2 ns), where the list before the route had not named it.
 proc repairs_on_route {name prefix} {
-    global build block hold_modes mode_sdc hold_margin filler_cells violations
+    global build block hold_modes skew_modes mode_sdc hold_margin filler_cells violations
     global eco_slew_margin eco_cap_margin eco_drive_buffer eco_macro_buffer
     global eco_hold_delay_cell eco_hold_delay_fast eco_hold_delay_room
+    global eco_clock_sizes eco_setup_margin eco_clock_slew
     set route_jobs {}
     foreach mode $hold_modes {
         file delete -force $build/eco_hold_$mode.txt
         lappend route_jobs [exec env SDC=$mode_sdc($mode) MODE=$mode CORNER=fast THREADS=2 \
             ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef openroad -no_init -no_splash -exit -threads 2 \
             $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_fast_$name.log &]
+    }
+    foreach mode $skew_modes {
+        file delete -force $build/eco_late_$mode.txt
+        lappend route_jobs [exec env SDC=$mode_sdc($mode) MODE=$mode CORNER=slow THREADS=2 \
+            ECO_DB=$build/10_eco.odb ECO_SPEF=$build/eco_after.spef openroad -no_init -no_splash -exit -threads 2 \
+            $::env(FLOW_DIR)/eco_modes.tcl >& $build/logs/10_eco_${mode}_slow_$name.log &]
     }
     remove_fillers
     set before {}
@@ -511,10 +522,17 @@ proc repairs_on_route {name prefix} {
     estimate_parasitics -placement
     read_corner_parasitics $build/eco_after.spef
     set cells [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-    set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
-        $eco_macro_buffer 1 eco_${name}_macro]
     wait_for_jobs $route_jobs
+    set changed 0
+    foreach mode $skew_modes {
+        if {![file exists $build/eco_late_$mode.txt]} {
+            error "the $mode session on the $name wrote no late registers, see $build/logs/10_eco_${mode}_slow_$name.log"
+        }
+        incr changed [advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40]
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    incr changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
+        $eco_macro_buffer 1 eco_${name}_macro]
     foreach mode $hold_modes {
         if {![file exists $build/eco_hold_$mode.txt]} {
             error "the $mode session on the route wrote no hold list, see $build/logs/10_eco_${mode}_fast_$name.log"

@@ -145,10 +145,13 @@ proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}
         }
         set setup [get_property $pin slack_max]
         set count [expr {int(ceil(($::hold_margin - $slack + 0.05) / $delay_fast))}]
-        if {$setup ne "INF" && $setup < $room * $count} {
-            puts "eco hold: $name left, functional setup slack $setup ns"
-            continue
-        }
+        # Where the functional setup slack leaves less than room for each cell, the cells go in
+        # and stay only if the functional setup slack at the pin, timed with them, keeps the
+        # ECO's setup margin. A delay cell takes about 0.6 to 0.7 ns at slow, not 1 ns: run
+        # thirteenth-2 left shift hold misses of -0.42 to -0.54 ns at u_reg_file.tpl_row bits
+        # under the room rule alone, with 2.1 to 2.8 ns of functional setup slack for three
+        # cells.
+        set timed [expr {$setup ne "INF" && $setup < $room * $count}]
         set inst [db_inst_of $pin]
         # At a macro pin the delay cells go beside the pin, so that the wire across the macro
         # stays with its driver: in run eleventh-2 one placed at a histogram macro's centre
@@ -157,10 +160,25 @@ proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}
         if {[[$inst getMaster] isBlock]} {
             set location [macro_pin_location [$inst findITerm [lindex [split $name /] end]]]
         }
+        set inserted {}
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
-                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            set cell [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added]
+            # The resizer adds a suffix to the name that it is given.
+            lappend inserted [get_full_name $cell]
             incr added
+        }
+        if {$timed} {
+            set after [get_property $pin slack_max]
+            if {$after ne "INF" && $after < $::eco_setup_margin} {
+                foreach cell [lreverse $inserted] {
+                    bypass_buffer [[ord::get_db_block] findInst $cell]
+                }
+                puts "eco hold: $name left, functional setup slack $setup ns, $after ns with $count delay cells"
+                continue
+            }
+            puts "eco hold: $name at $slack ns, $count delay cells, functional setup slack $setup ns, $after ns with them"
+            continue
         }
         puts "eco hold: $name at $slack ns, $count delay cells"
     }
@@ -747,9 +765,10 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
             puts "eco electrical $name: synchroniser flop $master, left"
         } elseif {$stronger eq $master} {
             puts "eco electrical $name: $master is the largest, left"
-        } elseif {$size_only} {
-            puts "eco electrical $name: $master has no stronger size, left"
         } else {
+            # On the route too: in run thirteenth-2 u_rec_fifo.g_entry[7].entry[54], sized to
+            # sdfrbpq_2 by the first repair at 0.275 pF, drove 0.644 pF after the first route
+            # (limit 0.6 pF), and the repairs on the route, by sizing alone, left it.
             set sta_net [get_nets -of_objects [pin_named [db_pin_name $driver]]]
             insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [inst_centre $inst] \
                 -buffer_name eco_drive_$changed -net_name eco_drive_net_$changed

@@ -522,17 +522,18 @@ proc repairs_on_route {name prefix} {
     estimate_parasitics -placement
     read_corner_parasitics $build/eco_after.spef
     set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    set changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
+        $eco_macro_buffer 1 eco_${name}_macro]
     wait_for_jobs $route_jobs
-    set changed 0
+    # The clock buffers are sized after the resizer's hold repair, which stops on parasitics
+    # that a sizing has changed under it (EST-0104, in the first start of run thirteenth-4).
     foreach mode $skew_modes {
         if {![file exists $build/eco_late_$mode.txt]} {
             error "the $mode session on the $name wrote no late registers, see $build/logs/10_eco_${mode}_slow_$name.log"
         }
         incr changed [advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40]
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-    incr changed [repair_routed_electrical $eco_slew_margin $eco_cap_margin 2.5074 0.5952 $eco_drive_buffer \
-        $eco_macro_buffer 1 eco_${name}_macro]
     foreach mode $hold_modes {
         if {![file exists $build/eco_hold_$mode.txt]} {
             error "the $mode session on the route wrote no hold list, see $build/logs/10_eco_${mode}_fast_$name.log"

@@ -323,9 +323,9 @@ Open items
 Release 1.0 passes sign-off at both levels with the standard cells read from the copy of the
 cell Liberty that the kit's OpenROAD platform carries (revision 0.1.3), with nothing on the
 pending list (run tenth-2). Sign-off and the flow now read the kit's own revision 0.1.4 from
-its ``libs.ref``, and on it the chip is not signed off after three attempts (run eleventh-2,
-the last whole run; run twelfth-1 stopped in the chip's ECO stage). What integration must
-know:
+its ``libs.ref``, and on it the chip is not signed off after four attempts (run thirteenth-2,
+the last whole run, fails hold in shift, core_clk's spread in shift and one capacitance). What
+integration must know:
 
 ============================ ===============================================================
 item                         state
@@ -337,12 +337,18 @@ host link alignment          release 1.0: +0.091 ns of setup and +0.025 ns of ho
                              (revision 0.1.3). On revision 0.1.4 each output's window between
                              setup and hold at slow is about 0.06 to 0.10 ns, set by the output
                              pads' rise and fall asymmetry into 10 pF and OCV on the pad delay;
-                             the select leaves' sizes line the outputs up (on run eleventh-2's
-                             chip the ECO's link step found +0.014 / +0.011 ns)
+                             the select leaves' sizes line the outputs up, and the route of the
+                             cells that the ECO changes moves the window by up to 0.036 ns.
+                             Run thirteenth-2: +0.023 ns of setup and +0.008 ns of hold at slow
 copy B's histogram update    release 1.0 meets setup by 0.064 ns at slow (revision 0.1.3)
 spi_miso in shift            release 1.0 meets the tester's strobe by 0.030 ns at slow
 core_clk's spread in shift   release 1.0: 1.1998 ns against the limit of 1.2 ns at slow
 window drops                 with late synchronisers, 0 to 2 of 2,183 windows of the rated
                              train are dropped and counted (bench run ``metastable``)
+TopMetal fill over engines   the chip's TopMetal1 and TopMetal2 fill covers the engines, whose
+                             own GDS carries its fill; a flat DRC of the merged GDS finds 4,119
+                             TM2Fil.a1 and 1,204 TM2Fil.c markers inside the engines' outlines
+                             (thirteenth pass record). Chip sign-off takes the signed-off engine
+                             as a black box and passes
 ============================ ===============================================================
 

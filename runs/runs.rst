@@ -73,6 +73,12 @@ eleventh-2   chinook_acq    sign-off   -1.408    -56.09  -0.091   0          0  
 twelfth-0    chinook_acq    sign-off   -1.354    -52.24  -0.499   0          0      623,854      twelfth_pass.rst
 twelfth-1    fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      twelfth_pass.rst
 twelfth-1    chinook_acq    ECO        +0.023    0.000   -0.061   2          0      \-           twelfth_pass.rst
+thirteenth-0 chinook_acq    sign-off   +0.057    0.000   -0.033   2          5,323  578,157      thirteenth_pass.rst
+thirteenth-1 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      thirteenth_pass.rst
+thirteenth-1 chinook_acq    sign-off   +0.061    0.000   -0.027   2          0      578,100      thirteenth_pass.rst
+thirteenth-3 chinook_acq    sign-off   +0.045    0.000   -0.024   2          0      578,003      thirteenth_pass.rst
+thirteenth-2 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      thirteenth_pass.rst
+thirteenth-2 chinook_acq    sign-off   +0.023    0.000   -0.530   0          0      584,257      thirteenth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -142,3 +148,12 @@ its chip row gives setup in the frame FIFO and hold in shift at typical.
 twelfth-1 is the pass's ``make signoff`` on a fresh clone, whose chip stopped in its ECO stage;
 its chip row is the ECO's own view after its route, before its repairs on the route, with the
 two units of global routing overflow that the stage named and passed on (``twelfth_pass.rst``).
+The thirteenth pass is the fourth attempt. thirteenth-0 is the twelfth pass's ECO and the stages
+after it on twelfth-1's routed chip, with the engine checked flat inside the chip (its DRC count
+is the chip's TopMetal2 fill meeting the engine's); thirteenth-3 is the ECO of ``e1d5c05`` less
+its last repairs on thirteenth-1's routed chip. thirteenth-1 and thirteenth-2 are ``make
+signoff`` runs on fresh clones, thirteenth-2's chip ECO started again with ``e1d5c05``; their
+chip rows give setup at the host link outputs and the worst hold: at the link outputs at slow in
+thirteenth-1, in shift at fast in thirteenth-2. The overflow column of thirteenth-0, -1 and -3
+is the two units at ``u_hist_b_2``'s A_BIST_BM[0] that global routing passed on
+(``thirteenth_pass.rst``).

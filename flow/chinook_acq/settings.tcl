@@ -238,8 +238,9 @@ set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set eco_skew_clock core_clk
 set eco_skew_target 1.0
 set eco_skew_watch 0.3
-# A delay cell gives about 0.25 ns at fast; it goes only where the functional setup slack
-# leaves 1 ns per cell.
+# A delay cell gives about 0.25 ns at fast. Where the functional setup slack leaves 1 ns per
+# cell the cells go in untimed; elsewhere they stay only if the functional setup slack, timed
+# with them, keeps eco_setup_margin (insert_mode_hold_delays in flow/eco_repairs.tcl).
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 set eco_hold_delay_fast 0.25
 set eco_hold_delay_room 1.0

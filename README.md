@@ -11,7 +11,7 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 <img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2 and twelfth-1). Run eleventh-2's chip, with each bank's macros in a column, is `runs/chinook_acq_eleventh_final.png`.*
+*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2, twelfth-1, thirteenth-1 and thirteenth-2). Run thirteenth-2's chip, with each bank's two halves facing each other across its channel and the core at 51.5%, is `runs/chinook_acq_thirteenth_final.png`.*
 
 Release 1.0 is **signed off** at both levels, with the standard cells read
 from the copy of the cell Liberty that the kit's OpenROAD platform carries
@@ -22,15 +22,15 @@ chinook_acq`, and `signoff run --release` on its build passes at both levels
 
 Release 1.1, the same function signed off on the kit's own cell Liberty
 (revision 0.1.4), is **not made**: the chip is not signed off on it after
-three attempts (trial eleventh-1 and run eleventh-2 in the eleventh pass,
-run twelfth-1 and its trials in the twelfth). Every corner of both sign-off
-configurations and every stage of the flow read that revision, from the
-kit's `libs.ref`. The last whole run, eleventh-2 (`make signoff THREADS=12`
-on a fresh clone of commit `8a8e1fe`), gives `SIGNOFF PASS fit_engine: 28
-passed` and `SIGNOFF FAIL chinook_acq: 27 passed; failed: slack, clocks,
-electrical`; run twelfth-1, of the current flow, stopped in the chip's ECO
-stage (Status, below). The misses stand in `signoff/pending` with their best
-figures and causes.
+four attempts (the eleventh, twelfth and thirteenth passes; Status, below).
+Every corner of both sign-off configurations and every stage of the flow
+read that revision, from the kit's `libs.ref`. The last whole run,
+thirteenth-2 (`make signoff THREADS=12` on a fresh clone of commit
+`4efe7b9`, started again at the chip's ECO stage with the ECO of
+`e1d5c05`), gives `SIGNOFF PASS fit_engine: 28 passed` and `SIGNOFF FAIL
+chinook_acq: 27 passed; failed: slack, clocks, electrical`: hold in shift,
+core_clk's spread in shift and one capacitance. The misses
+stand in `signoff/pending` with their best figures and causes.
 
 `chinook_acq` is routed to sealed GDS on its portrait die of 2,802 x 2,922
 um (8.19 mm2, within the specification's 8.33 mm2).
@@ -38,12 +38,12 @@ um (8.19 mm2, within the specification's 8.33 mm2).
 ## Targets and results
 
 The release 1.0 column comes from run tenth-2 (commit `3355148`, cell
-Liberty revision 0.1.3), the other from run eleventh-2 (commit `8a8e1fe`,
-revision 0.1.4); both are whole `make signoff` runs from an empty build
-folder. No whole run of the current flow finished in the twelfth pass; its
-figures are in the Status section and `runs/twelfth_pass.rst`.
+Liberty revision 0.1.3), the other from run thirteenth-2 (a fresh clone of
+commit `4efe7b9` from an empty build folder, its chip ECO started again
+with `e1d5c05` and `98f4553` pulled in; revision 0.1.4). Its record is
+`runs/thirteenth_pass.rst`.
 
-| target | limit | release 1.0, run tenth-2 | run eleventh-2 | from |
+| target | limit | release 1.0, run tenth-2 | run thirteenth-2 | from |
 | --- | --- | --- | --- | --- |
 | window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py` |
 | record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | 43 (RTL); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py` |
@@ -54,15 +54,15 @@ figures are in the Status section and `runs/twelfth_pass.rst`.
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | clean | sign-off |
 | `fit_engine` static IR drop | 1.0% | 0.054% | 0.054% | sign-off |
 | die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | the same | sign-off |
-| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's update +0.064 ns; host link +0.091 ns | **-1.408 ns** (frame FIFO, 82 endpoints); copy B's update -0.504 ns, copy A's +0.211 ns; spi_miso +0.592 ns; host link +0.036 ns | sign-off |
-| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns in shift (fast) | **-0.037 ns** at the host link outputs (slow); **-0.091 ns** in shift (fast) | sign-off |
+| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's update +0.064 ns; host link +0.091 ns | +0.023 ns at the host link outputs; inside the chip +0.281 ns (event counters), neither copy's update among the worst paths; spi_miso +0.475 ns | sign-off |
+| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns in shift (fast) | +0.008 ns at the host link outputs (slow); +0.053 ns in func and bist (fast); **-0.530 ns** in shift (fast, `u_reg_file.tpl_row[4]`, 5 endpoints) | sign-off |
 | chip routing, LVS, DRC, antennas | no error | clean | clean | sign-off |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns; slew 135 ps | adc_clk 0.37 ns; **core_clk in shift 1.708 ns**; **slew 194 ps** at a lock-up latch | sign-off |
-| chip slew, capacitance, fanout | kit limits | pass | **slew at two macro pins of `u_hist_b_0` and 65.6 fF at one of `u_tpl_0`** | sign-off |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | 0.80% | sign-off |
-| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 / +0.044 ns | **setup -1.408 ns** in func and bist (the frame FIFO, as at the level), +0.592 ns in shift; hold +0.051 ns in func and bist, **-0.091 ns in shift** | `flat_timing.sh` |
-| core utilisation | 52% | 51.95% by the project's count | **52.08%** by the project's count, 0.08% over (ECO and hold buffers) | `check_utilisation.py` |
-| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists | 860 to 878 flops (2.1%), shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py` |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns; slew 135 ps | adc_clk 0.36 ns; **core_clk in shift 1.455 ns** (a register of `u_tpl_1`'s collar); slew 135 ps | sign-off |
+| chip slew, capacitance, fanout | kit limits | pass | **640 fF at one flop of the record FIFO** (limit 600 fF); slew and fanout pass | sign-off |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | 0.75% (VDD), 0.80% (VSS) | sign-off |
+| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 / +0.044 ns | setup +0.022 ns in func and bist, +0.475 ns in shift; hold +0.053 ns in func and bist, **-0.530 ns in shift** (the level's own path) | `flat_timing.sh` |
+| core utilisation | 52% | 51.95% by the project's count | 51.25% by the project's count | `check_utilisation.py` |
+| scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists | 860 to 878 flops (2.1%), nine lock-up latches, shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py` |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | as 1.0 (the RTL and benches are unchanged) | sign-off; survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | the same | sign-off |
 
@@ -106,53 +106,62 @@ by 0.015 ns at slow (run eleventh-0). What changed, and what it gave:
   drives a root buffer of its own. Both had been left to the placer and the
   tree builder, and trial eleventh-1 lost both.
 
-The twelfth pass (`runs/twelfth_pass.rst`) is the third attempt on
-revision 0.1.4. Read again on run eleventh-2's databases, its setup misses
-(the frame FIFO, -1.408 ns, and copy B's update, -0.504 ns) came from buf_1
-chains that the ECO's resizer put on nets which reach the fanout limit of 8
-only with their antenna diodes, which sign-off does not count; its spread in
-shift from a leaf buffer that the ECO's clock net split gave a buffer of its
-own; its host link hold from a select leaf sized buf_16 by name; and its
-utilisation from a core sized at 52.0% whose rows come out one row short.
-What changed:
+The twelfth pass (`runs/twelfth_pass.rst`) is the third attempt. Read again
+on run eleventh-2's databases, its setup misses came from buf_1 chains that
+the ECO's resizer put on nets which reach the fanout limit of 8 only with
+their antenna diodes; the ECO takes them out again and buffers by fanout
+without the diodes. The clock net split moves only the registers over the
+slew limit, the test modes' hold is listed again on the routed result, the
+host link's data select leaves are sized by timing, four bits of a register
+share a tie cell, the core is sized at 51.5%, and one unit of global routing
+overflow in a gcell of capacity 0 beside a macro pin of its net is named
+and passed on to the detailed route (any other overflow stops the stage).
+Its run, twelfth-1, stopped in the chip's ECO stage (GRT-0116).
 
-- ECO: the resizer's fanout buffers are taken out again and nets over the
-  limit without their diodes get one buffer each; the clock net split moves
-  only the registers over the slew limit, also behind an inverter; the test
-  modes' hold is listed again on the routed result, with delay cells beside
-  macro pins; capacitance is held 10% inside its limits; the host link's
-  data select leaves are sized by timing every combination at slow for each
-  out_clk pair.
-- Floorplan: four bits of a register share a tie cell (2,270 of 4,706 tie
-  cells go), and the core is sized at 51.5%.
-- Global routing: one unit of overflow in a gcell of capacity 0 beside a
-  macro pin of its net (the tie net of `u_hist_b_2`'s A_BIST_BM[0], at the
-  macro's corner) is named and passed on to the detailed route; any other
-  overflow stops the stage.
+The thirteenth pass (`runs/thirteenth_pass.rst`) ran that ECO to sign-off
+for the first time, on twelfth-1's routed chip (trial thirteenth-0), and
+read each miss on its path. What changed:
 
-Run twelfth-1 (`make signoff THREADS=12` on a fresh clone of `2c89f93`)
-built the engine byte for byte as before, and the chip with its new
-floorplan (content 2.449 mm2, the same die) through its detailed route,
-which left 503 violations at the template stack's west corners that the
-ECO's route then cleared. On the ECO's own view setup read +0.350 ns
-before it and +0.023 ns after its route. The stage then stopped with
-GRT-0116: the route of its repairs on the route met the unit of overflow
-that global routing had passed on, before the ECO's own rule was read. The
-ECO's routes now take the same rule (`49cde2c`). Run twelfth-1 has no final
-chip database, so neither the chip's sign-off nor the project's checks on
-it ran. Trial twelfth-2, that ECO on twelfth-1's routed chip, passed the same
-overflow on to its detailed routes, which ended without violations, and
-read setup +0.341 ns and hold +0.006 ns on its own view after the repairs
-on the route; its link step, the stages after it and sign-off did not
-finish within the pass.
+- ECO route: a cell whose only change is the net on some of its pins has
+  only those nets routed again. A delay cell on one histogram macro pin had
+  rerouted every net of the macro, and one on a register's scan input its
+  clock net; the ECO's first route went from 3,396 nets to 378, and
+  core_clk's spread in shift from 1.443 ns (trial twelfth-0) to 1.043 ns
+  (run thirteenth-1).
+- Scan order: a synchroniser's first stage no longer ends its clock tree's
+  group of flops, where a lock-up latch had followed `u_spi.u_ack_sync`'s
+  and failed sign-off's crossings check.
+- ECO repairs: the pads' core outputs are held to the I/O Liberty's 1.2 ns;
+  the repairs on the route buffer macro inputs and drivers with no stronger
+  size too; the host link step runs again on its own routed result, up to
+  three rounds, since the route of its changed cells moved the window by
+  up to 0.036 ns; where it changed cells, the repairs on the route run once
+  more, with the shift mode's late registers listed again; and a test-mode
+  hold miss gets its delay cells where the functional setup, timed with
+  them, keeps the ECO's setup margin, not only where it leaves 1 ns a cell.
 
-Open (`signoff/pending`): the chip's sign-off on the current flow; core_clk's
-spread in shift (1.443 ns on eleventh-2's chip with the new ECO rules, trial
-twelfth-0, where the ECO's route of a split copy B clock net doubled its
-capacitance); hold in shift where the ECO's delay cell rule leaves a path
-(-0.437 ns in twelfth-0); the project's flat timing and utilisation on a
-final database of the current flow. Three attempts were made on revision
-0.1.4; release 1.0 remains the signed-off release, on revision 0.1.3.
+Run thirteenth-1 (a fresh clone of `555806a` with the ECO route rule)
+failed crossings, the pads' slew and, at the host link and in shift, hold;
+its spread in shift passed at 1.043 ns. Run thirteenth-2 (a fresh clone of
+`4efe7b9` with the ECO of `e1d5c05`) passed crossings, the host link (+0.023
+ns setup, +0.008 ns hold at slow), DRC, LVS, antennas and IR drop, and
+failed hold in shift (-0.530 ns at fast, `u_spi.cmd_data` to
+`u_reg_file.tpl_row` bits, left by the delay cell rule), core_clk's spread
+in shift (1.455 ns at slow: the ECO split `u_tpl_1`'s collar clock net, and
+its route of the net came out at 0.683 pF against 0.312 pF before) and one
+capacitance (640 fF, a flop whose Q net the ECO's route took from 0.275 to
+0.644 pF after sizing it). The ECO of `43a1dab` and `5a24f27` is written against the
+three; its run on thirteenth-2's routed chip (thirteenth-4, in the pass
+record) did not reach sign-off within the pass.
+
+Open (`signoff/pending`): the chip's sign-off on revision 0.1.4 (hold in
+shift, core_clk's spread in shift and one capacitance in run thirteenth-2);
+the cause of the ECO's longer routes of the nets that it changes, which
+sets the last two; the project's flat timing, which fails where the level
+does; and the flat DRC of the merged GDS, where the chip's TopMetal fill
+meets the engines' own (sign-off, which takes the signed-off engine as a
+black box, passes). Four attempts were made on revision 0.1.4; release 1.0
+remains the signed-off release, on revision 0.1.3.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -182,21 +191,22 @@ RTL changes after freeze:
 ## Release
 
 Release 1.1 is not made: its sign-off on the kit's cell Liberty revision
-0.1.4 fails at the chip after three attempts (runs eleventh-2 and
-twelfth-1, Status above), so no `v1.1` tag exists and the commits after
-`v1.0` are work towards it.
+0.1.4 fails at the chip after four attempts (runs eleventh-2, twelfth-1,
+thirteenth-1 and thirteenth-2, Status above), so no `v1.1` tag exists and
+the commits after `1dceeed` are work towards it.
 
-Release 1.0 is the design at commit `3355148`. The tag `v1.0` is on the
-commit that records the release, whose flow, constraints, RTL and settings
-are `3355148`'s. The release's figures come from run tenth-2, the clean
+Release 1.0 is the design at commit `3355148`, recorded at commit `1dceeed`,
+whose flow, constraints, RTL and settings are `3355148`'s. The release was
+to carry the tag `v1.0` on `1dceeed`; the repository as landed carries no
+tags (`git tag` lists none), so `1dceeed` stands for `v1.0` below. The release's figures come from run tenth-2, the clean
 `make signoff` of `3355148` (above and `runs/tenth_pass.rst`), which gave `SIGNOFF PASS fit_engine: 28 passed` and
 `SIGNOFF PASS chinook_acq: 30 passed`. The release bars, `signoff run
 --release` on run tenth-2's build, each with its own output folder, gave
 `SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF PASS chinook_acq: 31
-passed`. The pending list (`signoff/pending`) is empty. The hand-off views
+passed`. The pending list (`signoff/pending`) was empty. The hand-off views
 were built from the same build by `make handoff-views`; they are not
 committed, and `make signoff` followed by `make handoff-views` on a clean
-checkout of `v1.0` builds them again. The gate-level summaries of that build
+checkout of `1dceeed` builds them again. The gate-level summaries of that build
 are in `runs/handoff/`.
 
 ## Layout of the repository
@@ -222,7 +232,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 stream-out script, KLayout technology, bond pad view and extraction rules
 the flow uses where they lie. The standard cells' Liberty is the kit's own,
 revision 0.1.4, in `$PDK_ROOT/ihp-sg13g2/libs.ref`, for sign-off and every
-stage alike; the v1.0 checkout signs off on the platform's copy, revision
+stage alike; the release 1.0 checkout (`1dceeed`) signs off on the platform's copy, revision
 0.1.3.
 
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine

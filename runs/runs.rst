@@ -79,6 +79,7 @@ thirteenth-1 chinook_acq    sign-off   +0.061    0.000   -0.027   2          0  
 thirteenth-3 chinook_acq    sign-off   +0.045    0.000   -0.024   2          0      578,003      thirteenth_pass.rst
 thirteenth-2 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      thirteenth_pass.rst
 thirteenth-2 chinook_acq    sign-off   +0.023    0.000   -0.530   0          0      584,257      thirteenth_pass.rst
+thirteenth-4 chinook_acq    sign-off   -0.322    -0.322  \-       0          \-     \-           thirteenth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -152,7 +153,10 @@ The thirteenth pass is the fourth attempt. thirteenth-0 is the twelfth pass's EC
 after it on twelfth-1's routed chip, with the engine checked flat inside the chip (its DRC count
 is the chip's TopMetal2 fill meeting the engine's); thirteenth-3 is the ECO of ``e1d5c05`` less
 its last repairs on thirteenth-1's routed chip. thirteenth-1 and thirteenth-2 are ``make
-signoff`` runs on fresh clones, thirteenth-2's chip ECO started again with ``e1d5c05``; their
+signoff`` runs on fresh clones, thirteenth-2's chip ECO started again with ``e1d5c05``;
+thirteenth-4 is ``make signoff`` on a copy of thirteenth-2's build with the ECO of ``5a24f27``,
+whose chip row gives setup at one template row bit (its hold passed in every mode; its DRC and
+area had not been reported when it was recorded); the others'
 chip rows give setup at the host link outputs and the worst hold: at the link outputs at slow in
 thirteenth-1, in shift at fast in thirteenth-2. The overflow column of thirteenth-0, -1 and -3
 is the two units at ``u_hist_b_2``'s A_BIST_BM[0] that global routing passed on

@@ -181,7 +181,27 @@ database stayed as it was.
   sizing of the late registers' clock buffers (11 buffers, the main session's spread measure
   from 1.554 to 1.221 ns for 24 registers) came before the resizer's hold repair, which refuses
   parasitics that a sizing has changed under it. The sizing now comes after it (``5a24f27``).
-* The second start, from 20:14 UTC, did not reach the chip's sign-off within the pass.
+* The second start, from 20:14 UTC. The repairs on the route sized the clock buffers above 24
+  late registers (10 buffers, the main session's measure from 1.554 to 1.338 ns) and gave four of
+  the five ``u_reg_file.tpl_row`` shift hold misses three delay cells each, timed against
+  functional setup (``tpl_row[110]``: 2.146 ns before, +0.211 ns with them on the resizer's
+  estimate); the fifth, ``tpl_row[108]`` (+0.180 ns with them, under the 0.2 ns margin), was left
+  and got its cells in the last repairs (+0.270 ns). ``u_rec_fifo.g_entry[7].entry[54]`` got a
+  buf_8 after its flop. On the ECO's own view setup went from +0.290 ns after its first route to
+  -0.345 ns after the repairs on the route, at one endpoint, and -0.322 ns after the last repairs.
+  The link step again alternated out_clk's select delay between buf_8 and buf_16 over its three
+  rounds.
+* Chip sign-off: electrical and crossings pass, and hold passes in every mode (shift included).
+  It fails setup by 0.322 ns at slow in func and bist at one endpoint,
+  ``u_reg_file.ack_toggle`` to ``u_reg_file.tpl_row[110]``'s D, behind the three delay cells that
+  the new rule kept at +0.211 ns on the resizer's placement estimate, so the routed cells took
+  0.53 ns more than the estimate; and core_clk's spread in shift at slow, 1.241 ns (the same
+  ``u_tpl_1`` collar registers; 1.455 ns in thirteenth-2). When this record was written, at 21:33 UTC, sign-off had
+  reported these two and passed every other check that had finished (lock, design, size,
+  structure, equivalence, crossings, bench, placement, antennas, coverage, parasitics,
+  electrical, corners, grid, constraints, exceptions, SDC, gate-level simulation, power,
+  macros); its DRC, LVS and IR drop and the project's checks on this build had not finished, and
+  are not recorded.
 
 The flat view of the merged GDS
 -------------------------------
@@ -193,3 +213,20 @@ within 3 um of TopMetal2) markers by sign-off's count, all within the engines' o
 GDS carries its own fill. Sign-off of the chip does not check inside a signed-off block, and a
 whole run passes it; a flat DRC of the merged GDS by the integrator would not. This is open
 (``signoff/pending``, ``flat_drc``).
+
+Left open
+---------
+
+Release 1.1 is not made after four attempts on revision 0.1.4, and release 1.0 stands. What the
+next run has to show, and what is known to be short:
+
+* setup at the template row bits that get shift hold delay cells: the ECO's timing of the cells
+  on the resizer's placement estimate read 0.53 ns short of the routed result at
+  ``tpl_row[110]``; the cells' place after legalization and their routed wires were not read;
+* core_clk's spread in shift, set by the ECO's longer route of the nets that it changes (the
+  split collar clock net of ``u_tpl_1``), whose cause is not found;
+* the host link's window, about +0.01 ns on the ECO's sessions, which the link step's rounds
+  do not settle: 50 ps on both sides is not within reach of out_clk's and the leaves' sizes;
+* the flat DRC of the merged GDS (above);
+* the release bars, the hand-off views, the gate-level summaries and the ``v1.1`` tag, none of
+  which was made; ``runs/handoff`` and ``runs/signoff.csv`` keep release 1.0's content.

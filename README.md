@@ -150,12 +150,15 @@ failed hold in shift (-0.530 ns at fast, `u_spi.cmd_data` to
 in shift (1.455 ns at slow: the ECO split `u_tpl_1`'s collar clock net, and
 its route of the net came out at 0.683 pF against 0.312 pF before) and one
 capacitance (640 fF, a flop whose Q net the ECO's route took from 0.275 to
-0.644 pF after sizing it). The ECO of `43a1dab` and `5a24f27` is written against the
-three; its run on thirteenth-2's routed chip (thirteenth-4, in the pass
-record) did not reach sign-off within the pass.
+0.644 pF after sizing it). The ECO of `43a1dab` and `5a24f27`, run on a copy
+of thirteenth-2's build from its ECO stage (thirteenth-4), met hold in shift
+and the capacitance, and brought the spread to 1.241 ns; it failed setup by
+0.322 ns at the one template row bit whose three hold delay cells its own
+timing, on the resizer's placement estimate, had kept at +0.211 ns.
 
 Open (`signoff/pending`): the chip's sign-off on revision 0.1.4 (hold in
-shift, core_clk's spread in shift and one capacitance in run thirteenth-2);
+shift, core_clk's spread in shift and one capacitance in run thirteenth-2;
+setup at one template row bit and the spread in thirteenth-4);
 the cause of the ECO's longer routes of the nets that it changes, which
 sets the last two; the project's flat timing, which fails where the level
 does; and the flat DRC of the merged GDS, where the chip's TopMetal fill

@@ -132,6 +132,19 @@ foreach inst [$block getInsts] {
 # Setup is mended by sizing and pin swaps only, so that the changed nets stay few. The
 # electrical repair and the hold repair add buffers, and their new nets are routed with the
 # changed ones.
+#
+# On a routed database the global router takes every net's wires as obstructions, while the
+# layer adjustments of the first global route (route_adjustments), which the database keeps,
+# reserve room for those same wires once more. Run thirteenth-2's ECO routed u_tpl_1's collar
+# leaf clock net around engine 0 and up to the copy A band (guides of 4,522 um against 1,987
+# before, 0.683 pF against 0.312), and its spread in shift came from that net. The ECO's routes
+# therefore take no adjustment. In a session on that run's routed chip, the same net with two
+# of its sinks split off was routed with 2,246 um of guides with the adjustments and 2,146
+# without; the ECO's 4,522 came with 383 other nets routed at once, which that session did not
+# repeat.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -start_incremental
 
 # Repairs judged on the extraction (eco_repairs.tcl), before the resizer's estimates replace it
@@ -246,6 +259,16 @@ proc eco_detailed_route {end_iteration} {
     error "eco: the detailed route stopped with DRT-1231 four times"
 }
 
+# Sum of a net's guide lengths, each guide counted along its longer side, in um
+proc guide_extent {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+    }
+    return [expr {$length / double([$::block getDbUnitsPerMicron])}]
+}
+
 # The changed cells placed and their nets routed again, in each pass of the ECO
 proc route_eco_changes {before} {
     # Legalization
@@ -313,7 +336,9 @@ proc route_eco_changes {before} {
         }
     }
     puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute"
+    set extent_before {}
     dict for {name net} $touched {
+        dict set extent_before $name [guide_extent $net]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -321,6 +346,18 @@ proc route_eco_changes {before} {
     }
     set_congestion_report congestion_eco.rpt
     global_route -end_incremental -allow_congestion
+    # Nets whose new guides reach much further than their old ones are listed, since a detour
+    # of the global route sets the wire that the detailed route follows.
+    set longer 0
+    dict for {name net} $touched {
+        set before [dict get $extent_before $name]
+        set after [guide_extent $net]
+        if {$before > 0 && $after > 1.5 * $before + 200.0} {
+            puts [format "eco route: %s guides %.0f um, %.0f um before" $name $after $before]
+            incr longer
+        }
+    }
+    puts "eco route: $longer nets with guides over 1.5 times their old extent and 200 um"
     # An overflow that the ECO's route leaves stops the stage; the nets that it lists are
     # first routed once more on their own. One unit beside a macro pin of its net goes on to
     # the detailed route, as in the global routing stage: run twelfth-1's ECO stopped with

@@ -20,12 +20,23 @@ read_spef [corner_spef $extraction $::env(CORNER)]
 # The ECO's own sizes by name, which the test modes see first
 apply_level_sizes
 
-# Endpoints within the hold margin, with their slack
+# Endpoints within the hold margin, with their slack and the cell input pins along the path,
+# from its start to the endpoint, where the ECO may put its delay cells
 if {$::env(CORNER) eq "fast"} {
     set channel [open $build/eco_hold_$mode.txt w]
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $hold_margin] {
-        puts $channel [format "%s %.4f" [get_full_name [$path_end pin]] [get_property $path_end slack]]
+        # The path's pins run from the endpoint back to the clock source; the data path ends at
+        # the launching register's clock pin.
+        set inputs {}
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {[regexp {/([AB]_)?(CLK|GATE)$} $name]} break
+            if {[get_property $pin direction] eq "input" && [string first / $name] >= 0} {
+                lappend inputs $name
+            }
+        }
+        puts $channel [list [get_full_name [$path_end pin]] [format %.4f [get_property $path_end slack]] {*}$inputs]
     }
     close $channel
     puts "$mode: [exec wc -l < $build/eco_hold_$mode.txt] endpoints within the hold margin at fast"

@@ -120,31 +120,78 @@ proc apply_level_sizes {} {
 }
 
 # Hold in the test modes
-# Each test mode's hold misses come from a session of its own (eco_modes.tcl). A miss gets
-# delay cells in front of its endpoint where the functional setup slack at that pin leaves
-# room for them. Output ports are left to the repair of their own stage.
+# Each test mode's hold misses come from a session of its own (eco_modes.tcl), with the cell
+# input pins along each missing path. The delay cells go in front of the pin on that path where
+# the functional setup slack is largest, so that they delay the short path of the test mode and
+# not the long functional path that ends at the same register. In run thirteenth-4 the cells
+# went in front of the endpoint: four at u_reg_file.tpl_row[110]/D, whose shift mode hold path
+# comes straight from u_spi.cmd_data[14] while its functional path comes through the command
+# decode, took that path to -0.193 ns of setup. Where several misses choose one pin, it gets
+# the cells that the worst of them needs. Output ports are left to the repair of their own stage.
+proc hold_insertion_pin {endpoint inputs} {
+    set best [pin_named $endpoint]
+    set best_slack [get_property $best slack_max]
+    foreach name $inputs {
+        set pin [pin_named $name]
+        if {[llength $pin] == 0} continue
+        set inst [db_inst_of $pin]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set iterm [$inst findITerm [lindex [split $name /] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]
+            || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF"} {
+            set slack 1e9
+        }
+        if {$best_slack eq "INF"} {
+            set best_slack 1e9
+        }
+        # Later pins on the list lie nearer the path's start, where one cell serves more misses.
+        if {$slack >= $best_slack} {
+            set best $pin
+            set best_slack $slack
+        }
+    }
+    return [get_full_name $best]
+}
+
 proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}} {
     set worst {}
+    set paths {}
     foreach mode $modes {
         set channel [open $::build/eco_hold_$mode.txt]
         foreach line [split [string trim [read $channel]] \n] {
             if {$line eq ""} continue
-            lassign $line name slack
+            set name [lindex $line 0]
+            set slack [lindex $line 1]
             if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
                 dict set worst $name $slack
+                dict set paths $name [lrange $line 2 end]
             }
         }
         close $channel
     }
-    set added 0
+    # The pin for each miss, and the cells that the pin takes
+    set counts {}
+    set served {}
     dict for {name slack} $worst {
         set pin [pin_named $name]
         if {[llength $pin] == 0} {
             puts "eco hold: $name is not an instance pin, left"
             continue
         }
-        set setup [get_property $pin slack_max]
+        set at [hold_insertion_pin $name [dict get $paths $name]]
         set count [expr {int(ceil(($::hold_margin - $slack + 0.05) / $delay_fast))}]
+        if {![dict exists $counts $at] || $count > [dict get $counts $at]} {
+            dict set counts $at $count
+        }
+        dict lappend served $at "$name ($slack ns)"
+    }
+    set added 0
+    dict for {at count} $counts {
+        set pin [pin_named $at]
+        set setup [get_property $pin slack_max]
+        set misses [join [dict get $served $at] {, }]
         # Where the functional setup slack leaves less than room for each cell, the cells go in
         # and stay only if the functional setup slack at the pin, timed with them, keeps the
         # ECO's setup margin. A delay cell takes about 0.6 to 0.7 ns at slow, not 1 ns: run
@@ -158,7 +205,7 @@ proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}
         # drove its A_REN and A_MEN pins at 1.30 ns of slew (limit 0.595 ns at slow).
         set location [inst_centre $inst]
         if {[[$inst getMaster] isBlock]} {
-            set location [macro_pin_location [$inst findITerm [lindex [split $name /] end]]]
+            set location [macro_pin_location [$inst findITerm [lindex [split $at /] end]]]
         }
         set inserted {}
         for {set index 0} {$index < $count} {incr index} {
@@ -174,13 +221,13 @@ proc insert_mode_hold_delays {modes delay_cell delay_fast room {prefix eco_hold}
                 foreach cell [lreverse $inserted] {
                     bypass_buffer [[ord::get_db_block] findInst $cell]
                 }
-                puts "eco hold: $name left, functional setup slack $setup ns, $after ns with $count delay cells"
+                puts "eco hold: $at left for $misses, functional setup slack $setup ns, $after ns with $count delay cells"
                 continue
             }
-            puts "eco hold: $name at $slack ns, $count delay cells, functional setup slack $setup ns, $after ns with them"
+            puts "eco hold: $at, $count delay cells for $misses, functional setup slack $setup ns, $after ns with them"
             continue
         }
-        puts "eco hold: $name at $slack ns, $count delay cells"
+        puts "eco hold: $at, $count delay cells for $misses"
     }
     return $added
 }

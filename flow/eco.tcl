@@ -133,19 +133,58 @@ foreach inst [$block getInsts] {
 # electrical repair and the hold repair add buffers, and their new nets are routed with the
 # changed ones.
 #
-# On a routed database the global router takes every net's wires as obstructions, while the
-# layer adjustments of the first global route (route_adjustments), which the database keeps,
-# reserve room for those same wires once more. Run thirteenth-2's ECO routed u_tpl_1's collar
-# leaf clock net around engine 0 and up to the copy A band (guides of 4,522 um against 1,987
-# before, 0.683 pF against 0.312), and its spread in shift came from that net. The ECO's routes
-# therefore take no adjustment. In a session on that run's routed chip, the same net with two
-# of its sinks split off was routed with 2,246 um of guides with the adjustments and 2,146
-# without; the ECO's 4,522 came with 383 other nets routed at once, which that session did not
-# repeat.
+# Global routes of the changes
+# On a routed database the global router takes every net's wires as obstructions of their own
+# tracks, and reroutes the changed nets around them. In run thirteenth-2's ECO that took
+# u_tpl_1's collar leaf clock net around engine 0 and up to the copy A band (guides of 4,522 um
+# against 1,987 before, 0.683 pF against 0.312) and the level-5 core_clk net above the
+# u_reg_file.tpl_row leaves from 2,520 to 5,378 um, from which came the spread in shift and the
+# shift hold misses of 0.5 ns at the template row bits. Without the first route's layer
+# adjustments (route_adjustments, which the database keeps), trial fourteenth-0 routed that
+# level-5 net at 5,443 um, while a session that loaded thirteenth-2's ECO result and moved the
+# drivers of its 634 changed nets routed it at 2,664 to 2,858 um. The wires are therefore set
+# aside while the global router starts and routes the changes, and put back on every net that
+# keeps its route before the detailed route (eco_route_start, restore_wires); the detailed
+# route then meets the real wires. The adjustments stay off, as the router sees no other net.
+proc eco_route_start {} {
+    set ::stashed_wires {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set copy [odb::dbWire_create $::block]
+        $copy append $wire
+        odb::dbWire_destroy $wire
+        dict set ::stashed_wires [$net getName] $copy
+    }
+    global_route -start_incremental
+}
+# A net that is routed again loses the wire that was set aside for it.
+proc drop_stashed_wire {name} {
+    if {[info exists ::stashed_wires] && [dict exists $::stashed_wires $name]} {
+        odb::dbWire_destroy [dict get $::stashed_wires $name]
+        dict unset ::stashed_wires $name
+    }
+}
+proc restore_wires {} {
+    set restored 0
+    set dropped 0
+    dict for {name copy} $::stashed_wires {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            $copy attach $net
+            incr restored
+        } else {
+            odb::dbWire_destroy $copy
+            incr dropped
+        }
+    }
+    set ::stashed_wires {}
+    puts "eco: wires of $restored nets put back, $dropped left out"
+}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer 0.0
 }
-global_route -start_incremental
+eco_route_start
 
 # Repairs judged on the extraction (eco_repairs.tcl), before the resizer's estimates replace it
 if {$routed_repairs} {
@@ -247,14 +286,12 @@ proc eco_detailed_route {end_iteration} {
             error $message
         }
         puts "eco: DRT-1231, routing [dict keys $nets] again"
-        global_route -start_incremental
+        eco_route_start
         dict for {name net} $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+            drop_stashed_wire $name
         }
         global_route -end_incremental
+        restore_wires
     }
     error "eco: the detailed route stopped with DRT-1231 four times"
 }
@@ -339,6 +376,7 @@ proc route_eco_changes {before} {
     set extent_before {}
     dict for {name net} $touched {
         dict set extent_before $name [guide_extent $net]
+        drop_stashed_wire $name
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -372,6 +410,7 @@ proc route_eco_changes {before} {
         set_congestion_report congestion_eco.rpt
         global_route -start_incremental
         foreach name $nets {
+            drop_stashed_wire [string range $name 4 end]
             set net [$::block findNet [string range $name 4 end]]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -387,6 +426,7 @@ proc route_eco_changes {before} {
         }
     }
 
+    restore_wires
     filler_placement $::filler_cells
     global_connect
     check_supply_pins
@@ -465,7 +505,7 @@ for {set pass 1} {$routed_repairs && $pass <= $routed_passes
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
     }
-    global_route -start_incremental
+    eco_route_start
     set kept 0
     foreach mode $skew_modes {
         incr kept [advance_late_clocks $build/eco_late_$mode.txt $eco_clock_sizes $eco_setup_margin $eco_clock_slew 40]
@@ -499,7 +539,7 @@ if {[llength $short] > 0} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
     }
-    global_route -start_incremental
+    eco_route_start
     foreach inst $short {
         bypass_buffer $inst
     }
@@ -555,7 +595,7 @@ proc repairs_on_route {name prefix} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
     }
-    global_route -start_incremental
+    eco_route_start
     estimate_parasitics -placement
     read_corner_parasitics $build/eco_after.spef
     set cells [llength [$block getInsts]]
@@ -589,6 +629,7 @@ proc repairs_on_route {name prefix} {
         report_eco_timing "after the repairs on the $name" a
     } else {
         global_route -end_incremental
+        restore_wires
         filler_placement $filler_cells
         global_connect
     }
@@ -688,7 +729,7 @@ if {[info exists link_clock_delays] && [llength [link_clock_now]] > 0} {
         foreach inst [$block getInsts] {
             dict set before [$inst getName] [cell_state $inst]
         }
-        global_route -start_incremental
+        eco_route_start
         set_link_leaves $best_leaves
         link_clock_cells {*}$best
         route_eco_changes $before

@@ -296,6 +296,46 @@ proc eco_detailed_route {end_iteration} {
     error "eco: the detailed route stopped with DRT-1231 four times"
 }
 
+# Overflows that the detailed route may take: one unit beside a macro pin of its net, as in the
+# global routing stage (overflows_beside_macro_pins), or one unit at a routing unit of no
+# capacity that holds a pin of the net itself, where the pin is reached inside the unit. With
+# the wires set aside, run fourteenth-2's repairs on the route put a delay cell's net at such a
+# unit beside the template stack (1375.2, 1353.6 um; capacity 0, usage 1).
+proc eco_overflows_passed {report} {
+    lassign [overflows_beside_macro_pins $report] other passed
+    if {$other == 0} {
+        return [list 0 $passed]
+    }
+    set unit [$::block getDbUnitsPerMicron]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set other 0
+    set passed {}
+    foreach {match net capacity usage x1 y1 x2 y2} [regexp -all -inline \
+            {srcs: net:(\S+)\s+comment: capacity:(\d+) usage:(\d+) overflow:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        set taken 0
+        set db_net [$::block findNet $net]
+        if {$capacity == 0 && $usage == 1 && $db_net ne "NULL"} {
+            set reach [expr {$x2 - $x1}]
+            foreach iterm [$db_net getITerms] {
+                set box [$iterm getBBox]
+                set margin [expr {[[[$iterm getInst] getMaster] isBlock] ? $reach : 0.0}]
+                if {[$box xMax] / double($unit) >= $x1 - $margin && [$box xMin] / double($unit) <= $x2 + $margin
+                        && [$box yMax] / double($unit) >= $y1 - $margin && [$box yMin] / double($unit) <= $y2 + $margin} {
+                    set taken 1
+                    lappend passed "$net at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    break
+                }
+            }
+        }
+        if {!$taken} {
+            incr other
+        }
+    }
+    return [list $other [lsort -unique $passed]]
+}
+
 # Sum of a net's guide lengths, each guide counted along its longer side, in um
 proc guide_extent {net} {
     set length 0
@@ -418,11 +458,11 @@ proc route_eco_changes {before} {
         }
         global_route -end_incremental -allow_congestion
         if {[congestion_overflows] > 0} {
-            lassign [overflows_beside_macro_pins $::congestion_report] other passed
+            lassign [eco_overflows_passed $::congestion_report] other passed
             if {$other > 0} {
                 error "eco: the ECO's global route left [congestion_overflows] overflows, $other of them away from a macro pin of their net, see $::congestion_report"
             }
-            puts "eco: [congestion_overflows] units of overflow beside a macro pin of their net ([join $passed {, }]), passed on to the detailed route"
+            puts "eco: [congestion_overflows] units of overflow beside a macro pin of their net or in the unit of one of its own pins ([join $passed {, }]), passed on to the detailed route"
         }
     }
 

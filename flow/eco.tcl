@@ -299,7 +299,7 @@ proc eco_detailed_route {end_iteration} {
 # Overflows that the detailed route may take: one unit beside a macro pin of its net, as in the
 # global routing stage (overflows_beside_macro_pins), or one unit at a routing unit of no
 # capacity that holds a pin of the net itself, where the pin is reached inside the unit. With
-# the wires set aside, run fourteenth-2's repairs on the route put a delay cell's net at such a
+# the wires set aside, trial fourteenth-1's repairs on the route put a delay cell's net at such a
 # unit beside the template stack (1375.2, 1353.6 um; capacity 0, usage 1).
 proc eco_overflows_passed {report} {
     lassign [overflows_beside_macro_pins $report] other passed

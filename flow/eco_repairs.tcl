@@ -766,8 +766,11 @@ proc repair_routed_electrical {margin cap_margin cell_slew_limit macro_slew_limi
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {$size_only && ([string match RM_IHPSG13_* $master] || [string match sg13g2_IOPad* $master]
-                || [$inst isFixed])} {
+        # On the route a macro output over its limit gets its buffer too: in trial fourteenth-2
+        # u_tpl_0's A_DOUT[35] drove 66.6 fF at sign-off (limit 64 fF), over its limit only after
+        # the ECO's first route, and the route's repair, by sizing alone, left it.
+        if {$size_only && ([string match sg13g2_IOPad* $master]
+                || ([$inst isFixed] && ![string match RM_IHPSG13_* $master]))} {
             puts "eco electrical $name: driven by $master, left to sizing alone"
             continue
         }

@@ -320,35 +320,37 @@ pin map ``LEVEL_pins.csv``                                           pad, side, 
 Open items
 ----------
 
-Release 1.0 passes sign-off at both levels with the standard cells read from the copy of the
-cell Liberty that the kit's OpenROAD platform carries (revision 0.1.3), with nothing on the
-pending list (run tenth-2). Sign-off and the flow now read the kit's own revision 0.1.4 from
-its ``libs.ref``, and on it the chip is not signed off after four attempts (run thirteenth-2,
-the last whole run, fails hold in shift, core_clk's spread in shift and one capacitance). What
-integration must know:
+Release 1.1 passes sign-off at both levels with the standard cells read from the kit's own cell
+Liberty, revision 0.1.4, in its ``libs.ref``, with nothing on the pending list (run
+fourteenth-3); sign-off, the flow, the ECO stage, the engine's views and the flat timing check
+read that revision. Release 1.0 passed on the copy that the kit's OpenROAD platform carries,
+revision 0.1.3 (run tenth-2). What integration must know:
 
 ============================ ===============================================================
 item                         state
 ============================ ===============================================================
-standard-cell Liberty        release 1.0 is signed off on revision 0.1.3; on revision 0.1.4
-                             its build misses setup by 0.129 ns in copy B's update and the
-                             link's hold by 0.015 ns at slow (run eleventh-0)
-host link alignment          release 1.0: +0.091 ns of setup and +0.025 ns of hold at slow
-                             (revision 0.1.3). On revision 0.1.4 each output's window between
-                             setup and hold at slow is about 0.06 to 0.10 ns, set by the output
-                             pads' rise and fall asymmetry into 10 pF and OCV on the pad delay;
-                             the select leaves' sizes line the outputs up, and the route of the
-                             cells that the ECO changes moves the window by up to 0.036 ns.
-                             Run thirteenth-2: +0.023 ns of setup and +0.008 ns of hold at slow
-copy B's histogram update    release 1.0 meets setup by 0.064 ns at slow (revision 0.1.3)
-spi_miso in shift            release 1.0 meets the tester's strobe by 0.030 ns at slow
-core_clk's spread in shift   release 1.0: 1.1998 ns against the limit of 1.2 ns at slow
+standard-cell Liberty        release 1.1 is signed off on revision 0.1.4; release 1.0 on
+                             revision 0.1.3
+host link alignment          release 1.1: +0.030 ns of setup and +0.006 ns of hold at slow
+                             (revision 0.1.4); release 1.0: +0.091 and +0.025 ns (revision
+                             0.1.3). On revision 0.1.4 each output's window between setup
+                             and hold at slow is about 0.06 to 0.10 ns (eleventh to thirteenth
+                             passes), set by the output pads' rise and fall asymmetry into
+                             10 pF and OCV on the pad delay; the select leaves' sizes and
+                             out_clk's select delay line the outputs up
+copy B's histogram update    release 1.1: neither copy's update is among the worst paths, and
+                             setup inside the chip has +0.283 ns at slow; release 1.0 met it
+                             by 0.064 ns
+spi_miso in shift            release 1.1 meets the tester's strobe by 0.494 ns at slow;
+                             release 1.0 by 0.030 ns
+core_clk's spread in shift   release 1.1: 1.106 ns against the limit of 1.2 ns at slow, set by
+                             an early SPI register; release 1.0: 1.1998 ns
 window drops                 with late synchronisers, 0 to 2 of 2,183 windows of the rated
                              train are dropped and counted (bench run ``metastable``)
-TopMetal fill over engines   the chip's TopMetal1 and TopMetal2 fill covers the engines, whose
-                             own GDS carries its fill; a flat DRC of the merged GDS finds 4,119
-                             TM2Fil.a1 and 1,204 TM2Fil.c markers inside the engines' outlines
-                             (thirteenth pass record). Chip sign-off takes the signed-off engine
-                             as a black box and passes
+TopMetal fill over engines   the chip's final stage takes its own fill out over the engines,
+                             whose GDS carries theirs (4,484 TopMetal2 shapes in run
+                             thirteenth-2, which met the engines' fill in a flat check of the
+                             merged GDS). A flat DRC of release 1.1's merged GDS has not been
+                             run; chip sign-off takes the signed-off engine as a black box
 ============================ ===============================================================
 

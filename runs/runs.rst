@@ -80,6 +80,10 @@ thirteenth-3 chinook_acq    sign-off   +0.045    0.000   -0.024   2          0  
 thirteenth-2 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      thirteenth_pass.rst
 thirteenth-2 chinook_acq    sign-off   +0.023    0.000   -0.530   0          0      584,257      thirteenth_pass.rst
 thirteenth-4 chinook_acq    sign-off   -0.322    -0.322  \-       0          \-     \-           thirteenth_pass.rst
+fourteenth-2 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      fourteenth_pass.rst
+fourteenth-2 chinook_acq    sign-off   +0.030    0.000   +0.006   0          0      581,980      fourteenth_pass.rst
+fourteenth-3 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      fourteenth_pass.rst
+fourteenth-3 chinook_acq    sign-off   +0.030    0.000   +0.006   0          0      582,027      fourteenth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,

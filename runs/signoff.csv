@@ -2,21 +2,21 @@ name,figure,value
 chinook_acq,bench_bist_cycles,10244
 chinook_acq,bench_record_latency_cycles,42
 chinook_acq,bench_window_interval_cycles,16
-chinook_acq,cell_area_um2,623021
-chinook_acq,core_area_um2,4.74548e+06
+chinook_acq,cell_area_um2,582027
+chinook_acq,core_area_um2,4.74656e+06
 chinook_acq,die_area_um2,8.18744e+06
 chinook_acq,die_portrait_um,120
-chinook_acq,excepted_endpoints,3786
+chinook_acq,excepted_endpoints,3774
 chinook_acq,exceptions,18
-chinook_acq,hold_slack_ns,-0.091067
+chinook_acq,hold_slack_ns,0.006348
 chinook_acq,max_delays_ns,84.0212
 chinook_acq,multicycles,-1
 chinook_acq,period_ns,8.5106
-chinook_acq,power_mw,57.9431
-chinook_acq,setup_slack_ns,-1.40791
+chinook_acq,power_mw,57.6352
+chinook_acq,setup_slack_ns,0.029528
 chinook_acq,synth_cells,19064
-chinook_acq,timed_endpoints,43199
-chinook_acq,wire_length_um,4.31906e+06
+chinook_acq,timed_endpoints,43193
+chinook_acq,wire_length_um,4.10295e+06
 fit_engine,bench_iteration_cycles,8
 fit_engine,cell_area_um2,271119
 fit_engine,core_area_um2,381024

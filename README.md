@@ -9,28 +9,23 @@ histogram held in two swapped copies of SRAM. The host gets a record per
 window and histogram frames over a 16-bit DDR link, and reaches the
 registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
-<img src="runs/chinook_acq_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
+<img src="runs/chinook_acq_fourteenth_final.png" width="320" alt="chinook_acq routed"> <img src="runs/fit_engine_final.png" width="110" alt="fit_engine routed">
 
-*Left: `chinook_acq` routed, run tenth-2: copy A north, copy B south, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2, twelfth-1, thirteenth-1 and thirteenth-2). Run thirteenth-2's chip, with each bank's two halves facing each other across its channel and the core at 51.5%, is `runs/chinook_acq_thirteenth_final.png`.*
+*Left: `chinook_acq` routed, run fourteenth-3 (release 1.1): copy A north, copy B south, each bank's two halves facing each other across its channel, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides, the core at 51.2%. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2, twelfth-1, thirteenth-1, thirteenth-2 and fourteenth-3). Release 1.0's chip, run tenth-2, is `runs/chinook_acq_final.png`.*
 
-Release 1.0 is **signed off** at both levels, with the standard cells read
-from the copy of the cell Liberty that the kit's OpenROAD platform carries
-(revision 0.1.3): run tenth-2, `make signoff THREADS=12` on a fresh clone of
-commit `3355148`, gives `SIGNOFF PASS fit_engine` and `SIGNOFF PASS
-chinook_acq`, and `signoff run --release` on its build passes at both levels
-(Release, below). It stays the signed-off release.
+Release 1.1 is **signed off** at both levels on the kit's own standard-cell
+Liberty (revision 0.1.4), which every corner of both sign-off configurations
+and every stage of the flow read from the kit's `libs.ref`: run
+fourteenth-3, `make signoff THREADS=12` on a fresh clone of commit `07907af`
+from an empty build folder, with the ECO stage, the final stage and the
+pending list of commit `25422cd` pulled in before those stages ran, gives
+`SIGNOFF PASS fit_engine: 28 passed` and `SIGNOFF PASS chinook_acq: 30
+passed`, every project check passes on its final databases, and `signoff
+run --release` on its build passes at both levels (Release, below).
 
-Release 1.1, the same function signed off on the kit's own cell Liberty
-(revision 0.1.4), is **not made**: the chip is not signed off on it after
-four attempts (the eleventh, twelfth and thirteenth passes; Status, below).
-Every corner of both sign-off configurations and every stage of the flow
-read that revision, from the kit's `libs.ref`. The last whole run,
-thirteenth-2 (`make signoff THREADS=12` on a fresh clone of commit
-`4efe7b9`, started again at the chip's ECO stage with the ECO of
-`e1d5c05`), gives `SIGNOFF PASS fit_engine: 28 passed` and `SIGNOFF FAIL
-chinook_acq: 27 passed; failed: slack, clocks, electrical`: hold in shift,
-core_clk's spread in shift and one capacitance. The misses
-stand in `signoff/pending` with their best figures and causes.
+Release 1.0 stays as the previous release, signed off on the copy of the
+cell Liberty that the kit's OpenROAD platform carries (revision 0.1.3): run
+tenth-2, `make signoff THREADS=12` on a fresh clone of commit `3355148`.
 
 `chinook_acq` is routed to sealed GDS on its portrait die of 2,802 x 2,922
 um (8.19 mm2, within the specification's 8.33 mm2).
@@ -38,12 +33,12 @@ um (8.19 mm2, within the specification's 8.33 mm2).
 ## Targets and results
 
 The release 1.0 column comes from run tenth-2 (commit `3355148`, cell
-Liberty revision 0.1.3), the other from run thirteenth-2 (a fresh clone of
-commit `4efe7b9` from an empty build folder, its chip ECO started again
-with `e1d5c05` and `98f4553` pulled in; revision 0.1.4). Its record is
-`runs/thirteenth_pass.rst`.
+Liberty revision 0.1.3), the release 1.1 column from run fourteenth-3 (a
+fresh clone of commit `07907af` from an empty build folder, with `25422cd`
+pulled in before its chip ECO; revision 0.1.4). Its record is
+`runs/fourteenth_pass.rst`.
 
-| target | limit | release 1.0, run tenth-2 | run thirteenth-2 | from |
+| target | limit | release 1.0, run tenth-2 | release 1.1, run fourteenth-3 | from |
 | --- | --- | --- | --- | --- |
 | window interval, two engines | at most 16 cycles | 16.0 (RTL); 16.00 on the final netlist | 16.0 (RTL); 16.00 on the final netlist | chip bench, run `workload`; `workload_gate.py` |
 | record latency, worst over all runs | at most 43 cycles | 43 (RTL, also with late synchronisers); 42 on the final netlist | 43 (RTL); 42 on the final netlist | chip bench, `LAT_MAX` over SPI; `workload_gate.py` |
@@ -54,14 +49,14 @@ with `e1d5c05` and `98f4553` pulled in; revision 0.1.4). Its record is
 | `fit_engine` DRC, LVS, antennas, routing | no error | clean | clean | sign-off |
 | `fit_engine` static IR drop | 1.0% | 0.054% | 0.054% | sign-off |
 | die | portrait, at most 8.33 mm2 | 2,802 x 2,922 um, 8.19 mm2 | the same | sign-off |
-| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's update +0.064 ns; host link +0.091 ns | +0.023 ns at the host link outputs; inside the chip +0.281 ns (event counters), neither copy's update among the worst paths; spi_miso +0.475 ns | sign-off |
-| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns in shift (fast) | +0.008 ns at the host link outputs (slow); +0.053 ns in func and bist (fast); **-0.530 ns** in shift (fast, `u_reg_file.tpl_row[4]`, 5 endpoints) | sign-off |
+| chip setup, extracted, slow | at least 0 | +0.030 ns (spi_miso in shift); copy B's update +0.064 ns; host link +0.091 ns | +0.030 ns at the host link outputs (`out_data[12]`); inside the chip +0.283 ns (event counters), neither copy's update among the worst paths; spi_miso in shift +0.494 ns | sign-off |
+| chip hold, extracted | at least 0 | +0.025 ns at the host link outputs (slow); +0.044 ns in shift (fast) | +0.006 ns at the host link outputs (slow, `out_data[8]`); +0.051 ns in func, bist and shift (fast); +0.167 ns inside the chip at slow | sign-off |
 | chip routing, LVS, DRC, antennas | no error | clean | clean | sign-off |
-| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns; slew 135 ps | adc_clk 0.36 ns; **core_clk in shift 1.455 ns** (a register of `u_tpl_1`'s collar); slew 135 ps | sign-off |
-| chip slew, capacitance, fanout | kit limits | pass | **640 fF at one flop of the record FIFO** (limit 600 fF); slew and fanout pass | sign-off |
-| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | 0.75% (VDD), 0.80% (VSS) | sign-off |
-| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 / +0.044 ns | setup +0.022 ns in func and bist, +0.475 ns in shift; hold +0.053 ns in func and bist, **-0.530 ns in shift** (the level's own path) | `flat_timing.sh` |
-| core utilisation | 52% | 51.95% by the project's count | 51.25% by the project's count | `check_utilisation.py` |
+| chip clocks | adc_clk 0.6 ns, core_clk in shift 1.2 ns, slew 150 ps | adc_clk 0.35 ns; core_clk in shift 1.1998 ns; slew 135 ps | adc_clk 0.355 ns; core_clk in shift 1.106 ns (an early SPI register); slew 135 ps | sign-off |
+| chip slew, capacitance, fanout | kit limits | pass | pass | sign-off |
+| chip static IR drop | 2.0% | 0.72% (VDD), 0.64% (VSS) | 0.74% (VDD), 0.79% (VSS) | sign-off |
+| flat timing, final netlists | at least 0 | setup +0.064 ns in func and bist, +0.030 ns in shift; hold +0.060 / +0.044 ns | setup +0.029 ns in func and bist, +0.494 ns in shift; hold +0.051 ns in every mode | `flat_timing.sh` |
+| core utilisation | 52% | 51.95% by the project's count | 51.20% by the project's count | `check_utilisation.py` |
 | scan | eight balanced chains | 860 to 878 flops (2.1%), shift and capture pass on the final netlists | 860 to 878 flops (2.1%), nine lock-up latches, shift and capture pass on the final netlists, chain order passes | `scan_shift.py`, `check_chains.py` |
 | mutants, chip / engine | 26 of 30, 14 of 20 | 27/30 and 20/20; 29/30 and 17/20 | as 1.0 (the RTL and benches are unchanged) | sign-off; survivors in `tb/README.rst` |
 | coverage, chip / engine | 90% lines and branches | chip 99.5% and 97.5%; engine 99.1% and 94.4% | the same | sign-off |
@@ -72,9 +67,10 @@ Closed: the specification with its interface specification and Fit engine
 section (all under `doc/`), the reference model and its cases, the full RTL
 with both testbenches, the flow from synthesis to sealed GDS at both levels
 with spare cells and the ECO stage, a portrait chip die within the
-specification's die area at 52% of its content, and release 1.0, signed off
+specification's die area at 52% of its content, release 1.0, signed off
 at both levels on the cell Liberty revision 0.1.3
-(`runs/tenth_pass.rst`).
+(`runs/tenth_pass.rst`), and release 1.1, signed off at both levels on the
+kit's own revision 0.1.4 (`runs/fourteenth_pass.rst`).
 
 The eleventh pass (`runs/eleventh_pass.rst`) moved sign-off and the flow to
 the kit's own cell Liberty, revision 0.1.4, named in each sign-off corner and
@@ -156,15 +152,43 @@ and the capacitance, and brought the spread to 1.241 ns; it failed setup by
 0.322 ns at the one template row bit whose three hold delay cells its own
 timing, on the resizer's placement estimate, had kept at +0.211 ns.
 
-Open (`signoff/pending`): the chip's sign-off on revision 0.1.4 (hold in
-shift, core_clk's spread in shift and one capacitance in run thirteenth-2;
-setup at one template row bit and the spread in thirteenth-4);
-the cause of the ECO's longer routes of the nets that it changes, which
-sets the last two; the project's flat timing, which fails where the level
-does; and the flat DRC of the merged GDS, where the chip's TopMetal fill
-meets the engines' own (sign-off, which takes the signed-off engine as a
-black box, passes). Four attempts were made on revision 0.1.4; release 1.0
-remains the signed-off release, on revision 0.1.3.
+The fourteenth pass (`runs/fourteenth_pass.rst`), the fifth attempt, found
+where the ECO's long reroutes came from. The ECO's global router started with
+every routed net's wires as its obstructions and then routed the changes: in
+run thirteenth-2 that took the level-5 core_clk net above the template row
+registers from 2,520 to 5,378 um of guides, which made those registers late
+in shift (the hold misses of 0.5 ns there), and `u_tpl_1`'s collar leaf round
+engine 0 (the spread). The same changes routed in a session of their own came
+out at about the old lengths. What changed:
+
+- ECO route: every net's wire is set aside while the global router starts and
+  routes the changes, and put back before the detailed route; the first
+  route's layer adjustments are off there; one unit of overflow at a unit of
+  no capacity that holds a pin of its own net goes on to the detailed route.
+  Each route lists the nets whose guides grow past 1.5 times their old
+  extent and 200 um; in run fourteenth-3 none did.
+- Hold in the test modes: the delay cells go in front of the pin of the
+  missing path with the most functional setup slack, so that they delay the
+  short test-mode path and not the functional path through the same
+  register (run thirteenth-4 missed setup by 0.322 ns behind cells at the
+  endpoint).
+- Fill: the chip's fill over the engines, 4,484 TopMetal2 shapes that met
+  the engines' own fill in a flat check of the merged GDS, is taken out again.
+- The repairs on the route buffer a macro output over its capacitance limit,
+  which trial fourteenth-2 failed at one template macro pin (66.6 fF against
+  64 fF).
+
+Run fourteenth-3 passes sign-off at both levels and every project check, and
+the release bars (Release, below).
+
+Open, with their causes and best figures (`runs/fourteenth_pass.rst`):
+release 1.1's aim of 50 ps or more on every setup and hold path is not met
+at the host link outputs, +0.030 ns of setup and +0.006 ns of hold at slow, whose
+window is set by the output pads' rise and fall asymmetry and which the
+ECO's link step sizes out_clk's delay and the select leaves against; inside
+the chip setup has +0.283 ns and hold +0.051 ns, and core_clk's spread in
+shift, 1.106 ns, is under the aim of 1.14 ns. The ECO's link step does not
+settle: its three rounds alternate out_clk's select delay between two sizes.
 
 The first synthesis came out far above the plan's estimate of about 31,000
 cells: each engine is 19,745 cells and the chip level about 18,900, about
@@ -193,24 +217,36 @@ RTL changes after freeze:
 
 ## Release
 
-Release 1.1 is not made: its sign-off on the kit's cell Liberty revision
-0.1.4 fails at the chip after four attempts (runs eleventh-2, twelfth-1,
-thirteenth-1 and thirteenth-2, Status above), so no `v1.1` tag exists and
-the commits after `1dceeed` are work towards it.
+Release 1.1 is the design at commit `25422cd`, recorded at the commit that
+carries the tag `v1.1`, whose flow, constraints, RTL and settings are
+`25422cd`'s. Its figures come from run fourteenth-3 (above and
+`runs/fourteenth_pass.rst`): a fresh clone of `07907af`, whose files differ
+from `25422cd`'s only in the ECO stage, the final stage and the pending list,
+which were pulled in before those stages ran, so that every stage ran on
+`25422cd`'s files. It gave `SIGNOFF PASS fit_engine: 28 passed` and
+`SIGNOFF PASS chinook_acq: 30 passed`. The release bars, `signoff run
+--release` on run fourteenth-3's build, each with its own output folder,
+gave `SIGNOFF PASS fit_engine: 29 passed` and RELEASE_CHIP. The pending
+list (`signoff/pending`) is empty. The hand-off views were built from the
+same build by `make handoff-views`; they are not committed, and `make
+signoff` followed by `make handoff-views` on a clean checkout of the release
+builds them again. The gate-level summaries of that build (BIST, scan,
+workload, four-state) are in `runs/handoff/`, and `runs/signoff.csv` holds
+its sign-off figures.
 
 Release 1.0 is the design at commit `3355148`, recorded at commit `1dceeed`,
-whose flow, constraints, RTL and settings are `3355148`'s. The release was
-to carry the tag `v1.0` on `1dceeed`; the repository as landed carries no
-tags (`git tag` lists none), so `1dceeed` stands for `v1.0` below. The release's figures come from run tenth-2, the clean
-`make signoff` of `3355148` (above and `runs/tenth_pass.rst`), which gave `SIGNOFF PASS fit_engine: 28 passed` and
-`SIGNOFF PASS chinook_acq: 30 passed`. The release bars, `signoff run
---release` on run tenth-2's build, each with its own output folder, gave
-`SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF PASS chinook_acq: 31
-passed`. The pending list (`signoff/pending`) was empty. The hand-off views
-were built from the same build by `make handoff-views`; they are not
-committed, and `make signoff` followed by `make handoff-views` on a clean
-checkout of `1dceeed` builds them again. The gate-level summaries of that build
-are in `runs/handoff/`.
+whose flow, constraints, RTL and settings are `3355148`'s, on the cell
+Liberty revision 0.1.3. The release was to carry the tag `v1.0` on
+`1dceeed`; the repository as landed after it carried no tags. The tags
+`v1.0` (on `1dceeed`) and `v1.1` are set with release 1.1's record; where a
+copy of the repository lacks them, the commits named here stand for them. The release's figures come from run
+tenth-2, the clean `make signoff` of `3355148` (`runs/tenth_pass.rst`),
+which gave `SIGNOFF PASS fit_engine: 28 passed` and `SIGNOFF PASS
+chinook_acq: 30 passed`. The release bars, `signoff run --release` on run
+tenth-2's build, gave `SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF
+PASS chinook_acq: 31 passed`, with the pending list empty. Its gate-level
+summaries and sign-off figures are those of `1dceeed`'s `runs/handoff/` and
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -235,7 +271,7 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 stream-out script, KLayout technology, bond pad view and extraction rules
 the flow uses where they lie. The standard cells' Liberty is the kit's own,
 revision 0.1.4, in `$PDK_ROOT/ihp-sg13g2/libs.ref`, for sign-off and every
-stage alike; the release 1.0 checkout (`1dceeed`) signs off on the platform's copy, revision
+stage alike (release 1.1); the release 1.0 checkout (`1dceeed`) signs off on the platform's copy, revision
 0.1.3.
 
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine
@@ -250,7 +286,8 @@ A stage reruns when the content of its inputs changes. `THREADS` (default
 8) is part of that content, so changing it remakes every stage; the
 databases themselves came out byte for byte the same at eight threads (run
 ninth-5) and twelve (run tenth-2), and the chip's ECO at six (trial
-tenth-1) and twelve.
+tenth-1) and twelve. Run fourteenth-3's engine and its chip up to the
+detailed route came out byte for byte those of run thirteenth-2.
 
 The test command, which CI runs on every landing:
 

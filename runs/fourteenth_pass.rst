@@ -161,7 +161,7 @@ README's and release 1.1's.
   core), chains, routed layers and flat timing (setup +0.029 ns in func and bist, +0.494 ns in
   shift; hold +0.051 ns in every mode) pass, with every self-test.
 * The release bars, ``signoff run --release`` on this build, each with its own output folder:
-  ``SIGNOFF PASS fit_engine: 29 passed`` and RELEASE_CHIP.
+  ``SIGNOFF PASS fit_engine: 29 passed`` and ``SIGNOFF PASS chinook_acq: 31 passed``.
 
 Margins
 -------

@@ -226,11 +226,10 @@ which were pulled in before those stages ran, so that every stage ran on
 `25422cd`'s files. It gave `SIGNOFF PASS fit_engine: 28 passed` and
 `SIGNOFF PASS chinook_acq: 30 passed`. The release bars, `signoff run
 --release` on run fourteenth-3's build, each with its own output folder,
-gave `SIGNOFF PASS fit_engine: 29 passed` and RELEASE_CHIP. The pending
-list (`signoff/pending`) is empty. The hand-off views were built from the
-same build by `make handoff-views`; they are not committed, and `make
-signoff` followed by `make handoff-views` on a clean checkout of the release
-builds them again. The gate-level summaries of that build (BIST, scan,
+gave `SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF PASS chinook_acq: 31
+passed`. The pending list (`signoff/pending`) is empty. The hand-off views
+were built from the same build by `make handoff-views`; they are not
+committed, and `make handoff-views` after `make signoff` builds them. The gate-level summaries of that build (BIST, scan,
 workload, four-state) are in `runs/handoff/`, and `runs/signoff.csv` holds
 its sign-off figures.
 
@@ -239,8 +238,8 @@ whose flow, constraints, RTL and settings are `3355148`'s, on the cell
 Liberty revision 0.1.3. The release was to carry the tag `v1.0` on
 `1dceeed`; the repository as landed after it carried no tags. The tags
 `v1.0` (on `1dceeed`) and `v1.1` are set with release 1.1's record; where a
-copy of the repository lacks them, the commits named here stand for them. The release's figures come from run
-tenth-2, the clean `make signoff` of `3355148` (`runs/tenth_pass.rst`),
+copy of the repository lacks them, the commits named here stand for them.
+The release's figures come from run tenth-2, the clean `make signoff` of `3355148` (`runs/tenth_pass.rst`),
 which gave `SIGNOFF PASS fit_engine: 28 passed` and `SIGNOFF PASS
 chinook_acq: 30 passed`. The release bars, `signoff run --release` on run
 tenth-2's build, gave `SIGNOFF PASS fit_engine: 29 passed` and `SIGNOFF

@@ -175,9 +175,11 @@ else
 	mv $(BUILD)/merged.gds $@
 endif
 
+# Release 1.1's engine and chip database, then release 1.2's chip on it
 all:
 	$(MAKE) LEVEL=fit_engine gds views
-	$(MAKE) LEVEL=chinook_acq gds
+	$(MAKE) LEVEL=chinook_acq final
+	$(MAKE) LEVEL=chinook_acq eco-synth eco-gds eco-engine
 
 # Hand-off views
 # Both levels are built to GDS first. The SPEF of each corner is sign-off's own extraction, so
@@ -193,7 +195,7 @@ handoff: all
 
 handoff-views:
 	$(MAKE) LEVEL=fit_engine handoff-level
-	$(MAKE) LEVEL=chinook_acq handoff-level
+	$(MAKE) LEVEL=chinook_acq BUILD=$(ECO_CHIP) handoff-level
 	@ls -l $(BUILD_ROOT)/handoff/*
 
 handoff-level:
@@ -222,17 +224,100 @@ ifeq ($(LEVEL),fit_engine)
 endif
 	python3 scripts/pin_map.py --db $(BUILD)/final.odb --csv $(HANDOFF)/$(LEVEL)_pins.csv
 
-# Gate-level runs on the final netlists, each writing a summary under build/gate
+# Gate-level runs on the final netlists, the chip being release 1.2, each writing a summary under
+# build/eco/gate
 GATE_RECORD ?=
 gate-runs:
-	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/bist_gate.py --threads $(THREADS) $(GATE_RECORD)
-	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/scan_shift.py --threads $(THREADS) $(GATE_RECORD)
-	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/workload_gate.py --threads $(THREADS) $(GATE_RECORD)
-	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/four_state.py --netlist $(GATE_RECORD)
+	BUILD_ROOT=$(ECO_ROOT) python3 scripts/bist_gate.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(ECO_ROOT) python3 scripts/scan_shift.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(ECO_ROOT) python3 scripts/workload_gate.py --threads $(THREADS) $(GATE_RECORD)
+	BUILD_ROOT=$(ECO_ROOT) python3 scripts/four_state.py --netlist $(GATE_RECORD)
+	BUILD_ROOT=$(BUILD_ROOT) python3 scripts/irq_gate.py --threads $(THREADS)
 
 # Both levels to GDS, sign-off on each and the project's own checks
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
+# Release 1.2
+# The change is a patch on a copy of the RTL, so rtl/ keeps release 1.1 and make rebuilds its
+# database, the base of the metal-only ECO.
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-rtl
+eco-rtl: $(ECO_ROOT)/rtl/.patched
+$(ECO_ROOT)/rtl/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_ROOT)/rtl
+	mkdir -p $(ECO_ROOT)/rtl
+	cp rtl/*.sv $(ECO_ROOT)/rtl/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_ROOT) < $$patch || exit 1; done
+	touch $@
+
+# The ECO's own stages write their logs beside its checkpoints.
+ECO_CHIP := $(ECO_ROOT)/chinook_acq
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/chinook_acq_eco.json"))["files"]))' 2>/dev/null)
+ECO_SCRIPTS := eco/metal.tcl eco/release_1_2.tcl
+run_eco = mkdir -p $(ECO_CHIP)/logs && $(1) 2>&1 | tee $(ECO_CHIP)/logs/$(2).log > /dev/null || { tail -30 $(ECO_CHIP)/logs/$(2).log; exit 1; }
+.PHONY: eco-synth eco-final eco-gds eco-engine
+
+# Resynthesis of the changed RTL, which equivalence is judged against
+eco-synth: $(ECO_CHIP)/1_synth.v
+$(ECO_CHIP)/1_synth.v: $(ECO_ROOT)/rtl/.patched $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/chinook_acq/settings.tcl
+	$(call run_eco,LEVEL=chinook_acq BUILD=$(ECO_CHIP) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c $(FLOW)/synth.tcl,1_synth)
+
+# The change in spare cells on the chip's final database (LEVEL=chinook_acq)
+eco-final: $(ECO_CHIP)/final.odb
+$(ECO_CHIP)/metal.hash: $(BUILD_ROOT)/chinook_acq/final.odb $(ECO_SCRIPTS) $(COMMON) $(FLOW)/layout_image.py $(SDC_FUNC) $(LEVEL_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(THREADS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_CHIP)/final.odb: $(ECO_CHIP)/metal.hash
+	$(call run_eco,BUILD=$(ECO_CHIP) ECO_BASE=$(BUILD_ROOT)/chinook_acq/final.odb ECO_CHANGE=eco/release_1_2.tcl \
+	    $(OPENROAD) eco/metal.tcl,final)
+
+# GDS of the changed chip, made as the chip's own
+eco-gds: $(ECO_CHIP)/final.gds
+$(ECO_CHIP)/final.gds: $(ECO_CHIP)/final.odb $(BUILD_ROOT)/fit_engine/final.gds $(FLOW)/fill.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    --output $(ECO_CHIP)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_CHIP) \
+	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(ECO_CHIP)/logs/gds_tech.log 2>&1
+	$(call run_eco,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=chinook_acq -rd in_def=$(ECO_CHIP)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(ECO_CHIP)/merged.gds \
+	    -rd tech_file=$(ECO_CHIP)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds_merge)
+	die=($$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(ECO_CHIP)/final.def)); \
+	$(call run_eco,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	    -rd width=$${die[1]} -rd height=$${die[0]} -rd input=$(ECO_CHIP)/merged.gds -rd output=$(ECO_CHIP)/sealed.gds \
+	    -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py,gds_seal)
+	$(call run_eco,klayout -zz -rd input=$(ECO_CHIP)/sealed.gds -rd output=$@ -r $(FLOW)/fill.py,gds_fill)
+
+# The base's ECO stage replayed up to its view after the repairs on the extraction (LEVEL=chinook_acq)
+ECO_VIEW := $(ECO_ROOT)/base_view
+.PHONY: eco-base-view
+eco-base-view: $(ECO_VIEW)/reports/base_eco_view.rpt
+$(ECO_VIEW)/reports/base_eco_view.rpt: $(BUILD_ROOT)/chinook_acq/9_route.odb eco/base_eco_view.tcl
+	mkdir -p $(ECO_VIEW)/logs
+	ln -sfn $(abspath $(BUILD_ROOT))/chinook_acq/9_route.odb $(ECO_VIEW)/9_route.odb
+	BUILD=$(ECO_VIEW) SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) eco/base_eco_view.tcl \
+	    > $(ECO_VIEW)/logs/base_eco_view.log 2>&1 || { tail -30 $(ECO_VIEW)/logs/base_eco_view.log; exit 1; }
+
+# Paths through the ECO's cells on sign-off's extraction, in every mode at both corners
+# (LEVEL=chinook_acq, after sign-off)
+.PHONY: eco-new-paths
+eco-new-paths:
+	@for sdc in $(SDC_MODES); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode#$(LEVEL).}; \
+	    for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	        $(call run_eco,BUILD=$(ECO_CHIP) SDC=$$sdc MODE=$$mode CORNER=$${pair%%:*} \
+	            SPEF=$(SIGNOFF_ROOT)/chinook_acq/parasitics/$${pair#*:}.spef $(OPENROAD) eco/new_paths.tcl,new_paths_$${mode}_$${pair%%:*}); \
+	    done; \
+	done
+	cat $(ECO_CHIP)/reports/new_paths_*.rpt
+
+# The engine is release 1.1's, linked beside the changed chip for the gate-level runs
+eco-engine:
+	mkdir -p $(ECO_ROOT)/fit_engine
+	for file in final.v final.odb final.gds final.def views; do \
+	    ln -sfn $(abspath $(BUILD_ROOT))/fit_engine/$$file $(ECO_ROOT)/fit_engine/$$file; \
+	done
 
 # Engine views for the chip
 # Each corner is written in a session of its own, since a session with several corners gives

@@ -312,3 +312,130 @@ kit's cell Liberty revision 0.1.4, ``runs/eleventh_pass.rst``), row by row:
 - core_clk's pad: it drives the root buffer alone, and no slew or capacitance miss is left at
   the pad or the taps; the clock slew check fails at one lock-up latch (194 ps at typical).
 - The specification's text: changed as the row says.
+
+Release 1.2 interrupt bit review
+--------------------------------
+
+The release 1.2 change (``IRQ_STATUS.WIN_DROP``, ``IRQ_MASK`` bit 3 and ``REVISION``, in the
+specification's section Release 1.2 metal ECO) was reviewed against the requirements, the
+interface specification's Registers section and the change itself before the ECO ran. The
+findings below are worked at the pins, with a write taking effect in some core cycle W within 6
+cycles of its last data bit and a drop in cycle N. Where a row names a run, it is a run of the
+interrupt bench (``chinook_acq_irq_tb``) on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A clear of bit 3 in the cycle of a drop (N = W, bits set, mask 0x8) had no stated
+       outcome, and the host cannot see W.
+     - medium
+     - None in the design, which lets the set win, so bit 3 stays set and irq has no low cycle.
+       The interface specification now says so, and adds the row to Where requests meet.
+     - Run ``race``, clears of 0x8 swept across a second drop.
+   * - A drop one cycle after a clear (N = W + 1) leaves irq low for one core cycle, which an
+       edge-triggered input counts twice.
+     - low
+     - None in the design. The specification now states the one-cycle low.
+     - Run ``race``, which requires a trial with irq low for exactly one cycle.
+   * - A drop with bit 3 already set records nothing new, so drops are counted only by the
+       counter.
+     - low
+     - None needed. The bit stays set and the counter counts.
+     - Run ``bits``, second drop.
+   * - A drop against a clear of the ``WIN_DROP`` counter is lost by the counter, and "set when
+       the counter increases" would then leave bit 3 clear.
+     - medium
+     - None in the design, which sets both bits from the drop event. The specification now
+       defines bits 2 and 3 on the events and says that bit 3 can read 1 with the counter at 0.
+     - Run ``race_access``, counter clears swept across a drop.
+   * - A drop while ``WIN_DROP`` is saturated (about 243 s of dense pulses) would not set bit 3
+       under the same wording.
+     - medium
+     - None in the design, which sets the bits from the event. The specification now says that
+       both bits set when the counter is saturated.
+     - ``scripts/irq_saturation.py``, a SAT proof from every state of ``reg_file``, since no
+       bench reaches 2^32 drops.
+   * - Unmasking a bit 3 that was set long ago raises irq at once, and the specification did
+       not say that masked bits still set. A mask write of 0 in the drop's cycle must keep irq
+       low.
+     - medium
+     - None in the design. The specification now says that bits set whatever the mask holds,
+       and that a host clears bit 3 before it unmasks it.
+     - Run ``bits`` (unmask within 7 cycles, mask 0 keeps the bit) and run ``race_access``
+       (mask writes swept across a drop).
+   * - Clearing ``DROP`` might be read as clearing ``WIN_DROP`` too, or the reverse.
+     - low
+     - None in the design, whose bits clear separately. The specification now says so.
+     - Run ``bits``, masks 0x4, 0x8 and 0xC.
+   * - A window caught at dispatch by ``FE_RST`` had no stated outcome, and nothing said that
+       ``FE_RST`` leaves the interrupt registers and counters alone.
+     - medium
+     - None in the design. A window complete in the cycle that ``FE_RST`` takes effect is
+       dispatched, one still being collected is discarded uncounted, and the specification's
+       Resets section now says so.
+     - Run ``race_reset`` (``FE_RST`` swept across the dropped window) and run ``bits``.
+   * - ``FE_RST`` with ``ACQ_EN`` kept set restarts the baseline at 0, and an ADC resting at code
+       512 then drops windows without end, which now reaches the attenuation loop.
+     - medium
+     - None in the design, since release 1.1 counts these drops too. The Resets section now
+       tells the host to clear ``ACQ_EN`` with ``FE_RST`` and let the baseline settle.
+     - Run ``baseline``, both sequences.
+   * - Records lost to ``host_ready`` or ``OUT_RST`` must set ``DROP`` only, which rests on
+       neither ever stalling dispatch, and the specification did not say that.
+     - medium
+     - None in the design, whose engines never stall. The Host link section now says so.
+     - Run ``stall``, ``host_ready`` low and ``OUT_RST`` with a marker during a read-out.
+   * - ``rst_n`` in a drop's cycle or during a write must leave reset values, irq must fall with
+       ``rst_n``, and a spare flop without reset would break both.
+     - medium
+     - The new flops have the same asynchronous reset as bits 0 to 2, and the ECO builds them
+       from the spare flops (sg13g2_sdfrbpq_1), which have one.
+     - Run ``race_reset`` (``rst_n`` across a drop and across an ``IRQ_MASK`` write), run
+       ``bits``, and at the ECO ``scripts/irq_gate.py`` and sign-off's ``rtl`` check.
+   * - A host that samples irq as CS_N rises after a clear sees it still high, since irq follows
+       one core cycle after the register.
+     - low
+     - None in the design. The specification now gives the lag, 7 core cycles (60 ns) after the
+       last data bit at most.
+     - Run ``bits``, which times the rise and the fall (28.7 and 30.2 ns on the RTL).
+   * - A read of ``IRQ_STATUS`` racing a drop could return one drop bit, and a write-back of the
+       value read clears a drop that came in between.
+     - medium
+     - None in the design, which loads all 32 bits in one cycle. The specification says so and
+       tells a host that must see every drop to read the counter after each clear.
+     - Run ``race_access``, reads swept across a drop.
+   * - ``REVISION`` must not show through its neighbours one address bit away or in their place.
+     - low
+     - None needed.
+     - Run ``revision``, with acquisition stopped, during and after BIST and after ``rst_n``.
+   * - Reads of 0x3A, 0x5A and 0x7A must return 0, and the effect of command bits 7:0 was not
+       stated.
+     - low
+     - None in the design, which ignores bits 7:0. The SPI port section now says so.
+     - Runs ``bits`` and ``revision`` (commands 0x9A01, 0x9AFF and 0x04FF).
+   * - A write to ``REVISION`` must clear no counter and start no BIST.
+     - low
+     - None needed.
+     - Run ``revision``, with BIST free to start.
+   * - With bit 3 masked, ``IRQ_STATUS`` still reads 0xC after a drop where release 1.1 reads
+       0x4, so the claim that every listed register behaves as in release 1.1 was false, and a
+       host that takes any nonzero value as work loops.
+     - high
+     - None in the design, since the bit must set while masked. The claim now covers ``irq`` and
+       bits 2:0 only, and the specification tells a release 1.1 host to look at bits 2:0.
+     - Run ``events``, mask 0x7 with a clear of 0x7, bit 3 still set 5 us later.
+   * - A release 1.1 host that writes all ones to ``IRQ_MASK`` and clears only ``DROP`` is held
+       in its handler by bit 3, and reads the mask back as 0xF.
+     - high
+     - None in the design. The Registers section now says that unlisted bits read 0 and are
+       written as 0, and names this case.
+     - Run ``bits``, all-ones mask.
+   * - ``REVISION`` had no field layout, and its 0 on earlier releases was not explained.
+     - low
+     - Bits 15:8 hold the major release and 7:0 the minor one. A 0 means release 1.0 or 1.1.
+     - Run ``revision``.

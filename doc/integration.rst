@@ -182,6 +182,12 @@ scan        1             1 shift, 0 capture 25 MHz at most ``test_mode`` raised
 5. Set the thresholds and ``FRAME_LEN``, let the baseline settle with ``CTRL.ACQ_EN`` low, and
    then set ``CTRL.ACQ_EN``.
 
+The host can read ``REVISION`` (command 0x9A00) to tell the releases apart. It reads 0x00000102
+on release 1.2 and 0 on earlier ones. Release 1.2 also adds ``IRQ_STATUS.WIN_DROP`` (bit 3),
+which sets on every window dropped at dispatch, and ``IRQ_MASK`` bit 3, which puts it on
+``irq`` and is 0 after reset. A host written for release 1.1 writes 0 to ``IRQ_MASK`` bits
+31:3 and looks only at bits 2:0 of ``IRQ_STATUS``.
+
 Running BIST over SPI
 ---------------------
 
@@ -346,7 +352,10 @@ spi_miso in shift            release 1.1 meets the tester's strobe by 0.494 ns a
 core_clk's spread in shift   release 1.1: 1.106 ns against the limit of 1.2 ns at slow, set by
                              an early SPI register; release 1.0: 1.1998 ns
 window drops                 with late synchronisers, 0 to 2 of 2,183 windows of the rated
-                             train are dropped and counted (bench run ``metastable``)
+                             train are dropped and counted (bench run ``metastable``). From
+                             release 1.2 each drop also sets ``IRQ_STATUS.WIN_DROP`` (bit 3),
+                             so a host that unmasks bit 3 gets ``irq`` for these drops as
+                             well
 TopMetal fill over engines   the chip's final stage takes its own fill out over the engines,
                              whose GDS carries theirs (4,484 TopMetal2 shapes in run
                              thirteenth-2, which met the engines' fill in a flat check of the

@@ -195,7 +195,9 @@ word, even in the middle of a packet, and resumes the same packet where it
 stopped when the level is high again. The host must be able to take 8 more
 words after it pulls ``host_ready`` low. While the link is held, records
 that do not fit in the record FIFO (16 records) are dropped and counted in
-``REC_DROP``, and the histogram read-out waits.
+``REC_DROP``, and the histogram read-out waits. Neither ``host_ready`` nor
+``OUT_RST`` ever holds back dispatch or the engines, so a stalled link never
+drops a window.
 
 SPI port
 --------
@@ -213,7 +215,7 @@ read              56       command (16), 8 dummy clocks, data (32) on MISO
 ================= ======== ==============================================
 
 The command is bit 15 = 1 for a read and 0 for a write, bits 14:8 the word
-address, and bits 7:0 zero. A write takes effect within 6 core cycles of the
+address, and bits 7:0 zero. The chip ignores bits 7:0. A write takes effect within 6 core cycles of the
 SCLK rising edge that carries the last data bit. A frame that ends before
 its last bit is ignored. A read returns the register as it was up to 8 core
 cycles after the last command bit, and reading a counter has no side
@@ -223,9 +225,12 @@ bits of a read.
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-Counters are 32 bits, saturate, and are cleared by writing any value to
-them.
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+and so do the bits that a register does not list. Hosts write those bits as
+0, since a later release may use them, as release 1.2 uses bit 3 of
+``IRQ_STATUS`` and ``IRQ_MASK``. A read loads all 32 bits of the register in
+one core cycle. Counters are 32 bits, saturate, and are cleared by writing
+any value to them.
 
 ====== ============= ===== ========== =========================================
 addr   name          type  reset      fields
@@ -233,7 +238,7 @@ addr   name          type  reset      fields
 0x00   ID            RO    0x43484B41 chip identifier
 0x01   CTRL          RW    0x0        0 ACQ_EN, 1 FE_RST, 2 OUT_RST
 0x02   STATUS        RO    \-         0 CLEAR_DONE, 1 ACTIVE_COPY, 2 READOUT_BUSY, 3 BIST_DONE, 4 BIST_BUSY, 5 ACQ_ON
-0x03   IRQ_STATUS    W1C   0x0        0 FRAME_READY, 1 BIST_DONE, 2 DROP (any drop or overflow counter increased)
+0x03   IRQ_STATUS    W1C   0x0        0 FRAME_READY, 1 BIST_DONE, 2 DROP (any drop or overflow counter increased), 3 WIN_DROP (a window was dropped at dispatch)
 0x04   IRQ_MASK      RW    0x0        as IRQ_STATUS
 0x05   BL_CFG        RW    0x00040010 11:0 BL_THRESH (signed), 19:16 BL_SHIFT (1 to 15; 0 reads as 1)
 0x06   TRIG_THRESH   RW    0x040      11:0 signed
@@ -253,6 +258,7 @@ addr   name          type  reset      fields
 0x16   FRAME_COUNT   CNT   0          frames swapped (clearing it leaves the packets' frame number alone)
 0x17   ION_COUNT     CNT   0          ions found
 0x18   LAT_MAX       CNT   0          worst record latency in core cycles
+0x1A   REVISION      RO    0x00000102 15:8 major release, 7:0 minor release
 0x1C   BIST_CTRL     WO    \-         0 START
 0x1D   BIST_STATUS   RO    0x0        9:0 FAIL per macro, 16 DONE, 17 BUSY
 0x1E   BIST_CYCLES   RO    0x0        core cycles of the last BIST run
@@ -269,9 +275,69 @@ Macro numbering for ``FAIL``: 0 to 3 are copy A (even low, even high, odd
 low, odd high), 4 to 7 copy B in the same order, 8 is template bits 63:0 and
 9 template bits 127:64.
 
-``irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is nonzero. ``FRAME_READY``
-sets when a frame's read-out has been written completely into the output
-path.
+``irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is nonzero. It is
+registered, so it follows a change of either register one core cycle later,
+within 7 core cycles (60 ns) of the last SCLK rising edge of the write that
+changes them, and it is low from the moment ``rst_n`` falls. A host that
+samples ``irq`` after a clear waits that long plus the pad's output delay. In
+the interrupt testbench on the RTL it moved 29 to 33 ns after that edge.
+
+``IRQ_STATUS`` bits set on events, whatever ``IRQ_MASK`` holds, and the mask
+only decides which of them drive ``irq``:
+
+- ``FRAME_READY`` sets when a frame's read-out has been written completely
+  into the output path.
+- ``BIST_DONE`` sets when a BIST run ends.
+- ``DROP`` sets on every event that ``WIN_DROP``, ``FIFO_OVF``, ``REC_DROP``,
+  ``HIST_DROP`` or ``FRAME_OVR`` counts: a window dropped at dispatch, a lost
+  pair of ADC words, a record dropped at the record FIFO, a share dropped
+  above bin 2047 and a marker that finds the read-out busy.
+- ``WIN_DROP`` sets on every window dropped at dispatch, in the same cycle as
+  ``DROP``, so a window drop always sets both bits.
+
+Both drop bits set even when the counter is saturated, or loses the event to
+a clear in the same cycle, so ``WIN_DROP`` can read 1 while the ``WIN_DROP``
+counter reads 0. Writing 1 to a bit clears it and writing 0 leaves it, so
+``DROP`` and ``WIN_DROP`` are cleared separately. A bit that is set and cleared
+in the same cycle stays set, and a set in the cycle after a clear leaves
+``irq`` low for one core cycle, which an input that takes ``irq`` on its edge
+counts as a second interrupt. Only ``rst_n`` clears ``IRQ_STATUS`` and
+``IRQ_MASK``. ``FE_RST``, ``OUT_RST`` and clearing a counter leave them as
+they are.
+
+``WIN_DROP`` is there for the host's beam-attenuation loop, which must act
+when pulses arrive closer than the two engines can take them, but not when
+records are lost because the host itself holds the link. Both raise ``DROP``,
+so with ``DROP`` alone the host has to read the counters to tell them apart.
+For example, a host that unmasks only ``WIN_DROP`` (``IRQ_MASK`` = 0x8) gets
+``irq`` on the first dropped window, and not on records dropped while
+``host_ready`` is low. Unmasking a bit that is already set raises ``irq``
+with no new event, so a host that wants only new drops clears ``WIN_DROP``
+before it unmasks it. A host that writes back the ``IRQ_STATUS`` value it has
+read also clears a drop that came between the read and the write. That drop
+then shows only in the counter, so a loop that must see every drop reads the
+``WIN_DROP`` counter after each clear.
+
+Releases. ``IRQ_STATUS.WIN_DROP``, ``IRQ_MASK`` bit 3 and ``REVISION`` are new
+in release 1.2. Earlier releases read 0 in those bits and at address 0x1A,
+and ignore writes to them, so a ``REVISION`` of 0 means release 1.0 or 1.1,
+which the registers do not tell apart.
+
+======== ================================ ==========================
+release  ``IRQ_STATUS`` and ``IRQ_MASK``  ``REVISION`` (0x1A)
+======== ================================ ==========================
+1.0, 1.1 bits 2:0                         reads 0 (unlisted)
+1.2      bits 3:0                         reads 0x00000102
+======== ================================ ==========================
+
+With ``IRQ_MASK`` bit 3 at 0, as after reset, ``irq`` and bits 2:0 of both
+registers behave as in release 1.1, but ``IRQ_STATUS`` bit 3 still reads 1
+after a window drop. A host written for release 1.1 therefore works on
+release 1.2 if it writes 0 to ``IRQ_MASK`` bits 31:3 and looks only at bits
+2:0 of ``IRQ_STATUS``. One that writes all ones to ``IRQ_MASK`` and clears
+only ``DROP`` keeps ``irq`` high through ``WIN_DROP`` after a window drop, and
+one that takes any nonzero ``IRQ_STATUS`` as work to do finds bit 3 set
+until it clears it.
 
 Templates
 ---------
@@ -332,7 +398,16 @@ the first ``host_clk`` edge of a reset until it ends.
 A control-bit reset must be held at least 4 cycles of the slowest clock it
 clears, 80 ns. Because an SPI write takes 4.8 us, any write that sets the bit
 and a later one that clears it meet this. While ``FE_RST`` is set no window
-is produced; windows already in the engines finish normally. While
+is produced; windows already in the engines finish normally. A window whose
+last sample reaches the pulse detector in the cycle in which ``FE_RST`` takes
+effect is still dispatched, and taken or dropped and counted, while one that
+is still being collected then is discarded and counted nowhere. Because
+``FE_RST`` restarts the baseline at 0, and the baseline moves during
+acquisition only while samples lie below ``BL_THRESH``, a host clears
+``CTRL.ACQ_EN`` together with ``FE_RST`` and sets it again only once the
+baseline has settled. With ``ACQ_EN`` kept at 1, an ADC that rests at code
+512 with a few LSB of noise opens windows faster than the engines take them,
+and ``WIN_DROP`` keeps counting. While
 ``OUT_RST`` is set the histogram read-out waits. Packets that were already in
 the output path when the reset started are lost, and the read-out goes on
 with the next packet when the reset ends, so the host sees a gap in the
@@ -362,6 +437,10 @@ engine template read and SPI template write the read is served in its slot, the 
 SPI write to a threshold during acquisition takes effect at a word boundary; a window in flight may use either value
 SPI read of a counter while it counts       the value before or after the increment
 counter write (clear) while events arrive   events of the write's cycle and the one before are lost
+``IRQ_STATUS`` clear and a set together     the bit stays set
+counter clear and a drop together           the counter may lose the drop, both drop bits are set
+``IRQ_STATUS`` read as a drop comes         the value before or after, both drop bits together
+``FE_RST`` as a window is completed         a complete window is dispatched, an incomplete one discarded
 SPI access during BIST                      registers work as usual; template writes and ACQ_EN are held off
 BIST start during acquisition               ignored
 a marker during read-out                    the swap waits and ``FRAME_OVR`` counts

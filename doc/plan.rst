@@ -519,3 +519,38 @@ total cells                            33,400             about 57,800
 core width at 52% utilisation          1,852 um           2,209 um
 die                                    2,562 x 2,760 um   2,919 x 2,760 um (8.06 mm2)
 ====================================== ================== ===================================
+
+Release 1.2 metal ECO
+---------------------
+
+Release 1.2 adds one interrupt bit and a revision register to the register file and changes
+nothing else, the fit engine included. It is made as a metal-only ECO on the routed database of
+release 1.1, with the spare cells that the layout already holds, so the RTL and scripts of
+release 1.1 stay as they are and still rebuild that database. The RTL change is a patch that
+the build applies to a copy of the RTL, and the new behaviour is specified in the interface
+specification, section Registers.
+
+The reason is the host's beam-attenuation loop. It must act when pulses arrive closer than the
+two engines take them (one window every 16 cycles), but not when records are lost because the
+host itself holds the link with ``host_ready`` low. In release 1.1 both cases set
+``IRQ_STATUS.DROP``, together with overflows of the ADC FIFO, the histogram range and the frame
+read-out, and the host has to read ``WIN_DROP`` and ``REC_DROP`` over SPI (two read frames,
+11.2 us) before it knows which one it was.
+
+================================ ==================================================================
+change                           logic in ``reg_file``
+================================ ==================================================================
+``IRQ_STATUS`` bit 3, WIN_DROP   set by the window drop event that also counts in ``WIN_DROP`` and
+                                 sets bit 2, cleared by writing 1, and a set wins over a clear in
+                                 the same cycle, as for bits 0 to 2
+``IRQ_MASK`` bit 3               read and written with bits 0 to 2, reset to 0
+``irq``                          the OR of ``IRQ_STATUS & IRQ_MASK`` over four bits, registered
+``REVISION`` at 0x1A             read-only constant 0x00000102 (major release in bits 15:8, minor
+                                 in 7:0) in the read mux, writes ignored
+================================ ==================================================================
+
+The two new bits are flops with the same asynchronous reset (``rst_n``) as bits 0 to 2, so
+``FE_RST`` and ``OUT_RST`` leave them alone. With ``IRQ_MASK`` bit 3 at 0, as after reset,
+``irq`` behaves as in release 1.1. The patch widens ``irq_status`` and ``irq_mask`` to four bits,
+adds ``win_drop_pulse`` to ``irq_set`` and adds the ``REVISION`` case, and keeps the structure of
+release 1.1 otherwise, since every new gate must be built from a spare cell in metal.

@@ -28,9 +28,12 @@ step() {
   grep -E "^SIGNOFF|FIGURE" "$log" | tail -n 5 || true
 }
 
-# Lock, design, bench and mutants at each level
+# Lock, design, bench and mutants at each level, the chip on release 1.2's patched RTL
 step engine-function signoff run signoff/fit_engine.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff-fit_engine
+step eco-rtl make eco-rtl
 step chip-function signoff run signoff/chinook_acq.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff-chinook_acq
+step irq-mutants python3 scripts/irq_mutants.py --threads "$threads"
+step irq-saturation python3 scripts/irq_saturation.py
 
 # Engine flow through placement
 step engine-place make place LEVEL=fit_engine THREADS="$threads"
@@ -38,7 +41,8 @@ step engine-place make place LEVEL=fit_engine THREADS="$threads"
 # Early constraint checks
 step engine-early signoff run signoff/fit_engine.toml -j "$threads" --early build/fit_engine/6_place.odb --out build/ci/early-fit_engine
 step chip-synth make synth LEVEL=chinook_acq THREADS="$threads"
-step chip-early signoff run signoff/chinook_acq.toml -j "$threads" --early build/chinook_acq/1_synth.v --out build/ci/early-chinook_acq
+step chip-eco-synth make eco-synth LEVEL=chinook_acq THREADS="$threads"
+step chip-early signoff run signoff/chinook_acq.toml -j "$threads" --early build/eco/chinook_acq/1_synth.v --out build/ci/early-chinook_acq
 
 # Floorplan and scan rules on the placed engine, and the rule script on a bad input
 step floorplan-rules python3 scripts/check_floorplan.py fit_engine build/fit_engine/6_place.odb

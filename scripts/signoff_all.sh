@@ -29,33 +29,47 @@ verdict() {
 }
 
 # Layouts
+# Release 1.1's engine and chip from this checkout's unchanged RTL and flow, then release 1.2 as a
+# metal-only ECO on the chip's final database, with the RTL patch resynthesised beside it
 step engine-layout "build/fit_engine/final.gds" make LEVEL=fit_engine THREADS="$threads" gds views
-step chip-layout "build/chinook_acq/final.gds" make LEVEL=chinook_acq THREADS="$threads" gds
+step chip-base "build/chinook_acq/final.odb" make LEVEL=chinook_acq THREADS="$threads" final
+step chip-eco-synth "build/eco/chinook_acq/1_synth.v" make LEVEL=chinook_acq THREADS="$threads" eco-synth
+step chip-eco "build/eco/chinook_acq/final.gds" make LEVEL=chinook_acq THREADS="$threads" eco-gds eco-engine
+step eco-layers "build/eco/chinook_acq/reports/eco_layers.rpt" python3 scripts/eco_layers.py
 
 # Sign-off, engine first
 step engine-signoff "$out/fit_engine/report.json" verdict signoff/fit_engine.toml "$out/fit_engine"
 step chip-signoff "$out/chinook_acq/report.json" verdict signoff/chinook_acq.toml "$out/chinook_acq"
+step eco-new-paths "build/eco/chinook_acq/reports" make LEVEL=chinook_acq THREADS="$threads" eco-new-paths
 
-# Project checks on the final layouts
-step scan-shift "build/gate/scan_shift" python3 scripts/scan_shift.py --level all
-step bist-gate "build/gate/bist" python3 scripts/bist_gate.py --threads "$threads"
-step workload-gate "build/gate/workload" python3 scripts/workload_gate.py --threads "$threads"
-step four-state "build/gate/four_state" python3 scripts/four_state.py --netlist
+# Project checks on the final layouts, the chip's being release 1.2's
+eco=build/eco
+chip_db=$eco/chinook_acq/final.odb
+step scan-shift "$eco/gate/scan_shift" env BUILD_ROOT=$eco python3 scripts/scan_shift.py --level all
+step bist-gate "$eco/gate/bist" env BUILD_ROOT=$eco python3 scripts/bist_gate.py --threads "$threads"
+step workload-gate "$eco/gate/workload" env BUILD_ROOT=$eco python3 scripts/workload_gate.py --threads "$threads"
+step four-state "$eco/gate/four_state" env BUILD_ROOT=$eco python3 scripts/four_state.py --netlist
+step irq-gate "build/gate/irq" python3 scripts/irq_gate.py --threads "$threads"
 step flat-timing "build/flat/reports" scripts/flat_timing.sh
-step utilisation "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py
-step chains "build/chinook_acq/final.odb" python3 scripts/check_chains.py
-step route-layers "build/chinook_acq/final.odb" python3 scripts/check_routed_layers.py
+step utilisation "$chip_db" python3 scripts/check_utilisation.py --chip "$chip_db"
+step chains "$chip_db" python3 scripts/check_chains.py --chip "$chip_db"
+step route-layers "$chip_db" python3 scripts/check_routed_layers.py --chip "$chip_db"
 
 # Each project check on a bad input
-step scan-shift-self-test "build/gate/scan_shift" python3 scripts/scan_shift.py --self-test
-step bist-gate-self-test "build/gate/bist" python3 scripts/bist_gate.py --self-test
-step workload-self-test "build/gate/workload" python3 scripts/workload_gate.py --self-test
+step scan-shift-self-test "$eco/gate/scan_shift" env BUILD_ROOT=$eco python3 scripts/scan_shift.py --self-test
+step bist-gate-self-test "$eco/gate/bist" env BUILD_ROOT=$eco python3 scripts/bist_gate.py --self-test
+step workload-self-test "$eco/gate/workload" env BUILD_ROOT=$eco python3 scripts/workload_gate.py --self-test
 step pin-map-self-test "build/chinook_acq/final.odb" python3 scripts/pin_map.py --self-test
-step four-state-self-test "build/gate/four_state" python3 scripts/four_state.py --self-test
+step four-state-self-test "$eco/gate/four_state" env BUILD_ROOT=$eco python3 scripts/four_state.py --self-test
 step flat-timing-self-test "build/flat/reports" scripts/flat_timing.sh --self-test
 step utilisation-self-test "build/chinook_acq/final.odb" python3 scripts/check_utilisation.py --self-test
 step chains-self-test "build/chinook_acq/final.odb" python3 scripts/check_chains.py --self-test
 step route-layers-self-test "build/chinook_acq/final.odb" python3 scripts/check_routed_layers.py --self-test
+step irq-gate-self-test "build/gate/irq/self_test" python3 scripts/irq_gate.py --self-test --threads "$threads"
+step eco-layers-self-test "build/eco/chinook_acq/reports/eco_layers.rpt" python3 scripts/eco_layers.py --self-test
+
+# Release 1.1's ECO view on the rebuilt base, after the repairs on the extraction
+step base-eco-view "build/eco/base_view/reports/base_eco_view.rpt" make LEVEL=chinook_acq THREADS="$threads" eco-base-view
 
 echo
 printf '%-22s %-6s %7s  %s\n' step result time "figures from"

@@ -1,12 +1,43 @@
 # Chinook-ACQ chip top: implementation settings
 include = "signoff/chinook_acq.limits.toml"
-design = "designs/chinook_acq.json"
+design = "designs/chinook_acq_eco.json"
 patience = 4
 
+# Release 1.2: the change in spare cells on release 1.1's final database (the specification,
+# section Release 1.2), judged against the changed RTL resynthesised
 [files]
-synth = "build/chinook_acq/1_synth.v"
-odb = "build/chinook_acq/final.odb"
-gds = "build/chinook_acq/final.gds"
+synth = "build/eco/chinook_acq/1_synth.v"
+odb = "build/eco/chinook_acq/final.odb"
+gds = "build/eco/chinook_acq/final.gds"
+
+[frozen]
+start = "build/chinook_acq/final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 is a metal-only ECO: spare cells are wired into the change and only the nets that it touches are routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Release 1.2 interrupt bit and REVISION
+[[extra_bench]]
+top = "chinook_acq_irq_tb"
+files = ["tb/chinook_acq_irq_tb.sv"]
+plusargs = ["+test=bits", "+test=events", "+test=revision", "+test=stall", "+test=baseline", "+test=race",
+            "+test=race_access", "+test=race_reset"]
 
 # Each corner's standard cells from the kit's own Liberty (revision 0.1.4, libs.ref), the files
 # that the flow, the ECO stage, the views and the flat timing check read; pads beside them

@@ -1,0 +1,40 @@
+# Setup and hold of the paths through the ECO's spare cells, on sign-off's extraction of one
+# corner, in one mode (MODE, CORNER, SDC, SPEF), one line per cell
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint $build/final.odb
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+set mode $::env(MODE)
+set check [expr {$::env(CORNER) eq "slow" ? "max" : "min"}]
+set report $reports/new_paths_${mode}_$::env(CORNER).rpt
+set channel [open $reports/eco_spares.rpt]
+gets $channel
+set lines {}
+while {[gets $channel line] >= 0} {
+    lassign $line gate spare master
+    set pins [get_pins -quiet $spare/* -filter "direction == output"]
+    if {[llength $pins] == 0} {
+        close $channel
+        error "new paths: no output pin on $spare"
+    }
+    set path [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
+    if {[llength $path] == 0} {
+        lappend lines [format "%-18s %-12s %-16s %-6s %s" $gate $spare $master $mode "no timed path"]
+        continue
+    }
+    set slack [get_property [lindex $path 0] slack]
+    set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
+    lappend lines [format "%-18s %-12s %-16s %-6s %8.3f  %s" $gate $spare $master $mode $slack $endpoint]
+}
+close $channel
+
+set channel [open $report w]
+puts $channel "$mode $::env(CORNER) [expr {$check eq "max" ? "setup" : "hold"}] slack (ns) of the worst path through each cell"
+foreach line $lines {
+    puts $channel $line
+}
+close $channel
+puts [exec cat $report]

@@ -554,3 +554,68 @@ The two new bits are flops with the same asynchronous reset (``rst_n``) as bits 
 ``irq`` behaves as in release 1.1. The patch widens ``irq_status`` and ``irq_mask`` to four bits,
 adds ``win_drop_pulse`` to ``irq_set`` and adds the ``REVISION`` case, and keeps the structure of
 release 1.1 otherwise, since every new gate must be built from a spare cell in metal.
+
+Gates and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The change was mapped to gates by hand on release 1.1's final netlist, and the mapping is the
+ECO's input (``eco/release_1_2.tcl``). It reuses the decodes that synthesis left in the register
+file: ``_03113_`` and ``_04151_`` are the read selects of addresses 0x03 and 0x04, ``_03114_`` is
+the write strobe of ``IRQ_STATUS`` and ``_04152_`` that of ``IRQ_MASK`` (low on a write), and
+``_02533_``, ``_02172_`` and ``_03974_`` are partial address decodes. Each function was checked
+against the netlist by simulation before the ECO, and sign-off's equivalence check proves the
+result against the resynthesised 1.2 RTL. A mux with one input left on its tie works as an AND
+gate.
+
+====================== ========= ===========================================================
+cell                   kind      function
+====================== ========= ===========================================================
+irq_status_3           scan flop ``IRQ_STATUS`` bit 3, reset by ``rst_n``
+irq_mask_3             scan flop ``IRQ_MASK`` bit 3, reset by ``rst_n``
+mask_3_next            mux2      command bit 3 on a write to ``IRQ_MASK``, else the bit
+status_3_keep          nand2     low on a write to ``IRQ_STATUS`` with bit 3 set
+status_3_held_n        nand2     bit 3 kept unless it is cleared, inverted
+status_3_held          inv
+status_3_next_n        nor2      with ``win_drop_pulse`` (``u_dispatch.drop_pulse``)
+status_3_next          inv       next state of bit 3
+irq_3_n                nand2     bit 3 and its mask
+irq_terms_1_3          mux2      ANDs ``irq_3_n`` into the bit 1 term of ``irq``'s NAND3
+read_status_3_n        nand2     address 0x03 and bit 3
+read_mask_3_n          nand2     address 0x04 and mask bit 3
+read_bit_3             nand2     either of them
+read_terms_3           mux2      ORs it into ``read_data[3]``'s read mux
+revision_low           nor2      addresses 0x12, 0x16, 0x1A and 0x1E
+revision_high          nor2      address bit 3 set and bit 2 clear
+revision_n             nand2     low at address 0x1A
+read_terms_1           mux2      ORs address 0x1A into ``read_data[1]``'s read mux
+read_terms_8           mux2      ORs address 0x1A into ``read_data[8]``'s read mux
+====================== ========= ===========================================================
+
+That is 2 flops, 7 NAND2, 3 NOR2, 2 inverters and 5 MUX2 of the chip's 240 spare cells, 40
+clusters of two inverters, a NAND2, a NOR2, a MUX2 and a scan flop on a grid over the core. The ECO takes each
+cell on the free spare of its kind nearest the logic it joins, and a spare flop only on a leaf of
+the register file's own clock tree, so its clock pin stays where it is. Its ``D`` and
+``RESET_B`` pins move from the cluster's tie to the new logic and to the register file's reset;
+``SCD`` and ``SCE`` stay tied, so the two flops are outside the scan chains. The spares that the
+release run took, with their distances, are in the run record.
+
+The routing holds every wire of the base as it is. The nets that the change touches (the new
+ones, the release 1.1 nets that gain or lose a pin, and the ties of the spares taken) lose their
+wires and are routed again on the flow's signal layers (Metal2 to Metal5, with vias from the
+pins on Metal1), while every other net's wire is marked ``FIXED`` so that the detailed router's
+search and repair leaves it alone. TopMetal1, TopMetal2 and their vias keep release 1.1's masks. A spare whose pin lies under
+another net's Metal2, so that no via fits on it, can't be reached that way, and the ECO leaves
+such spares out, with six more that a trial's route could not reach: on release 1.1's database
+that rules out 9 of the 40 spare muxes, 12 of the 40 spare flops, 9 of the 80 inverters and one
+NAND2. The base's fill goes back everywhere but where the new wires need the room, and no fill is
+added, so only the layers that the route changes differ from release 1.1's masks.
+
+Scan capture reaches the new logic only through the registers that it feeds (``read_data`` bits
+1, 3 and 8 and ``irq``). The two new flops are neither loaded nor observed by the chains, so the
+next-state logic of bits 3 (``mask_3_next``, ``status_3_keep`` to ``status_3_next``) is not
+tested by scan, and stuck-at faults there show only in function.
+
+For the next tape-out, the spare plan should keep each cluster's pins reachable (a Metal2
+routing blockage over the spares, or spares placed away from the densest routing), hold at least
+twice as many NAND2 and MUX2 as NOR2, and put a spare flop on each clock tree's leaves near each
+unit that has registers a host may want to extend.

@@ -87,6 +87,17 @@ proc mean {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Loads that count toward the fanout limit; antenna diodes do not.
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # Nets whose pins change are routed again, old and new alike.
 set touched {}
 proc touch {net} {
@@ -332,11 +343,21 @@ proc terminal_points {name} {
     }
     return $points
 }
+# A terminal on the base counts four times, so that the change's cells sit by the logic that
+# they join and its own nets take the distance: a base net's driver and the paths through a
+# rewired pin were timed without the change. On trial fifteenth-2, the mux that joins bit 3 to
+# read_data[3]'s read mux sat 540 um from it, and the SPI address path through it missed its
+# 8.51 ns budget by 0.019 ns.
 proc cost {name inst} {
     set total 0
     set here [centre $inst]
-    foreach point [terminal_points $name] {
-        incr total [distance $here $point]
+    foreach terminal [dict get $::cells $name terminals] {
+        lassign $terminal kind value
+        if {$kind eq "point"} {
+            incr total [expr {4 * [distance $here $value]}]
+        } elseif {[dict exists $::assigned $value]} {
+            incr total [distance $here [centre [dict get $::assigned $value]]]
+        }
     }
     return $total
 }
@@ -448,10 +469,14 @@ set free $best_free
 puts [format "eco: spares placed with %.0f um from their terminals in all" [expr {$best_total / double($unit)}]]
 
 # Router start
-# The base's fill is taken out, since the router would not see it, and put in again after the
-# route. The global router starts before the change, so that it takes the nets that the change
-# touches.
+# The base's fill is set aside while the changed nets are routed, and put back after the route
+# but for the squares that the new wires need. The global router starts before the change, so
+# that it takes the nets that the change touches.
+set base_fills {}
 foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    lappend base_fills [list [$fill getTechLayer] [$fill needsOPC] [$fill maskNumber] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     odb::dbFill_destroy $fill
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -520,12 +545,14 @@ dict for {name cell} $cells {
     $inst setDoNotTouch 0
     foreach {pin net_name} [dict get $cell pins] {
         if {$net_name eq "@reset"} {
-            # The reset of the nearest register file flop that resets to 0
+            # The reset of the nearest register file flop that resets to 0, on a net with room for
+            # another load under the fanout limit (trial fifteenth-2 took one at the limit)
             set best ""
             foreach other [$block getInsts] {
                 if {![string match u_reg_file.*_PN0* [$other getName]]} continue
                 set iterm [$other findITerm RESET_B]
                 if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+                if {[net_loads [$iterm getNet]] >= $eco_max_fanout} continue
                 set spacing [distance [centre $other] [centre $inst]]
                 if {$best eq "" || $spacing < $best_distance} {
                     set best $iterm
@@ -547,6 +574,14 @@ foreach rewire $eco_rewires {
         error "eco: no instance $inst_name"
     }
     reconnect $inst $pin $net_name
+}
+
+# Fanout
+# A base net that takes a new load must stay within the limit of the SDC and the kit's Liberty.
+dict for {name net} $touched {
+    if {[net_loads $net] > $eco_max_fanout} {
+        error "eco: $name drives [net_loads $net] loads, over the fanout limit of $eco_max_fanout"
+    }
 }
 
 set channel [open $reports/eco_spares.rpt w]
@@ -633,29 +668,92 @@ foreach name $rerouted {
 puts "eco: [llength $rerouted] nets with new wires, [llength $others] of them untouched by the change: $others"
 
 # Fill
-# As in the final stage: the kit's rules, then none over the engines' outlines.
-density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
-set outlines {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fit_engine"} {
-        lappend outlines [$inst getBBox]
+# The base's fill goes back where it keeps 0.45 um from every new wire and via on its layer (the
+# kit's fill to metal spacing is 0.42 um); no other fill is added, so a layer that the route
+# leaves alone keeps its fill as it was.
+set fill_reach [expr {int(0.45 * $unit)}]
+set new_shapes {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set last ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == 12} break
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set layer [$decoder getLayer]
+                set last ""
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne ""} {
+                    set half [expr {[$layer getWidth] / 2 + $fill_reach}]
+                    lassign $last x1 y1
+                    lassign $point x2 y2
+                    dict lappend new_shapes [$layer getName] [list [expr {min($x1, $x2) - $half}] \
+                        [expr {min($y1, $y2) - $half}] [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+                }
+                set last $point
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                if {$last ne ""} {
+                    lassign $last x y
+                    foreach box [$via getBoxes] {
+                        set box_layer [$box getTechLayer]
+                        if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
+                        dict lappend new_shapes [$box_layer getName] [list [expr {$x + [$box xMin] - $fill_reach}] \
+                            [expr {$y + [$box yMin] - $fill_reach}] [expr {$x + [$box xMax] + $fill_reach}] \
+                            [expr {$y + [$box yMax] + $fill_reach}]]
+                    }
+                }
+                set top [$via getTopLayer]
+                set layer [expr {[$layer getName] eq [$top getName] ? [$via getBottomLayer] : $top}]
+            }
+        }
     }
+    odb::delete_dbWireDecoder $decoder
 }
-set over_blocks {}
-foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    foreach outline $outlines {
-        if {[$rect xMax] > [$outline xMin] && [$rect xMin] < [$outline xMax]
-            && [$rect yMax] > [$outline yMin] && [$rect yMin] < [$outline yMax]} {
-            lappend over_blocks $fill
-            break
+set shape_buckets {}
+dict for {layer_name shapes} $new_shapes {
+    foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+            for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+                dict lappend shape_buckets $layer_name,$bx,$by $shape
+            }
         }
     }
 }
-foreach fill $over_blocks {
-    odb::dbFill_destroy $fill
+set fill_dropped {}
+set fill_kept 0
+foreach entry $base_fills {
+    lassign $entry layer opc mask x1 y1 x2 y2
+    set clear 1
+    for {set bx [expr {$x1 / $bucket}]} {$clear && $bx <= $x2 / $bucket} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$clear && $by <= $y2 / $bucket} {incr by} {
+            if {![dict exists $shape_buckets [$layer getName],$bx,$by]} continue
+            foreach shape [dict get $shape_buckets [$layer getName],$bx,$by] {
+                lassign $shape sx1 sy1 sx2 sy2
+                if {$x1 < $sx2 && $sx1 < $x2 && $y1 < $sy2 && $sy1 < $y2} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+    }
+    if {$clear} {
+        odb::dbFill_create $block $opc $mask $layer $x1 $y1 $x2 $y2
+        incr fill_kept
+    } else {
+        dict incr fill_dropped [$layer getName]
+    }
 }
-puts "fill: [llength [$block getFills]] shapes, [llength $over_blocks] over the engines taken out, $base_fill_count in the base"
+puts "fill: $fill_kept of [llength $base_fills] base shapes kept, taken out for the new wires: $fill_dropped"
 
 set channel [open $reports/eco_summary.rpt w]
 puts $channel "cells_added 0"
@@ -666,7 +764,7 @@ puts $channel "spares_used [llength $used]"
 puts $channel "nets_touched [dict size $touched]"
 puts $channel "nets_rerouted [llength $rerouted]"
 puts $channel "nets_rerouted_untouched [llength $others] $others"
-puts $channel "fill_shapes [llength [$block getFills]] base $base_fill_count"
+puts $channel "fill_shapes [llength [$block getFills]] base $base_fill_count taken_out $fill_dropped"
 close $channel
 
 # Outputs

@@ -50,9 +50,10 @@ def fills(text):
 
 
 def path_layers(path):
+    """The routing layer that a path starts on and the cut layer of each via in it."""
     words = path.split()
     layers = [words[0]] if words else []
-    layers += [word for word in words if re.match(r"^(Via\d|TopVia\d|via\d)", word, re.I)]
+    layers += [re.sub(r"_\w+$", "", word) for word in words if re.match(r"^(Via\d|TopVia\d)_", word)]
     return layers
 
 

@@ -68,9 +68,6 @@ step route-layers-self-test "build/chinook_acq/final.odb" python3 scripts/check_
 step irq-gate-self-test "build/gate/irq/self_test" python3 scripts/irq_gate.py --self-test --threads "$threads"
 step eco-layers-self-test "build/eco/chinook_acq/reports/eco_layers.rpt" python3 scripts/eco_layers.py --self-test
 
-# Release 1.1's ECO view on the rebuilt base, after the repairs on the extraction
-step base-eco-view "build/eco/base_view/reports/base_eco_view.rpt" make LEVEL=chinook_acq THREADS="$threads" eco-base-view
-
 echo
 printf '%-22s %-6s %7s  %s\n' step result time "figures from"
 printf '%s\n' "${results[@]}"

@@ -13,7 +13,9 @@ gds = "build/eco/chinook_acq/final.gds"
 [frozen]
 start = "build/chinook_acq/final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# The layers that the ECO leaves as release 1.1 drew them; it reroutes the nets it touches on
+# Metal1 to Metal5 and Via1 to Via4 (scripts/eco_layers.py lists them with their shapes).
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 is a metal-only ECO: spare cells are wired into the change and only the nets that it touches are routed again"
 
 [[goal]]

@@ -587,12 +587,18 @@ read_terms_3           mux2      ORs it into ``read_data[3]``'s read mux
 revision_low           nor2      addresses 0x12, 0x16, 0x1A and 0x1E
 revision_high          nor2      address bit 3 set and bit 2 clear
 revision_n             nand2     low at address 0x1A
-read_terms_1           mux2      ORs address 0x1A into ``read_data[1]``'s read mux
-read_terms_8           mux2      ORs address 0x1A into ``read_data[8]``'s read mux
+revision               inv       high at address 0x1A
+read_terms_1_n         inv       a term of ``read_data[1]``'s read mux, inverted
+read_terms_1           nor2      that term, forced off at address 0x1A, which ORs the address in
+read_terms_8_n         inv       a term of ``read_data[8]``'s read mux, inverted
+read_terms_8           nor2      that term, forced off at address 0x1A
 ====================== ========= ===========================================================
 
-That is 2 flops, 7 NAND2, 3 NOR2, 2 inverters and 5 MUX2 of the chip's 240 spare cells, 40
-clusters of two inverters, a NAND2, a NOR2, a MUX2 and a scan flop on a grid over the core. The ECO takes each
+That is 2 flops, 7 NAND2, 5 NOR2, 5 inverters and 3 MUX2 of the chip's 240 spare cells, 40
+clusters of two inverters, a NAND2, a NOR2, a MUX2 and a scan flop on a grid over the core.
+Bits 1 and 8 take an inverter and a NOR2 each rather than a MUX2, because the muxes that the
+routes can reach near the register file are few and a far one put 3 ns of wire on the SPI
+address path into ``read_data[1]`` (trial fifteenth-7). The ECO takes each
 cell on the free spare of its kind nearest the logic it joins, and a spare flop only on a leaf of
 the register file's own clock tree, so its clock pin stays where it is. Its ``D`` and
 ``RESET_B`` pins move from the cluster's tie to the new logic and to the register file's reset;

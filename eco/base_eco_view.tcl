@@ -7,8 +7,16 @@ proc read_view {args} {
     incr ::view_reports
     if {$::view_reports != 2} return
     set report $::env(BUILD)/reports/base_eco_view.rpt
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins nets fanout} -digits 3 > $report
+    report_worst_slack -max -digits 3 > $report
     report_tns -digits 3 >> $report
+    # The worst vertex, and the worst path through it
+    set vertex [sta::worst_slack_vertex max]
+    set pin [$vertex pin]
+    set channel [open $report a]
+    puts $channel "worst slack vertex [get_full_name $pin] ([get_full_name [$pin instance]], [get_full_name [get_lib_cells -of_objects [$pin instance]]])"
+    close $channel
+    report_checks -path_delay max -through $pin -fields {slew cap input_pins fanout} -digits 3 >> $report
+    report_checks -path_delay max -to $pin -fields {slew cap input_pins fanout} -digits 3 >> $report
     puts [exec cat $report]
     exit 0
 }

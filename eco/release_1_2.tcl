@@ -31,8 +31,11 @@ set eco_gates {
     {revision_low sg13g2_nor2_2 {A _02533_ B _02172_} Y eco_revision_low}
     {revision_high sg13g2_nor2_2 {A {spi_cmd_addr\[2\]} B _03974_} Y eco_revision_high}
     {revision_n sg13g2_nand2_2 {A eco_revision_low B eco_revision_high} Y eco_revision_n}
-    {read_terms_1 sg13g2_mux2_1 {S eco_revision_n A1 _07026_} X eco_read_terms_1}
-    {read_terms_8 sg13g2_mux2_1 {S eco_revision_n A1 _06865_} X eco_read_terms_8}
+    {revision sg13g2_inv_2 {A eco_revision_n} Y eco_revision}
+    {read_terms_1_n sg13g2_inv_2 {A _07026_} Y eco_read_terms_1_n}
+    {read_terms_1 sg13g2_nor2_2 {A eco_read_terms_1_n B eco_revision} Y eco_read_terms_1}
+    {read_terms_8_n sg13g2_inv_2 {A _06865_} Y eco_read_terms_8_n}
+    {read_terms_8 sg13g2_nor2_2 {A eco_read_terms_8_n B eco_revision} Y eco_read_terms_8}
 }
 
 # Pins of release 1.1's cells that move to the new nets

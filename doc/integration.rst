@@ -269,11 +269,14 @@ sg13g2_tielo     2           each drives at most 8 spare inputs (Liberty's fanou
 level                   clusters spares tie cells
 ======================= ======== ====== ==========
 fit_engine (each)       35       210    70
-chinook_acq             45       270    130
+chinook_acq, 1.0        45       270    130
+chinook_acq, 1.1        40       240    114
 ======================= ======== ====== ==========
 
-The figures come from the final engine (runs fifth-0, eighth-4, ninth-5 and tenth-2) and the chip's final database in runs eighth-4, ninth-5 and tenth-2,
-where the spare flops that moved to clock tree leaves have tie cells of their own. The spares
+The figures come from the final engine (runs fifth-0, eighth-4, ninth-5 and tenth-2) and the
+chip's final database in runs eighth-4, ninth-5 and tenth-2 (release 1.0) and fourteenth-3
+(release 1.1, whose smaller core holds fewer cells and so fewer clusters), where the spare flops
+that moved to clock tree leaves have tie cells of their own. The spares
 take 4,636 um2 in each engine and about 6,300 um2 at the chip, and they are counted in
 utilisation.
 
@@ -293,12 +296,19 @@ therefore sit beside clock tree leaves and not in their clusters (runs seventh-4
 marked dont_touch, since the clock tree builder stops on a dont_touch flop (ODB-0370).
 
 A metal-only change takes the nearest spare of the right kind to the logic that it mends. The
-ECO script clears the spare's dont_touch, disconnects the inputs that it needs from the
-``spare_C_low_T`` net, connects them and the output to the logic, and routes only the nets that
-changed, with an incremental global route followed by a detailed route. A spare flop also
-needs its RESET_B moved to the level's reset, and its SCE to ``scan_en`` if it is to join a
-chain. The cells do not move, so the base layers stay as they are and only metal and via
-masks change. A tie cell left without a load can stay where it is.
+ECO script (``eco/metal.tcl``, used for release 1.2) clears the spare's dont_touch, disconnects
+the inputs that it needs from the ``spare_C_low_T`` net, connects them and the output to the
+logic, and routes only the nets that changed, with an incremental global route followed by a
+detailed route in which every other net's wire is held ``FIXED``. A spare flop also needs its
+RESET_B moved to the level's reset, and its SCE to ``scan_en`` if it is to join a chain. The
+cells do not move, so the base layers stay as they are and only metal and via masks change. A
+tie cell left without a load can stay where it is.
+
+Spare cells have no wires of their own, so the routing of release 1.1 runs over some of their
+pins, and with the base's wires held no via fits there. On release 1.1's chip that rules out 9
+of the 40 MUX2, 12 of the 40 flops, 9 of the 80 inverters and one NAND2. Release 1.2 took 22
+spares (see the specification, section Release 1.2 metal ECO). The next tape-out's spare plan
+should keep Metal2 clear over the spares.
 
 Hand-off views
 --------------
@@ -359,7 +369,12 @@ window drops                 with late synchronisers, 0 to 2 of 2,183 windows of
 TopMetal fill over engines   the chip's final stage takes its own fill out over the engines,
                              whose GDS carries theirs (4,484 TopMetal2 shapes in run
                              thirteenth-2, which met the engines' fill in a flat check of the
-                             merged GDS). A flat DRC of release 1.1's merged GDS has not been
-                             run; chip sign-off takes the signed-off engine as a black box
+                             merged GDS). Chip sign-off takes the signed-off engine as a black
+                             box. A sign-off of release 1.2's chip in a tree where the engine
+                             had no run of its own judged the engine flat (trial
+                             fifteenth-7): 1,204 markers of TM2Fil.c (TopMetal2 fill within
+                             3.0 um of TopMetal2) at the engines, and no other rule. Release
+                             1.2 keeps release 1.1's TopMetal2, so 1.1's merged GDS has the
+                             same; no flat DRC of a signed-off build has been run
 ============================ ===============================================================
 

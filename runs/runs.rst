@@ -84,6 +84,11 @@ fourteenth-2 fit_engine     sign-off   +0.313    0.000   +0.062   0          0  
 fourteenth-2 chinook_acq    sign-off   +0.030    0.000   +0.006   0          0      581,980      fourteenth_pass.rst
 fourteenth-3 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      fourteenth_pass.rst
 fourteenth-3 chinook_acq    sign-off   +0.030    0.000   +0.006   0          0      582,027      fourteenth_pass.rst
+fifteenth-2  chinook_acq    sign-off   -0.019    -0.019  \-       0          \-     \-           fifteenth_pass.rst
+fifteenth-7  chinook_acq    sign-off   -0.088    -0.088  +0.006   0          1,204  582,027      fifteenth_pass.rst
+fifteenth-9  chinook_acq    sign-off   +0.030    0.000   +0.006   0          \-     \-           fifteenth_pass.rst
+fifteenth-10 fit_engine     sign-off   +0.313    0.000   +0.062   0          0      271,119      fifteenth_pass.rst
+fifteenth-10 chinook_acq    sign-off   +0.030    0.000   +0.006   0          0      582,027      fifteenth_pass.rst
 ============ ============== ========== ========= ======= ======== ========== ====== ============ ============
 
 trial-1 is the unit estimate of the engine RTL (Yosys and OpenSTA, no wires,
@@ -165,3 +170,12 @@ chip rows give setup at the host link outputs and the worst hold: at the link ou
 thirteenth-1, in shift at fast in thirteenth-2. The overflow column of thirteenth-0, -1 and -3
 is the two units at ``u_hist_b_2``'s A_BIST_BM[0] that global routing passed on
 (``thirteenth_pass.rst``).
+The fifteenth pass makes release 1.2 as a metal-only ECO on release 1.1's chip database. Its
+trials ran the ECO on run fourteenth-3's database with sign-off on the result in a tree of its
+own: fifteenth-2's sign-off was stopped once slack, electrical and ``frozen`` had failed, before
+its DRC and LVS ended; fifteenth-7's judged the engine flat, for want of an engine run in that
+tree, and its DRC count is the chip's TopMetal2 fill within 3 um of the engines' TopMetal2;
+fifteenth-9's ran slack, electrical, ``frozen`` and equivalence only. Their overflow is the ECO's
+global route of the changed nets, which stops the ECO on any overflow. fifteenth-10
+is the pass's ``make signoff`` on a fresh clone, whose chip rows are release 1.2's
+(``fifteenth_pass.rst``).

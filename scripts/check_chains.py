@@ -295,6 +295,7 @@ class Level:
         self.chains = []
         self.flops = []
         self.spares = []
+        self.taken = []
         self.off_chain = []
 
 
@@ -322,13 +323,19 @@ def check_level(block, name, engine, stage, faults):
             trace(chain, pin_net(end_pad, "c2p"), faults)
             level.chains.append(chain)
 
-    # Spare flops stay off the chains, with their data and scan inputs held by tie cells.
+    # Spare flops stay off the chains, with their scan inputs held by tie cells. A spare flop
+    # whose data input is driven has been taken into the logic by a metal-only change (release
+    # 1.2 took two), and stays off the chains all the same.
     level.spares = [inst for inst in flops if plain(inst.getName()).startswith("spare_")]
+    level.taken = []
     for inst in level.spares:
         for pin in ("D", "SCD", "SCE"):
             net = pin_net(inst, pin)
             source = driver(net) if net is not None else None
             if source is None or not hasattr(source, "getInst") or not master_name(source.getInst()).startswith("sg13g2_tie"):
+                if pin == "D" and source is not None:
+                    level.taken.append(plain(inst.getName()))
+                    continue
                 faults.append(f"{name}: spare flop {plain(inst.getName())} has {pin} not on a tie cell")
                 break
 
@@ -388,7 +395,8 @@ def report(level):
     spread = "a chain is empty" if level.spread is None else f"the longest {100 * level.spread:.1f}% over the shortest"
     print(f"{level.name}: {len(level.flops) - len(level.off_chain)} of {len(level.flops)} flip-flops on a chain, "
           f"chains of {min(lengths)} to {max(lengths)} flops, {spread} (limit {100 * BALANCE_LIMIT:.0f}%), "
-          f"{len(level.spares)} spare flops off the chains")
+          f"{len(level.spares)} spare flops off the chains"
+          + (f", {len(level.taken)} of them taken into the logic ({', '.join(level.taken)})" if level.taken else ""))
 
 
 def check(chip, engine, stage):
@@ -456,6 +464,14 @@ def self_test(chip, engine, stage, names):
         planted.append(("missing lock-up latch", after.name, None))
     else:
         print(f"self-test: {block.getName()} has no lock-up latch, so none is taken out")
+
+    # A spare flop with its scan enable on scan_en, half joined to a chain
+    scan_flops = [element.inst for element in flops if pin_net(element.inst, "SCE") is not None]
+    if level.spares and scan_flops:
+        spare = level.spares[0]
+        reconnect(spare, "SCE", pin_net(scan_flops[0], "SCE"))
+        spare_name = plain(spare.getName())
+        planted.append(("spare flop on scan_en", spare_name, None))
 
     result, found = check(chip, engine, stage)
     caught = 0

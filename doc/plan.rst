@@ -598,8 +598,7 @@ That is 2 flops, 7 NAND2, 5 NOR2, 5 inverters and 3 MUX2 of the chip's 240 spare
 clusters of two inverters, a NAND2, a NOR2, a MUX2 and a scan flop on a grid over the core.
 Bits 1 and 8 take an inverter and a NOR2 each rather than a MUX2, because the muxes that the
 routes can reach near the register file are few and a far one put 3 ns of wire on the SPI
-address path into ``read_data[1]`` (trial fifteenth-7). The ECO takes each
-cell on the free spare of its kind nearest the logic it joins, and a spare flop only on a leaf of
+address path into ``read_data[1]`` (trial fifteenth-7). The ECO takes each cell on the free spare of its kind nearest the logic it joins, and a spare flop only on a leaf of
 the register file's own clock tree, so its clock pin stays where it is. Its ``D`` and
 ``RESET_B`` pins move from the cluster's tie to the new logic and to the register file's reset;
 ``SCD`` and ``SCE`` stay tied, so the two flops are outside the scan chains. The spares that the
@@ -609,8 +608,9 @@ The routing holds every wire of the base as it is. The nets that the change touc
 ones, the release 1.1 nets that gain or lose a pin, and the ties of the spares taken) lose their
 wires and are routed again on the flow's signal layers (Metal2 to Metal5, with vias from the
 pins on Metal1), while every other net's wire is marked ``FIXED`` so that the detailed router's
-search and repair leaves it alone. TopMetal1, TopMetal2 and their vias keep release 1.1's masks. A spare whose pin lies under
-another net's Metal2, so that no via fits on it, can't be reached that way, and the ECO leaves
+search and repair leaves it alone. TopMetal1, TopMetal2 and their vias keep release 1.1's
+masks. A spare whose pin lies under another net's Metal2, so that no via fits on it, can't be
+reached that way, and the ECO leaves
 such spares out, with six more that a trial's route could not reach: on release 1.1's database
 that rules out 9 of the 40 spare muxes, 12 of the 40 spare flops, 9 of the 80 inverters and one
 NAND2. The base's fill goes back everywhere but where the new wires need the room, and no fill is
@@ -622,6 +622,6 @@ next-state logic of bits 3 (``mask_3_next``, ``status_3_keep`` to ``status_3_nex
 tested by scan, and stuck-at faults there show only in function.
 
 For the next tape-out, the spare plan should keep each cluster's pins reachable (a Metal2
-routing blockage over the spares, or spares placed away from the densest routing), hold at least
-twice as many NAND2 and MUX2 as NOR2, and put a spare flop on each clock tree's leaves near each
-unit that has registers a host may want to extend.
+routing blockage over the spares, or spares placed away from the densest routing), hold two MUX2
+in each cluster, since the reachable ones near the register file ran out first, and put a spare
+flop on each clock tree's leaves near each unit that has registers a host may want to extend.

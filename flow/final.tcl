@@ -8,33 +8,21 @@ set_propagated_clock [all_clocks]
 # Metal fill
 # The kit platform's fill rules place Metal1 to TopMetal2 fill outside the cells and routes.
 density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
-# The engine brings its own fill in its GDS, and its abstract has no TopMetal2 obstruction, so
-# the fill above placed TopMetal2 squares over the engines that met the engines' own: where the
-# engine was checked flat with the chip (trial thirteenth-0), 4,119 TM2Fil.a1 and 1,204 TM2Fil.c
-# markers, all inside the engines' outlines. On run thirteenth-2's chip, 4,484 fill shapes lay
-# over the engines, all on TopMetal2. Fill over an engine's outline is taken out again.
-set block [ord::get_db_block]
-set outlines {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fit_engine"} {
-        lappend outlines [$inst getBBox]
-    }
-}
-set over_blocks {}
-foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    foreach outline $outlines {
-        if {[$rect xMax] > [$outline xMin] && [$rect xMin] < [$outline xMax]
-            && [$rect yMax] > [$outline yMin] && [$rect yMin] < [$outline yMax]} {
-            lappend over_blocks $fill
-            break
+# TopMetal2 above the engine belongs to the chip, whose supply straps cross the engine there and
+# whose own fill completes the layer's density over it. Fill that the engine drew on TopMetal2
+# would lie under those straps, closer than the 3 um of rule TM2Fil.c, so the engine keeps none.
+if {$level eq "fit_engine"} {
+    set top_fill {}
+    foreach fill [[ord::get_db_block] getFills] {
+        if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
+            lappend top_fill $fill
         }
     }
+    foreach fill $top_fill {
+        odb::dbFill_destroy $fill
+    }
+    puts "fill: [llength $top_fill] TopMetal2 shapes taken out, the chip fills that layer"
 }
-foreach fill $over_blocks {
-    odb::dbFill_destroy $fill
-}
-puts "fill: [llength $over_blocks] shapes over [llength $outlines] engines taken out"
 
 # Antennas
 check_antennas -report_file $reports/antenna.rpt

@@ -8,34 +8,76 @@ apply_dont_use
 free_scan_enable
 ignore_link_outputs
 
-# Diodes at the engines' edges
-# The engine's abstract carries no antenna figures, so a net across its edge can break the
-# rule while the router's own check passes. Every net into or out of an engine gets a diode
-# beside the cell that drives or receives it at the chip.
+# Diodes at the macros' edges
+# Neither the engine's abstract nor the SRAMs' views let the router's check count the metal and
+# gates inside the macro in full, so a net across a macro's edge can break the rule in the GDS
+# while check_antennas passes. A diode or a driver protects a gate only from the metal layer that
+# joins it, so a diode beside the far end of such a net does not protect the gate behind the pin.
+# Each input pin of an engine or an SRAM therefore gets a diode beside the pin, placed at the
+# macro's edge nearest to the pin, and each gate that such a macro drives gets one beside its cell.
+# Legalization then moves each diode to the nearest free site outside the macro's halo.
+proc place_beside_pin {diode macro pin_box} {
+    set outline [$macro getBBox]
+    set master [$diode getMaster]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gaps [list \
+        west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+        south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+    set side west
+    set nearest [dict get $gaps west]
+    dict for {edge gap} $gaps {
+        if {$gap < $nearest} {
+            set side $edge
+            set nearest $gap
+        }
+    }
+    switch $side {
+        west {set location [list [expr {[$outline xMin] - [$master getWidth]}] $y]}
+        east {set location [list [$outline xMax] $y]}
+        south {set location [list $x [expr {[$outline yMin] - [$master getHeight]}]]}
+        north {set location [list $x [$outline yMax]]}
+    }
+    $diode setLocation {*}$location
+}
+
 if {$level eq "chinook_acq"} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set pin_diodes 0
+    set gate_diodes 0
     set diodes 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fit_engine"} continue
+        if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            foreach other [$net getITerms] {
-                set cell [$other getInst]
-                if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
-                if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
-                if {[$iterm isOutputSignal] && ![$other isInputSignal]} continue
-                set diode [odb::dbInst_create $block $diode_master antenna_engine_$diodes]
+            if {[$iterm isInputSignal]} {
+                set diode [odb::dbInst_create $block $diode_master antenna_macro_$diodes]
                 incr diodes
-                set box [$cell getBBox]
-                $diode setLocation [$box xMax] [$box yMin]
+                incr pin_diodes
+                place_beside_pin $diode $inst [$iterm getBBox]
                 $diode setPlacementStatus PLACED
                 [$diode findITerm A] connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                set protected {}
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst || [[$cell getMaster] isBlock] || ![$other isInputSignal]} continue
+                    if {[[$cell getMaster] getName] eq $antenna_diode || $cell in $protected} continue
+                    lappend protected $cell
+                    set diode [odb::dbInst_create $block $diode_master antenna_macro_$diodes]
+                    incr diodes
+                    incr gate_diodes
+                    set box [$cell getBBox]
+                    $diode setLocation [$box xMax] [$box yMin]
+                    $diode setPlacementStatus PLACED
+                    [$diode findITerm A] connect $net
+                }
             }
         }
     }
-    puts "engine edge diodes: $diodes"
+    puts "macro edge diodes: $pin_diodes beside macro input pins, $gate_diodes beside gates that macros drive"
     global_connect
     detailed_placement
 }
@@ -79,10 +121,18 @@ repair_design
 if {![info exists route_repair_timing] || $route_repair_timing} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 4 -sequence unbuffer,sizeup,swap,buffer,split
     # Removing buffers joins nets whose global routes then lie in pieces (GRT-0267), so they
-    # are routed again at once.
-    global_route -start_incremental
-    remove_rebuffer_chains
-    end_incremental_route {*}$congestion_flags
+    # are routed again at once. On the chip, with the macros' diodes in place, the incremental
+    # route after taking out 104 such cells stopped twice with GRT-0228 (an edge's usage counted
+    # below zero, read as 65534; runs seventeenth-1 and seventeenth-2), so there the cells are
+    # taken out with no incremental window open and every net is routed again in full.
+    if {$level eq "chinook_acq"} {
+        remove_rebuffer_chains
+        global_route -congestion_iterations $route_congestion_iterations {*}$congestion_flags
+    } else {
+        global_route -start_incremental
+        remove_rebuffer_chains
+        end_incremental_route {*}$congestion_flags
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 

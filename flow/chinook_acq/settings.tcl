@@ -13,8 +13,8 @@ set pad_pitch 80
 set supply_filler 10
 # The die is taller than the west and east rows need, so their pads are spread over it.
 set spread_rows {west east}
-# The core ring takes 29 um beside the core (5 um offset, two 10 um rings 4 um apart). 40 um
-# leaves 11 um to the pads' core side, and each 5 um less takes about 0.06 mm2 off the die.
+# The core ring takes 30 um beside the core (5 um offset, two 10 um rings 5 um apart). 40 um
+# leaves 10 um to the pads' core side, and each 5 um less takes about 0.06 mm2 off the die.
 set ring_space 40
 # The specification's 52% is the most that the content may fill. The stage aims 0.5% below it:
 # its rows come out one row (0.17%) short of the height that it sizes the core with, and what
@@ -70,8 +70,10 @@ set pad_rows(north) {VDD VSS | rst_n test_mode core_clk VDD VSS scan_en irq | VD
 set pad_rows(south) {VDD VSS | spi_cs_n spi_sclk VDD VSS spi_mosi spi_miso | VDD VSS}
 
 # power grid
+# The two rings stand 5 um apart: the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider
+# than 5 um over a run of more than 50 um.
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_offset 5.0
 set strap_width 2.2
 set strap_pitch 75.6

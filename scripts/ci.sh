@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: functional sign-off groups, the engine flow to placement,
-# early constraint checks at both levels and the floorplan rules.
+# early constraint checks at both levels, the floorplan rules, and the GDS checks on drawn faults.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,6 +48,11 @@ step chip-early signoff run signoff/chinook_acq.toml -j "$threads" --early build
 # Floorplan and scan rules on the placed engine, and the rule script on a bad input
 step floorplan-rules python3 scripts/check_floorplan.py fit_engine build/fit_engine/6_place.odb
 step floorplan-rules-negative python3 scripts/check_floorplan.py --self-test fit_engine build/fit_engine/6_place.odb
+
+# The layout checks that read the chip's GDS flat, each on drawn faults: the strict antenna deck
+# and the kit's DRC decks on cut windows
+step antenna-gds-self-test python3 scripts/check_antenna_gds.py --self-test --out build/ci/antenna_gds
+step flat-drc-self-test python3 scripts/flat_drc.py --self-test --out build/ci/flat_drc --jobs 2
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"

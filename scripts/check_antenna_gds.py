@@ -81,6 +81,8 @@ def strict_deck(out):
 
 
 def run_deck(deck, gds, top, report, log):
+    # The deck resolves a relative report path against the layout's folder.
+    gds, report, deck = os.path.abspath(gds), os.path.abspath(report), os.path.abspath(deck)
     if not os.path.isfile(gds):
         raise CannotRun(f"{gds} is missing")
     if os.path.exists(report):

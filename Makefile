@@ -131,12 +131,24 @@ $(BUILD)/7_cts.odb: $(BUILD)/cts.hash
 $(BUILD)/8_global_route.odb: $(BUILD)/global_route.hash
 	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,8_global_route)
 
+# A new route starts the ECO's list of pins without access points (eco.tcl) afresh.
 $(BUILD)/9_route.odb: $(BUILD)/route.hash
+	@rm -f $(BUILD)/eco_access_pins.txt
 	$(call run,$(OPENROAD) $(FLOW)/detail_route.tcl,9_route)
 
-# The ECO times the test modes in sessions of their own, started from its script.
+# The ECO times the test modes in sessions of their own, started from its script. A session
+# whose route stops at a pin without an access point lists the pin and is followed by another,
+# up to three; each keeps its log as 10_eco_N.log.
 $(BUILD)/10_eco.odb: $(BUILD)/eco.hash
-	$(call run,SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) $(FLOW)/eco.tcl,10_eco)
+	@mkdir -p $(BUILD)/logs
+	@for attempt in 1 2 3; do \
+	    SDC_TEST_MODES="$(filter-out $(SDC_FUNC),$(SDC_MODES))" $(OPENROAD) $(FLOW)/eco.tcl \
+	        > $(BUILD)/logs/10_eco.log 2>&1 && exit 0; \
+	    cp $(BUILD)/logs/10_eco.log $(BUILD)/logs/10_eco_$$attempt.log; \
+	    grep -q "listed in .*eco_access_pins.txt for the stage's next session" $(BUILD)/logs/10_eco.log \
+	        || { tail -30 $(BUILD)/logs/10_eco.log; exit 1; }; \
+	    echo "eco: session $$attempt stopped at a pin without an access point"; \
+	done; tail -30 $(BUILD)/logs/10_eco.log; exit 1
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,final)
@@ -175,7 +187,8 @@ else
 	mv $(BUILD)/merged.gds $@
 endif
 
-# Release 1.1's engine and chip database, then releases 1.2 and 1.2.1 of the chip on it
+# The engine and the chip's base database, release 1.1's RTL laid out by this flow, then the
+# changes of releases 1.2 and 1.2.1 on it, which make release 1.2.2's layout
 all:
 	$(MAKE) LEVEL=fit_engine gds views
 	$(MAKE) LEVEL=chinook_acq final
@@ -224,7 +237,7 @@ ifeq ($(LEVEL),fit_engine)
 endif
 	python3 scripts/pin_map.py --db $(BUILD)/final.odb --csv $(HANDOFF)/$(LEVEL)_pins.csv
 
-# Gate-level runs on the final netlists, the chip being release 1.2.1, each writing a summary under
+# Gate-level runs on the final netlists, the chip being release 1.2.2, each writing a summary under
 # build/eco/gate, and the benches of releases 1.2 and 1.2.1 under build/gate
 GATE_RECORD ?=
 gate-runs:
@@ -240,8 +253,8 @@ signoff:
 	THREADS=$(THREADS) bash scripts/signoff_all.sh
 
 # Releases 1.2 and 1.2.1
-# Each change is a patch on a copy of the RTL, so rtl/ keeps release 1.1 and make rebuilds its
-# database, the base of the metal-only ECOs.
+# Each change is a patch on a copy of the RTL, so rtl/ keeps release 1.1's RTL and make lays it
+# out as the base of the metal-only ECOs.
 ECO_ROOT := $(BUILD_ROOT)/eco
 # Patches in release order: 1.2's interrupt bit and REVISION, then 1.2.1's BIST start
 ECO_PATCHES := eco/reg_file.patch eco/reg_file_bist.patch
@@ -255,7 +268,7 @@ $(ECO_ROOT)/rtl/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
 	touch $@
 
 # The ECO's own stages write their logs beside its checkpoints. Release 1.2's change is made on
-# release 1.1's final database, and release 1.2.1's on release 1.2's.
+# the base's final database, and release 1.2.1's on release 1.2's.
 ECO_CHIP := $(ECO_ROOT)/chinook_acq
 ECO_1_2 := $(ECO_ROOT)/release_1_2
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/chinook_acq_eco.json"))["files"]))' 2>/dev/null)
@@ -325,7 +338,7 @@ eco-new-paths:
 	done
 	cat $(ECO_CHIP)/reports/new_paths_*.rpt
 
-# The engine is release 1.1's, linked beside the changed chip for the gate-level runs
+# The engine is the base's, linked beside the changed chip for the gate-level runs
 eco-engine:
 	mkdir -p $(ECO_ROOT)/fit_engine
 	for file in final.v final.odb final.gds final.def views; do \

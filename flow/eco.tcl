@@ -256,44 +256,76 @@ if {[info exists route_end_iterations]} {
 }
 # The router can stop an ECO route with DRT-1231 (a pin without an access point) on a net that
 # the ECO did not touch, whose wires it read from the database: on run sixth-4's chip, the tie
-# nets of two band macros' A_WEN pins in the third round. The nets named in the log lose their
-# wires too, and the route starts again.
+# nets of two band macros' A_WEN pins in the third round. The router keeps its own copy of the
+# design from one detailed_route to the next in a session, and a route that stopped leaves its
+# state there: in run seventeenth-3 each of three retries in the same session counted the 1,945
+# markers of the stopped route on top of its own and stopped again at another pin of the same
+# macro. The stage therefore lists the pins in
+# eco_access_pins.txt beside its checkpoints and stops; the Makefile starts it again, and every
+# route of the new session first takes the wires off each net that has a pin of that macro
+# within eco_access_reach of a listed pin.
+set eco_access_file $build/eco_access_pins.txt
+set eco_access_reach 40.0
+proc eco_access_nets {} {
+    set nets {}
+    if {![file exists $::eco_access_file]} {
+        return $nets
+    }
+    set unit [$::block getDbUnitsPerMicron]
+    set reach [expr {$::eco_access_reach * $unit}]
+    set channel [open $::eco_access_file]
+    set pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: $::eco_access_file lists $pin, whose cell is not in the database"
+        }
+        set listed [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$listed eq "NULL"} {
+            error "eco: $::eco_access_file lists $pin, which is not a pin of its cell"
+        }
+        set box [$listed getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set other [$iterm getBBox]
+            if {abs(([$other xMin] + [$other xMax]) / 2 - $x) <= $reach
+                    && abs(([$other yMin] + [$other yMax]) / 2 - $y) <= $reach} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
 proc eco_detailed_route {end_iteration} {
     set log $::build/logs/10_eco.log
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        set start [expr {[file exists $log] ? [file size $log] : 0}]
-        if {![catch {detailed_route -output_drc $::reports/eco_drc.rpt -droute_end_iter $end_iteration \
-                -or_seed 1 -verbose 1} message]} {
-            return
-        }
-        if {![string match *DRT-1231* $message] || ![file exists $log]} {
-            error $message
-        }
-        set channel [open $log]
-        seek $channel $start
-        set text [read $channel]
-        close $channel
-        set nets {}
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            set split [string last / $pin]
-            set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-        if {[dict size $nets] == 0} {
-            error $message
-        }
-        puts "eco: DRT-1231, routing [dict keys $nets] again"
-        eco_route_start
-        dict for {name net} $nets {
-            drop_stashed_wire $name
-        }
-        global_route -end_incremental
-        restore_wires
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route -output_drc $::reports/eco_drc.rpt -droute_end_iter $end_iteration \
+            -or_seed 1 -verbose 1} message]} {
+        return
     }
-    error "eco: the detailed route stopped with DRT-1231 four times"
+    if {![string match *DRT-1231* $message] || ![file exists $log]} {
+        error $message
+    }
+    set channel [open $log]
+    seek $channel $start
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+        error $message
+    }
+    set channel [open $::eco_access_file a]
+    puts $channel [join $pins "\n"]
+    close $channel
+    error "eco: DRT-1231 at [join $pins {, }], listed in $::eco_access_file for the stage's next session"
 }
 
 # Overflows that the detailed route may take: one unit beside a macro pin of its net, as in the
@@ -412,7 +444,11 @@ proc route_eco_changes {before} {
             dict set touched [$net getName] $net
         }
     }
-    puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute"
+    set access [eco_access_nets]
+    dict for {name net} $access {
+        dict set touched $name $net
+    }
+    puts "eco: $added cells added, $changed changed, [dict size $touched] nets to reroute, [dict size $access] of them at the pins in $::eco_access_file"
     set extent_before {}
     dict for {name net} $touched {
         dict set extent_before $name [guide_extent $net]

@@ -369,15 +369,23 @@ window drops                 with late synchronisers, 0 to 2 of 2,183 windows of
                              release 1.2 each drop also sets ``IRQ_STATUS.WIN_DROP`` (bit 3),
                              so a host that unmasks bit 3 gets ``irq`` for these drops as
                              well
-TopMetal fill over engines   the chip's final stage takes its own fill out over the engines,
-                             whose GDS carries theirs (4,484 TopMetal2 shapes in run
-                             thirteenth-2, which met the engines' fill in a flat check of the
-                             merged GDS). Chip sign-off takes the signed-off engine as a black
-                             box. A sign-off of release 1.2's chip in a tree where the engine
-                             had no run of its own judged the engine flat (trial
-                             fifteenth-7): 1,204 markers of TM2Fil.c (TopMetal2 fill within
-                             3.0 um of TopMetal2) at the engines, and no other rule. Release
-                             1.2 keeps release 1.1's TopMetal2, so 1.1's merged GDS has the
-                             same; no flat DRC of a signed-off build has been run
+TopMetal fill over engines   in releases 1.1 to 1.2.1 the engine's own TopMetal2 fill lies
+                             within 3 um of the chip's straps over it (TM2Fil.c). In release
+                             1.2.2's layout, not yet signed off, the engine's GDS carries no
+                             TopMetal2 fill and the chip's fill covers TopMetal2 over the
+                             engines as elsewhere. Chip sign-off takes the signed-off engine
+                             as a black box; the project's ``flat_drc.py`` checks windows of
+                             the merged GDS flat (specification, section Antennas and fill at
+                             the macros)
+antennas at macro pins       counted on the GDS with the macros' own metal and gates, release
+                             1.2.1 breaks the kit's antenna rule on 17 nets into the macros'
+                             inputs; releases 1.1 and 1.2 share its base routing. In release
+                             1.2.2's layout each input pin of an engine or SRAM has an
+                             antenna diode beside it, and each cell that a macro drives one
+                             beside the cell; ``check_antenna_gds.py`` reads the merged GDS
+                             with the macros' own metal and gates
+core ring spacing            the core's two rings stand 4 um apart in releases 1.0 to 1.2.1,
+                             against the 5 um of rule TM2.bR, and 5 um apart in release
+                             1.2.2's layout
 ============================ ===============================================================
 

@@ -332,10 +332,11 @@ engine outline         routed engine, 71% of its core                           
 The factor of 1.40 on the chip's own cells covers the clock tree, hold and repair buffers, tie
 cells, spare cells and antenna diodes that the stages after placement add. The synthesised
 cells include the tie cells, after four bits of one register have come to share each one. It was measured
-between synthesis and routing in run third-2 (0.430 to 0.599 mm2). The core ring takes 29 um
-beside the core (a 5 um offset and two 10 um rings 4 um apart), and 40 um of ring space leaves
-11 um to the pads. Each 5 um less of ring space takes about 0.06 mm2 off the die, and with 40 um
-the die stays within 8.33 mm2 up to about 2.51 mm2 of content. The 120 um between a pad row and
+between synthesis and routing in run third-2 (0.430 to 0.599 mm2). The core ring takes 30 um
+beside the core (a 5 um offset and two 10 um rings 5 um apart, the spacing that the kit's rule
+TM2.bR asks beside a line wider than 5 um), and 40 um of ring space leaves 10 um to the pads.
+Each 5 um less of ring space takes about 0.06 mm2 off the die, and with 40 um the die stays
+within 8.33 mm2 up to about 2.51 mm2 of content. The 120 um between a pad row and
 the die edge holds the 70 um bond pad outside each pad cell and about 50 um for the seal ring
 with its 25 um edge box. The kit has no full-adder cell, so the engines' multipliers cost more
 area than the cell count suggests, and each engine is sized from its area at about 65% density.
@@ -472,6 +473,35 @@ gap. Such nets carried seventh-4's slew, capacitance and clock slew misses, sinc
 judges a net on its placement, which does not see the way round. The ECO stage now judges them
 on the routed extraction and gives them a stronger driver, a buffer beside the macro pin or, for
 a clock net, a buffer beside each group of its sinks, and in run eighth-4 none is left.
+
+Antennas and fill at the macros
+-------------------------------
+
+The kit's antenna rule holds the metal joined to a gate, summed over the layers up to the one
+being etched, to 200 times the gate's area. A diode, or a driver's diffusion, protects the gate
+only from the layer whose metal joins it. The router's check reads the macros' abstracts: the
+engine's carries no antenna figures, and the SRAMs' give their input gates and part of their own
+wire. A net that crosses a macro's edge can therefore break the rule in the GDS while the
+router's check passes: where its route climbs over the macros and comes down again at the pin,
+the metal on the pin's side reaches the gate inside the macro, layer by layer, before any
+diffusion does. So the global routing stage puts an antenna diode (``sg13g2_antennanp``) beside
+each input pin of an engine or SRAM, at the macro's edge nearest the pin, and one beside each
+cell that a macro's output drives; legalization takes each diode to the nearest free site
+outside the macro's 20 um halo.
+
+TopMetal2 above the engines is the chip's. The chip's TopMetal2 straps cross the engines, and
+fill drawn by the engine would lie under them, within the 3 um that rule TM2Fil.c asks, so the
+engine's fill stops at TopMetal1 and the chip's fill covers TopMetal2 over the engines as it does
+elsewhere.
+
+Sign-off reads each engine inside the chip as a checked black box, and on a design of this size
+leaves out the kit's extra rules. Two checks of the project read the chip's final GDS flat, with
+the engines' and SRAMs' own metal and gates in it. ``scripts/check_antenna_gds.py`` runs a copy
+of the kit's antenna deck in which a diode counts for a layer only once the metal up to that
+layer joins it, and lets a ratio of up to 220 stand. ``scripts/flat_drc.py`` runs the kit's main
+deck with its recommended rules, and the extra rules, on windows cut from the GDS: both engines,
+the core ring on all four sides, the template stack and one histogram SRAM, each with its
+surroundings.
 
 Engine port budgets
 -------------------
@@ -636,10 +666,12 @@ metal-only ECO, made with the same script and rules as release 1.2 on release 1.
 database, and its RTL change is a second patch that the build applies after release 1.2's.
 
 In release 1.2's netlist the start condition of ``u_reg_file.bist_start_pulse`` is one AND4
-(``_19384_``, output ``_00403_``) of the write strobe, two address decodes and a NOR4 of
-``ACQ_EN``, ``bist_busy``, ``~CLEAR_DONE`` and ``~cmd_data[0]``, which reaches the flop's ``D``
-through a hold delay cell (``hold21697``, output ``net21696``). Four spare cells take the
-condition after the delay cell, so its hold margin stays, and drive ``D`` in its place:
+of the write strobe, two address decodes and a NOR4 of ``ACQ_EN``, ``bist_busy``,
+``~CLEAR_DONE`` and ``~cmd_data[0]``, which reaches the flop's ``D`` through a hold delay cell.
+The names of that cell and its net come from the base's hold repair (``hold21697`` and
+``net21696`` in release 1.2.1's build), so the ECO script reads the net at ``D`` from the
+database. Four spare cells take the condition after the delay cell, so its hold margin stays,
+and drive ``D`` in its place:
 
 ====================== ========= ===========================================================
 cell                   kind      function

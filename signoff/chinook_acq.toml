@@ -3,8 +3,9 @@ include = "signoff/chinook_acq.limits.toml"
 design = "designs/chinook_acq_eco.json"
 patience = 4
 
-# Release 1.2.1: the change in spare cells on release 1.2's final database, itself release 1.2's
-# change on release 1.1's (the specification, section Release 1.2.1 metal ECO), judged against the
+# Release 1.2.2: release 1.2.1's change in spare cells on release 1.2's final database, itself
+# release 1.2's change on the base, release 1.1's RTL as laid out by this flow (the specification,
+# sections Release 1.2.1 metal ECO and Antennas and fill at the macros), judged against the
 # changed RTL resynthesised
 [files]
 synth = "build/eco/chinook_acq/1_synth.v"

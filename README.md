@@ -13,6 +13,27 @@ registers, templates and memory BIST over SPI. The core runs at 117.5 MHz.
 
 *Left: `chinook_acq` routed, run sixteenth-4 (release 1.2.1: release 1.1's layout, `runs/chinook_acq_fourteenth_final.png`, with release 1.2's 49 nets and release 1.2.1's 9 nets routed again): copy A north, copy B south, each bank's two halves facing each other across its channel, the two engines in the middle band with the template stack against their south edge and the middle band's logic above it, pads on all four sides, the core at 51.2%. Right: `fit_engine` routed, run fifth-0 (rebuilt the same in runs eighth-4, ninth-5, tenth-2, eleventh-2, twelfth-1, thirteenth-1, thirteenth-2, fourteenth-3 and fifteenth-10; run sixteenth-4 gives its sign-off figures again). Release 1.0's chip, run tenth-2, is `runs/chinook_acq_final.png`.*
 
+Release 1.2.2 is **not signed off**, and release 1.2.1 (tag `v1.2.1`, below) stays the
+signed-off release. Release 1.2.2 is release 1.2.1's RTL and ECO changes on a base laid out
+again to mend three faults of release 1.2.1's GDS that the chip's sign-off does not show, since
+it reads each engine inside the chip as a checked black box and leaves out the kit's extra and
+recommended rules on a design of this size: antenna ratios on nets into the engines' and SRAMs'
+inputs, counted with the macros' own metal and gates; the engine's TopMetal2 fill within 3 um
+of the chip's straps over it (TM2Fil.c); and the core's rings 4 um apart beside a 10 um
+TopMetal2 line (TM2.bR). The flow of this commit puts an antenna diode beside each macro input
+pin and beside each cell that a macro drives, the engine keeps no TopMetal2 fill and the chip
+fills that layer over it, and the rings stand 5 um apart (the specification, sections Floorplan
+and Antennas and fill at the macros). Two checks of the project read the chip's GDS flat:
+`scripts/check_antenna_gds.py` (the kit's antenna deck with a diode counted from the layer that
+joins it) and `scripts/flat_drc.py` (the kit's main deck with recommended rules and the extra
+rules on windows cut from it). On a GDS made from the new base's route (trial seventeenth-4)
+the rings and engines show no TM2.bR or TM2Fil.c marker, and the antenna check fails on three
+nets that the route stage's own check also leaves. The new base has not come through the
+chip's ECO stage: its route did not converge, with 216 violations after ten iterations, 222 of
+224 at the two ends of the template macro `u_tpl_0`, and was stopped (run seventeenth-5). `make
+signoff` on this commit therefore does not reach sign-off. What ran and
+what is open is in Status and Known issues below (`runs/seventeenth_pass.rst`).
+
 Release 1.2.1 is **signed off** at both levels. It is a second metal-only ECO, on release 1.2,
 that makes the chip ignore `BIST_CTRL.START` while a read-out is in progress
 (`READOUT_BUSY` high), as the interface specification's Memory BIST section
@@ -77,6 +98,10 @@ and the release 1.2.1 column from run sixteenth-4 (`make signoff` of commit
 `runs/sixteenth_pass.rst`). Release 1.0's figures, from run tenth-2 on the
 cell Liberty revision 0.1.3, are in the table of this file at commit
 `1dceeed`.
+The chip's DRC and antenna rows are sign-off's, which reads each engine as a
+checked black box and leaves out the kit's extra and recommended rules at this
+size; the faults in the same layouts that it does not show are under Known
+issues.
 
 | target | limit | release 1.1, run fourteenth-3 | release 1.2, run fifteenth-10 | release 1.2.1, run sixteenth-4 | from |
 | --- | --- | --- | --- | --- | --- |
@@ -305,6 +330,46 @@ function. At 52% utilisation this makes the core wider than the pad rows'
 height allows, so the die is made taller than the pad rows need and its pads
 are spread over the west and east sides.
 
+The seventeenth pass (`runs/seventeenth_pass.rst`) lays the base out again for
+release 1.2.2, to mend the faults listed under Known issues. The engine came
+out with the same timing (`SIGNOFF PASS fit_engine: 29 passed`, setup +0.313
+ns, hold +0.062 ns, `signoff run` of the engine alone on its new build). The chip's global
+route, with about 4,500 more antenna diodes, ended with only the two units of
+overflow at a tie net's macro pin that earlier releases also passed on, and its
+detailed route with 14 violations at the north-east corner of the template
+macro `u_tpl_0` and antenna misses on three nets (run seventeenth-3). The
+chip's ECO stage stopped on that route with DRT-1231 at `u_hist_b_0`'s BIST
+pins in run seventeenth-3; the stage now lists such pins and starts again in
+a new session, which passed that point in run seventeenth-5. That route did
+not converge: 216 violations after ten of its up to 64 iterations, most of
+them shorts on Metal2 and Metal3, and 177 part-way through the eleventh,
+which had run for over 20 minutes on one worker when the run was stopped. A
+copy of the same session that wrote each iteration's markers (trial
+seventeenth-6) gave the same counts and put 222 of its 224 markers after
+seven iterations within about 30 um of the two ends of the template macro
+`u_tpl_0`, where the routes to its end pins, the diodes beside them and the
+logic in the channels to the engines meet; the route stage had left its 14 at
+the east end. No final database, GDS, metal-only ECO or sign-off of release
+1.2.2 has been made.
+
+## Known issues
+
+Faults of a layout that the chip's sign-off does not show, each by the name
+it has in this project, with its figure. Those of release 1.2.1, the
+signed-off release, were measured on the GDS of commit `68f2eba`'s build,
+read flat with the kit's decks; this repository's own checks of that kind,
+`scripts/flat_drc.py` and `scripts/check_antenna_gds.py`, came after it and
+have not been run on that GDS. Releases 1.1 and 1.2 share release 1.2.1's
+rings, engine fill and base routing.
+
+| name | release 1.2.1 | release 1.2.2 as it stands |
+| --- | --- | --- |
+| `chinook_acq:drc:rule/TM2.bR` | 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1400.88, 323.20) and (1400.88, 2594.96): the core's two 10 um TopMetal2 rings stand 4 um apart | the rings stand 5 um apart; `flat_drc.py` on trial seventeenth-4's GDS: no marker in the four ring windows |
+| `chinook_acq:drc:rule/TM2Fil.c` | TopMetal2 fill within 3.0 um of TopMetal2 at (426.040, 1645.520) and (2072.840, 1604.020) um, and probably more: the engine's own TopMetal2 fill under the chip's straps | the engine keeps no TopMetal2 fill; `flat_drc.py` on trial seventeenth-4's GDS: no marker in either engine window |
+| `chinook_acq:antenna` | 17 nets over the kit's ratio of 200, counted on the GDS with the macros' own metal and gates; the worst `u_engine_0/tpl_row[46]` (`net16373`), 576 on Metal3, then engine inputs from 339 down to 242 and SRAM address inputs of copy A up to 247 | `check_antenna_gds.py` on trial seventeenth-4's GDS (the route before the ECO stage): 14 gate markers over 200, of which 8 stand at 220 or less and 6 fail, on the three nets that the route stage's own antenna check also leaves: 477.7 on Metal3 at `u_out_ddr.rise_q[5]` (`net18807`), 291.3 on Metal2 at `_16288_` (`net15022`) and 268.9 on Metal2 at `u_out_ddr.g_pad[2].u_edge_mux` (`clk_0`), all in standard cells. Not measured on a final GDS |
+| `chinook_acq:drc:rule/metal1_pin_Offgrid` | not measured; the template SRAMs are the same | 2,048 markers on Metal1 pin shapes inside the kit's template SRAMs (cell `RM_IHPSG13_1P_BLDRV`, drawn on a 1 nm grid), which fail `flat_drc.py`'s template window in trial seventeenth-4; the kit's GDS of `RM_IHPSG13_1P_64x64_c2_bm_bist` alone gives 1,024 with the same options |
+| `chinook_acq:eco:route` | \- | the ECO stage's detailed route on the new base does not converge: 216 violations after ten iterations in run seventeenth-5 (stopped), 222 of 224 at the two ends of `u_tpl_0` in trial seventeenth-6; so no final database or GDS of release 1.2.2 exists |
+
 ## RTL freeze
 
 The RTL is frozen at commit `43b2377`, the last change that the first full pass called
@@ -403,7 +468,7 @@ summaries and sign-off figures are those of `1dceeed`'s `runs/handoff/` and
 | `designs/`, `signoff/` | design descriptions and sign-off settings; the limits files are locked |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, the layout pictures and, in `runs/handoff/`, the summaries of the gate-level runs on the final netlists |
-| `scripts/` | CI, the floorplan rules, the project's own checks (scan shift, four-state, flat timing, utilisation, chains, routed layers), the gate-level BIST, workload, interrupt, BIST start and pin map scripts, the interrupt and BIST start mutants and the saturation proof, and the ECO's layer listing |
+| `scripts/` | CI, the floorplan rules, the project's own checks (scan shift, four-state, flat timing, utilisation, chains, routed layers, and the flat antenna and DRC checks of the chip's GDS), the gate-level BIST, workload, interrupt, BIST start and pin map scripts, the interrupt and BIST start mutants and the saturation proof, and the ECO's layer listing |
 
 ## Building and testing
 
@@ -419,12 +484,12 @@ stage alike (release 1.1); the release 1.0 checkout (`1dceeed`) signs off on the
 
     make gds LEVEL=fit_engine        # engine to GDS, one stage per checkpoint in build/fit_engine
     make views LEVEL=fit_engine      # its LEF and Liberty for each corner, one session each
-    make gds LEVEL=chinook_acq       # release 1.1's chip to sealed GDS, the engine first
+    make gds LEVEL=chinook_acq       # the chip's base, release 1.1's RTL, to sealed GDS, the engine first
     make eco-rtl                     # release 1.2.1's RTL, both patches of eco/ on a copy under build/eco/rtl
     make eco-synth LEVEL=chinook_acq # that RTL synthesised, for equivalence
-    make eco-gds LEVEL=chinook_acq   # releases 1.2 and 1.2.1: the metal-only ECOs, each on the database before it, to GDS
-    make signoff                     # both levels from a clean checkout, both ECOs, sign-off and the project checks
-    make handoff                     # the engine's and release 1.2.1's chip views under build/handoff, after sign-off
+    make eco-gds LEVEL=chinook_acq   # the metal-only ECOs of releases 1.2 and 1.2.1, each on the database before it, to GDS
+    make signoff                     # both levels from a clean checkout, both ECOs, sign-off, the project checks and the flat GDS checks
+    make handoff                     # the engine's and the chip's views under build/handoff, after sign-off
     make gate-runs                   # BIST, scan, workload, four-state, interrupt and BIST start runs on the final netlists
     python3 model/gen_cases.py       # regenerate tests/cases
 
@@ -443,5 +508,6 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the chip on release 1.2.1's patched RTL, with the interrupt and BIST
 start benches as extra benches), the interrupt and BIST start mutants and the
 saturation proof, the engine flow through placement, `signoff run --early`
-on the placed engine and on release 1.2.1's synthesised chip netlist, and the floorplan rule script with its
-self-test. It prints `N passed, N failed`.
+on the placed engine and on release 1.2.1's synthesised chip netlist, the floorplan rule script with its
+self-test, and the self-tests of the flat antenna and DRC checks, each on small layouts that it
+draws. It prints `N passed, N failed`.

@@ -85,7 +85,9 @@ records this pass; seventeenth-3's ECO stage ran the ECO script before its DRT-1
   ``A_BIST_ADDR[5]``, and three retries in the same session each counted the 1,945 markers of
   the stopped route on top of their own and stopped at another BIST pin of that macro.
 * trial seventeenth-4, on a copy of seventeenth-3's build: the final stage on the detailed route
-  as it stood, without the ECO stage, and the GDS made as the Makefile makes it. On that GDS:
+  as it stood, without the ECO stage, and the GDS made as the Makefile makes it. The final
+  stage's picture of it, rendered by ``flow/layout_image.py`` from that DEF, is
+  ``runs/chinook_acq_seventeenth_trial.png``. On that GDS:
 
   - ``scripts/flat_drc.py``: no marker in the windows of both engines, the ring on all four sides
     and the histogram SRAM ``u_hist_a_0``; TM2.bR and TM2Fil.c are gone. The template window

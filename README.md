@@ -350,7 +350,8 @@ seven iterations within about 30 um of the two ends of the template macro
 `u_tpl_0`, where the routes to its end pins, the diodes beside them and the
 logic in the channels to the engines meet; the route stage had left its 14 at
 the east end. No final database, GDS, metal-only ECO or sign-off of release
-1.2.2 has been made.
+1.2.2 has been made; `runs/chinook_acq_seventeenth_trial.png` is the new base
+before its ECO stage (trial seventeenth-4).
 
 ## Known issues
 
